@@ -1,0 +1,450 @@
+Kenyaite-CPLT interface
+=======================
+
+The completion tracker takes peer read requests from one GPU port, cuts them
+into sub-requests that the switch issues under its own tags, collects the
+completions that return under those tags, and sends completions back to the
+GPU port under the original requester's tag, in address order. This note
+defines what is seen at the ports and registers, fully enough to write a
+testbench from. The plan (``doc/plan.rst``) derives the sizes and budgets.
+
+Every functional port is synchronous to ``core_clk`` and sampled on its rising
+edge. Multi-bit fields are little-endian (bit 0 is the least significant).
+
+Parameters
+----------
+
+=============== ======= =====================================================
+name            value   meaning
+=============== ======= =====================================================
+NUM_TAGS        256     switch tags, one 256-byte buffer slot each (192 to 256)
+NUM_PARENTS     128     parent reads open at once
+CREDITS_IN      8       ingress FIFO depth in beats, the credits granted after reset
+SCAN_CHAINS     32      width of ``scan_in`` and ``scan_out``
+=============== ======= =====================================================
+
+Ports
+-----
+
+================================ === ===== ======== ================================================
+port                             dir width clock    use
+================================ === ===== ======== ================================================
+``core_clk``                     in  1              core clock, 1.125 GHz
+``core_rst_n``                   in  1    async     core reset, active low
+``rd_req_valid``                 in  1    core_clk read request offered
+``rd_req_ready``                 out 1    core_clk read request taken when both are high
+``rd_req_hdr``                   in  128  core_clk read request header
+``sub_req_valid``                out 1    core_clk sub-request offered
+``sub_req_ready``                in  1    core_clk sub-request taken when both are high
+``sub_req_hdr``                  out 128  core_clk sub-request header
+``cpl_in_valid``                 in  1    core_clk completion beat
+``cpl_in_sop``                   in  1    core_clk first beat of a completion
+``cpl_in_eop``                   in  1    core_clk last beat of a completion
+``cpl_in_hdr``                   in  96   core_clk completion header, valid with ``cpl_in_sop``
+``cpl_in_data``                  in  512  core_clk payload, packed from byte lane 0
+``cpl_in_credit``                out 1    core_clk one pulse returns one beat credit
+``cpl_in_active``                out 1    core_clk the ingress is out of reset
+``cpl_out_valid``                out 1    core_clk egress completion beat
+``cpl_out_sop``                  out 1    core_clk first beat of a completion
+``cpl_out_eop``                  out 1    core_clk last beat of a completion
+``cpl_out_hdr``                  out 96   core_clk egress header, valid with ``cpl_out_sop``
+``cpl_out_data``                 out 512  core_clk payload, address-aligned
+``cpl_out_credit``               in  1    core_clk one pulse grants one beat credit
+``cpl_out_active``               out 1    core_clk the egress is out of reset
+``cpl_out_pw_seq``               in  16   core_clk newest posted-write sequence number
+``cpl_out_pw_query_valid``       out 1    core_clk posted-write query
+``cpl_out_pw_query_rid``         out 16   core_clk requester ID of the query
+``cpl_out_pw_query_seq``         out 16   core_clk stamp of the query
+``cpl_out_pw_query_busy``        in  1    core_clk answer, one cycle after the query
+``ring_clk``                     in  1              register ring clock, 200 MHz
+``ring_rst_n``                   in  1    async     ring reset, active low
+``ring_in_valid``                in  1    ring_clk  ring word in
+``ring_in_data``                 in  16   ring_clk
+``ring_out_valid``               out 1    ring_clk  ring word out
+``ring_out_data``                out 16   ring_clk
+``tap_tck``                      in  1              test clock, 100 MHz at most
+``tap_trst_n``                   in  1    async     TAP reset, active low
+``tap_tms``                      in  1    tap_tck   sampled on the rising edge
+``tap_tdi``                      in  1    tap_tck   sampled on the rising edge
+``tap_tdo``                      out 1    tap_tck   changes on the falling edge
+``scan_en``                      in  1              scan shift enable
+``test_mode``                    in  1              holds the reset synchronizers inactive
+``scan_in``                      in  32   any       chain inputs
+``scan_out``                     out 32   any       chain outputs, 0 while ``scan_en`` is low
+================================ === ===== ======== ================================================
+
+``tap_tdo`` is driven low when no data register or instruction register is
+being shifted (1149.1 allows high impedance there, and the block has no
+tri-state outputs).
+
+Read request header
+-------------------
+
+Reads are whole dwords: the address is dword-aligned and the byte enables of
+the original request are not carried. The GPU port trims partial dwords.
+
+=========== ======= ===========================================================
+bits        field   meaning
+=========== ======= ===========================================================
+9:0         length  length in dwords, 1 to 1023, and 0 for 1024 (4 KB)
+15:10       --      ignored
+31:16       rid     requester ID
+41:32       tag     requester tag
+44:42       attr    bit 42 no snoop, bit 43 relaxed ordering, bit 44 ID-based ordering
+47:45       tc      traffic class
+63:48       --      ignored
+127:64      addr    byte address, bits 65:64 are zero
+=========== ======= ===========================================================
+
+Sub-request header
+------------------
+
+=========== ======= ===========================================================
+bits        field   meaning
+=========== ======= ===========================================================
+9:0         length  length in dwords, 1 to 64 (0 never occurs)
+19:10       tag     wire tag: bits 17:10 the slot, bits 19:18 its generation
+22:20       attr    copied from the parent read
+25:23       tc      copied from the parent read
+63:26       --      zero
+127:64      addr    byte address of the first dword
+=========== ======= ===========================================================
+
+Completion header, ingress and egress
+-------------------------------------
+
+Both directions use one layout.
+
+=========== ========== ===========================================================
+bits        field      meaning
+=========== ========== ===========================================================
+9:0         length     payload in dwords, 0 to 64
+12:10       status     0 successful (SC), 1 unsupported request (UR), 4 completer abort (CA); any non-zero value is an error
+13          ep         poisoned data
+25:14       byte_count bytes of the request still due, this completion included; 0 means 4096
+32:26       lower_addr address bits 6:0 of the first payload byte
+42:33       tag        ingress: the wire tag. Egress: the requester tag
+58:43       rid        egress: requester ID. Ingress: ignored
+61:59       attr       egress: the parent's attributes. Ingress: ignored
+64:62       tc         egress: the parent's traffic class. Ingress: ignored
+95:65       --         zero at egress, ignored at ingress
+=========== ========== ===========================================================
+
+At ingress the block uses ``length``, ``status``, ``ep``, ``lower_addr`` bits
+5:2 and ``tag``. ``byte_count`` is not checked. The lower address must be the
+address of the next byte due for that tag, as PCIe requires; the block rotates
+the payload by it and does not check it.
+
+Read requests and sub-requests
+------------------------------
+
+A read is taken when ``rd_req_valid`` and ``rd_req_ready`` are both high.
+``rd_req_ready`` is low while the core is in reset, until the core has
+received its configuration from the ring after a reset, while no parent slot
+is free, and while memory BIST owns the macros. It may also be low for
+internal reasons at any time. ``rd_req_ready`` never depends on
+``rd_req_valid`` in the same cycle.
+
+Each read takes a parent slot and is cut into sub-requests in address order.
+With ``start`` the address of the first byte not yet requested and ``end`` the
+address after the read's last byte, each piece ends at::
+
+    piece_end = min(end, next_4k(start), floor64(start + MRRS))
+
+where ``next_4k(a)`` is the next multiple of 4096 above ``a`` and
+``floor64(a)`` rounds down to a multiple of 64. So every cut lies on a 64-byte
+line boundary, a piece never crosses 4 KB, never exceeds MRRS and touches at
+most four lines. A read of at most MRRS bytes is cut only where it would touch
+five lines (MRRS 256 and a start off a 64-byte boundary). That is a deviation
+from PCIe practice, which would not cut it, and costs one more tag.
+
+Each piece takes one free tag and goes out as one sub-request with that tag's
+wire tag. Sub-requests of one read leave in address order. Sub-requests of
+different reads leave in the order that the reads were taken. At most one
+sub-request is offered a cycle. ``sub_req_valid`` stays high and
+``sub_req_hdr`` stays stable until taken. While no tag is free the splitter
+waits.
+
+Tags are allocated lowest free slot first, with the generation that the slot
+has now. The testbench must not assume any particular slot.
+
+Completion ingress
+------------------
+
+The fabric sends a beat only when it holds a credit, and each beat uses one.
+After the core leaves reset, ``cpl_in_active`` rises and the block returns
+CREDITS_IN credits, at most one a cycle. It returns one more each time a beat
+leaves its ingress FIFO, whatever happens to the beat. The fabric starts from
+zero credits whenever ``cpl_in_active`` is low and drops any completion that
+it had started sending.
+
+A completion is one or more beats with ``cpl_in_valid`` high in consecutive
+cycles, ``cpl_in_sop`` on the first, ``cpl_in_eop`` on the last (both on a
+single beat). The header is read with the first beat. Beat ``k`` carries
+payload bytes ``64k`` to ``64k + 63``, from byte lane 0. A completion with
+``length`` 0 has one beat. A completion carries data only if its status is SC.
+
+Completers split a sub-request only on 64-byte boundaries of the address, so
+no 64-byte line is shared between two completions. Completions for one tag
+arrive in address order. Completions for different tags may arrive in any
+order.
+
+Each completion is classified when its header is read:
+
+============================================== ===============================================
+case                                           outcome
+============================================== ===============================================
+slot not open, or generation differs            dropped, counted in DROPPED
+SC with more payload bytes than are due         dropped, counted in DROPPED
+SC, and its parent read is still live           data stored; released later in order
+SC, EP set                                      as above, and the lines are marked poisoned
+error status (UR, CA, any non-zero)             the tag fails; see errors below
+any completion for a tag of an ended parent     dropped, not counted; the tag is freed when nothing more is due
+============================================== ===============================================
+
+The credit of a dropped beat is returned like any other.
+
+Completion egress
+-----------------
+
+The GPU port grants beat credits with ``cpl_out_credit`` after it sees
+``cpl_out_active`` high, and starts from zero whenever ``cpl_out_active`` is
+low. The block sends a completion only when it holds a credit for every beat of
+it, and sends its beats in consecutive cycles: ``cpl_out_valid`` is high from
+``cpl_out_sop`` to ``cpl_out_eop`` without a gap.
+
+Data is address-aligned. The first payload byte at address ``a`` is in byte
+lane ``a[5:0]`` of the first beat, and each later beat carries the next 64-byte
+line. Lanes outside the payload are don't-care.
+
+Each parent read is released in address order as completions that obey:
+
+- a completion starts where the previous one of the same read ended (the
+  first at the read's start);
+- it ends on a 64-byte boundary or at the read's end;
+- it never crosses a boundary that is a multiple of MPS, so it never exceeds
+  MPS;
+- ``byte_count`` is the number of bytes of the read from the completion's
+  start to the read's end (4096 as 0), ``lower_addr`` is bits 6:0 of its
+  start, ``length`` its payload in dwords;
+- ``tag``, ``rid``, ``attr`` and ``tc`` are the parent read's, ``status`` is
+  SC and ``ep`` is set exactly when any of its lines is poisoned.
+
+Where a completion ends within these rules depends on which lines have arrived,
+and the testbench must accept any such cut. Completions of different parent
+reads may interleave in any order.
+
+Posted-write order
+------------------
+
+``cpl_out_pw_seq`` is the GPU port's count of posted writes it has accepted
+for this path. When it accepts a write it gives the write the next number and
+shows that number on ``cpl_out_pw_seq`` from the next cycle on. Numbers compare
+modulo 2^16: ``a`` is at or below ``b`` when ``(b - a) mod 2^16 < 2^15``. The
+port never holds 2^15 or more undelivered writes.
+
+Each parent keeps a stamp: the newest ``cpl_out_pw_seq`` sampled for the
+completions that it has received, each sample taken no earlier than the cycle
+in which that completion's first beat was accepted.
+
+Before a completion whose parent has relaxed ordering clear is released, the
+block raises ``cpl_out_pw_query_valid`` for one cycle with the parent's
+requester ID and a stamp that covers every line that the completion will
+carry. The lines of the completion are fixed in that cycle: a line whose
+completion arrives later goes into a later completion. In the next cycle the
+port answers on ``cpl_out_pw_query_busy``: high if a write to that requester
+with a number at or below the stamp is still undelivered. The block releases
+the completion only after a low answer, and queries again later after a high
+one. With relaxed ordering set, no query is made.
+
+The property that the testbench checks: when the first beat of an egress
+completion with relaxed ordering clear is on the pins, every posted write to
+its requester that the port accepted in a cycle before the acceptance of the
+first beat of any ingress completion whose data it carries has been
+delivered.
+
+Errors and late completions
+---------------------------
+
+A completion with an error status makes its tag fail. Bytes of the parent read
+ahead of the failed tag's first missing byte are released as usual. When the
+release reaches that byte, the block sends one error completion: one beat with
+``cpl_out_sop`` and ``cpl_out_eop``, ``length`` 0, ``status`` the received
+status, ``byte_count`` the bytes of the read not yet released, ``lower_addr``
+bits 6:0 of the first of them, ``ep`` clear, data don't-care. The error
+completion takes one credit and no posted-write query. The parent read has then
+ended: no further completion is sent for it, and data still arriving for its
+tags is dropped without counting.
+
+A failed tag is freed at once, and its generation advances, so a later
+completion for the old wire tag is dropped and counted. A tag of an ended
+parent is freed when no byte is due for it any more (or when it fails too).
+The parent slot is freed only when the splitter has issued the last piece of
+the read and every tag that was issued for the read is free, so a late
+completion of an old tag never lands in a new read on the same slot.
+
+Completion timeout is the switch's. It ends a lost sub-request by sending an
+error completion for its tag through the west port. The block has no timers.
+
+Tag generation
+--------------
+
+Each slot has a 2-bit generation, sent as wire tag bits 19:18. It advances by
+one when the slot is freed after an error, and every slot's generation
+advances by one at the end of each core reset. The generation flops are not
+cleared by any reset, so a completion from before a timeout or a reset never
+matches a new sub-request on the same slot, unless four or more core resets
+or error frees of that slot happen while it is in flight. Their start value
+after power-up is arbitrary, and shows as unknown in a four-state simulation.
+
+Where requests meet on one resource
+-----------------------------------
+
+================================================== ===============================================================
+case                                               outcome
+================================================== ===============================================================
+two completions for one tag                        must arrive in address order; each is stored at its own lines
+completion for a tag, in the cycle its slot frees  the completion sees the slot as freed: dropped and counted
+a new read needs a tag in the cycle one frees      the freed tag is free from the next cycle
+two lines for one bank in one cycle                cannot happen at the write side: one line is written a cycle
+bank write and merge read in one cycle             the read goes first unless the bank's write queue is full
+merge reads a line still in a write queue          served from the queue, with the newest data
+two parents ready for egress in one cycle          order is free
+posted-write query against a write the port        the port's answer decides; the block releases only after a low
+accepts in the same cycle                          answer for a stamp that covers the completion's data
+ring write of CONFIG during traffic                reads taken after the core sees the new value use its MRRS;
+                                                   completions fixed after it use its MPS; either value may apply
+                                                   to work in flight around the change
+memory BIST start during traffic                   refused: BIST starts only when CONFIG.bist_enable is set and
+                                                   the core is idle (no parent open, no beat in flight)
+read request while BIST runs                       ``rd_req_ready`` stays low
+================================================== ===============================================================
+
+Configuration and status registers
+----------------------------------
+
+The registers live on ``ring_clk``. The core keeps a copy of CONFIG, sent to
+it by a request and acknowledge handshake after every CONFIG write and after
+every core reset. Status reaches the ring the same way, refreshed without
+request about every 16 ``ring_clk`` cycles, so a status read may be that old.
+
+======= =========== ====== ======== ====================================================
+address name        access reset    fields
+======= =========== ====== ======== ====================================================
+0x00    ID          RO     0xC917   block identifier
+0x01    CONFIG      RW     0x000A   [1:0] MRRS, [3:2] MPS (0: 64, 1: 128, 2: 256,
+                                    3: 256 bytes), [4] bist_enable, others read 0
+0x02    DROPPED     RO     0        unexpected completions dropped, saturates at 0xFFFF;
+                                    cleared by core reset
+0x03    STATUS      RO     0        [0] core configured, [1] core idle, [2] BIST running,
+                                    [3] BIST done, [4] BIST failed
+other   --          RO     0        reads 0, writes ignored
+======= =========== ====== ======== ====================================================
+
+A ring reset returns the ring's registers to their reset values. The core keeps
+its copy of CONFIG until the next CONFIG write.
+
+Register ring
+-------------
+
+The ring carries 16-bit words on ``ring_clk``. A frame is two words in
+consecutive cycles with ``ring_in_valid`` high: a header word, then a data
+word. Frames may follow each other without a gap.
+
+========= ======= ====================================================
+bits      field   meaning
+========= ======= ====================================================
+15:14     cmd     1 write, 2 read, 3 response, 0 reserved
+13:8      hop     nodes still to pass before the target
+7:0       addr    register address
+========= ======= ====================================================
+
+The node delays every word by exactly one ``ring_clk`` cycle. A frame with
+``cmd`` 1 or 2 and ``hop`` 0 is for this node: the node performs the access and
+sends the frame on with ``cmd`` 3, ``hop`` 0, the same address, and as data the
+register's value after the access. A frame with ``cmd`` 1 or 2 and a non-zero
+``hop`` is sent on with ``hop`` less one. Frames with ``cmd`` 0 or 3 are sent
+on unchanged. While ``ring_rst_n`` is low, ``ring_out_valid`` is low and input
+words are lost.
+
+Test access port and memory BIST
+--------------------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
+``0001``). ``tap_trst_n`` resets its state machine and instruction register
+asynchronously, even with ``tap_tck`` stopped.
+
+=========== ======= =========== =========================================
+instruction code    data reg    use
+=========== ======= =========== =========================================
+IDCODE      0x1     32 bits     0x1C917001 (the reset instruction)
+BIST        0x8     16 bits     memory BIST control and status
+BYPASS      0xF     1 bit       and every other code
+=========== ======= =========== =========================================
+
+In BIST, Capture-DR loads ``{1'b0, refused, running, done, fail[11:0]}`` (bit
+15 down to bit 0), and Update-DR sets the BIST request to bit 0 of the shifted
+value. The request is a level held on ``tap_tck``. While it is high, and
+CONFIG.bist_enable is set and the core is idle, the core runs March C- (w0;
+up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over every word of all
+12 macros at the core clock, and sets done with a fail bit for each macro
+that read a wrong word. If the request rises while BIST may not start, refused
+is set and nothing runs. When the request falls, a run in progress stops and the
+core takes its macros back; done, fail and refused clear. A TAP reset clears
+the request.
+
+=== ================================ === ================================
+bit macro                            bit macro
+=== ================================ === ================================
+0   bank 0, bits 255:0               6   bank 3, bits 255:0
+1   bank 0, bits 511:256             7   bank 3, bits 511:256
+2   bank 1, bits 255:0               8   parent table, bits 63:0
+3   bank 1, bits 511:256             9   parent table, bits 127:64
+4   bank 2, bits 255:0               10  context, tags 0 to 127
+5   bank 2, bits 511:256             11  context, tags 128 to 255
+=== ================================ === ================================
+
+A BIST run overwrites the macros, so the buffer, context and parent table hold
+nothing of use afterwards. The core is idle then, so nothing is lost.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock, which must be running. ``test_mode`` holds the
+synchronizers' outputs inactive.
+
+=============== ================= ============================================================
+reset           minimum low time  what a reset of this domain alone does
+=============== ================= ============================================================
+``core_rst_n``  20 ns             every core flop but the tag generations is cleared;
+                                  ``cpl_in_active``, ``cpl_out_active``, ``rd_req_ready``,
+                                  ``sub_req_valid``, ``cpl_out_valid``,
+                                  ``cpl_out_pw_query_valid`` and ``cpl_in_credit`` are low;
+                                  every open read and completion is lost; generations advance;
+                                  afterwards ingress credits restart from zero, the ring
+                                  node sends CONFIG again, and ``rd_req_ready`` stays low until
+                                  it has arrived
+``ring_rst_n``  20 ns             ring registers return to reset values; the core keeps its
+                                  CONFIG copy and traffic runs on
+``tap_trst_n``  10 ns             TAP state machine and instruction register reset; the BIST
+                                  request clears, a BIST run stops, the core takes its macros
+                                  back
+=============== ================= ============================================================
+
+The minimum lengths cover the slowest clock that each handshake involves: four
+``ring_clk`` cycles for the core and ring resets, so that the other side of the
+configuration and status handshakes sees the reset through its two-stage
+synchronizer, and one ``tap_tck`` period for the TAP. The first access after a
+reset ends may come in the first cycle: a ring frame, a TAP shift, or a read
+request (which waits for ``rd_req_ready``).
+
+Scan
+----
+
+``scan_en`` high shifts every chain by one bit per clock edge of the chain's
+own clock. Chains are stitched after placement, so the order of flops on a
+chain is not part of this interface. ``scan_out`` is held low while
+``scan_en`` is low. ``test_mode`` is high during shift and capture. The flops
+off the chains are the reset synchronizers' and the TAP's state machine and
+instruction register, which have asynchronous resets.
