@@ -1,0 +1,660 @@
+Kenyaite-CPLT plan
+==================
+
+Kenyaite-CPLT is the peer-read completion tracker of one x16 GPU port of the
+switch. It takes peer read requests from the GPU port, cuts them into
+sub-requests that the switch issues under its own tags, collects the
+completions that return under those tags in a 64 KB reassembly buffer, and
+sends completions back to the GPU under the original requester's tag, in
+address order and behind earlier posted writes. The block is one flat level
+(``cplt``) in ASAP7 at 1.125 GHz with its own power grid, about 48,000 cells
+and 12 SRAM macros. What is seen at the ports and registers is defined in the
+interface specification (Kenyaite-CPLT interface), which this plan cites by
+section and does not repeat.
+
+Units
+-----
+
+===================== ==========================================================================
+module                job
+===================== ==========================================================================
+``cplt_splitter``     takes a read, a parent slot and a tag per piece, writes the context and
+                      parent entries, issues the sub-requests
+``cplt_tag_pool``     free map, one allocation a cycle, frees from merge, per-tag state in flops
+                      (present and poison bits per line, dwords due, next tag, generation)
+``cplt_context``      two ``fakeregfile_128x64`` (tags 0 to 127, 128 to 255) with requester ID,
+                      tag, attributes, offset and parent index
+``cplt_parent_table`` two ``fakeram7_128x64`` (128 x 128 bits) for the egress header fields, and
+                      flops for each parent's release offset, bytes left, head tag and stamp
+``cplt_ingress``      credits, FIFO, header decode, context lookup, rotation and residue into
+                      whole lines, bank writes, forward copy
+``cplt_buffer``       four banks of two ``fakeram7_256x256``, a two-entry write queue and a read
+                      register per bank, bank arbitration
+``cplt_merge``        head check, release in address order, posted-write query, egress header
+                      and credits, tag and parent frees
+``cplt_ring_node``    ring node and registers on ``ring_clk``, handshakes to the core
+``cplt_tap``          IEEE 1149.1 TAP on ``tap_tck``
+``cplt_mbist``        March C- controller on ``core_clk`` for all 12 macros
+wrappers              ``cplt_sram_256x256``, ``cplt_sram_128x64``, ``cplt_regfile_128x64``,
+                      ``cplt_clock_gate``, ``cplt_sync``, ``cplt_reset_sync``
+===================== ==========================================================================
+
+A read request enters at the north edge. The splitter cuts it into pieces,
+takes a tag for each, writes the tag context and the parent entry, and sends
+the sub-requests back out at the north edge. Completions enter at the west
+edge. Ingress looks up the context by tag, aligns the payload to the address
+and writes whole 64-byte lines through the write queues into the banks. Each
+line also goes forward to merge. Merge releases each parent's lines in address
+order, from the forward copy or from the bank, and sends completions out at the
+east edge. It frees a tag when the tag's last line has left, and a parent when
+the parent's last tag is free.
+
+Splitting, buffer and alignment
+-------------------------------
+
+The piece rule is given in the interface specification, section Read
+requests and sub-requests. Every cut lies on a 64-byte line boundary, so each
+line belongs to exactly one sub-request and a piece touches at most four lines.
+A read of at most MRRS bytes is cut only where it would touch a fifth line
+(MRRS 256 with a start off a line boundary), because a 256-byte slot cannot
+hold five partial lines.
+
+Slot ``t`` holds the data of tag ``t`` as four lines, line ``l = addr[7:6]``.
+Line ``l`` of slot ``t`` is stored in bank ``(l + t[1:0] + t[3:2]) mod 4`` at row
+``t``, so that single-line completions of consecutive tags spread over all four
+banks. The two macros of a bank (bits 255:0 and 511:256) are written together
+and have no write mask, so every write is a whole line. Bytes of a line outside
+its sub-request are don't-care.
+
+Fabric data arrive packed from lane 0, so a beat of an unaligned completion
+straddles two lines. Ingress rotates each beat by dwords (by ``lower_addr`` bits
+5:2) and merges it with the residue of the previous beat. It emits one whole
+address-aligned line a cycle and flushes the last partial line after
+``cpl_in_eop``. Completers split only on 64-byte boundaries, so no line is
+shared between two completions. The egress bus is address-aligned as well and
+needs no rotator.
+
+Every line is written to its bank (write-through), and a copy goes forward to
+merge. The copy is speculative. Merge sends it only when the line is the
+parent's next, the posted-write answer is clear and an egress credit is held.
+Otherwise the copy is dropped and the line is read from the bank later.
+
+The macros are single-port. A bank write waits in the bank's two-entry write
+queue while a read uses the bank, and a full queue takes the bank ahead of the
+read. A read of a line still in a queue is served from the queue. Merge reads
+one or two lines ahead into a staging buffer, so egress never waits inside a
+packet. When a queue is full the ingress stages behind the FIFO stall. The FIFO
+holds every credited beat and a credit returns only when its beat leaves the
+FIFO, so no beat is lost.
+
+Sizes and margins
+-----------------
+
+Cells
+~~~~~
+
+The first estimate is 20,000 scan flops and 28,000 other cells. The scan flop
+(SDFHx1, 1.350 x 0.270 um) is 0.3645 um2, and the other cells average about
+0.097 um2 (2-input gates, inverters, AO and OA cells and buffers of 0.044 to
+0.131 um2). That gives 7,290 + 2,716 = 10,006 um2 of cells. The cell count is
+that of the synthesized netlist, without tap and filler cells.
+
+Counting the storage that each unit needs at NUM_TAGS 256 gives more flops.
+This count is an estimate from the architecture, not a synthesis result.
+
+============================ ====================================================================== =======
+unit                         main storage                                                           flops
+============================ ====================================================================== =======
+ingress                      8-entry FIFO of 543 bits headed by the input register, residue, line   5,400
+buffer                       4 x 2 write-queue entries of 522 bits, 4 read registers                6,200
+merge                        staging (2 lines), forward repeater, egress and query                  2,400
+parent table flops           128 parents x 48 bits                                                  6,100
+tag pool                     256 tags x 34 bits, the free map included                              8,700
+splitter, context, control   request and output stages, ring, TAP, MBIST                            600
+total                                                                                               29,400
+============================ ====================================================================== =======
+
+This is about 47% above the first estimate, so the flop count is the first
+figure to compare after synthesis. Per-tag and per-parent state (14,800 flops)
+dominate. NUM_TAGS moves about 34 flops and an estimated 25 other cells a tag,
+so the range 192 to 256 spans only about 3,800 cells.
+
+Macros
+~~~~~~
+
+====================== ===== ============== ========== ==========
+macro                  count size (um)      um2 each   um2
+====================== ===== ============== ========== ==========
+``fakeram7_256x256``   8     33.25 x 84.00  2,793.0    22,344.0
+``fakeram7_128x64``    2     16.72 x 21.60  361.2      722.3
+``fakeregfile_128x64`` 2     8.36 x 33.60   280.9      561.8
+total                  12                              23,628.1
+====================== ===== ============== ========== ==========
+
+Every macro has its signal and clock pins on its west edge (in R0) on M4, and
+blocks M1 to M4 over its whole area. The kit models the macros at one typical
+corner (218 ps access, 50 ps setup at 0.7 V and 25 C), so every timing figure
+through a macro is an estimate.
+
+Outline
+~~~~~~~
+
+Starting utilization is cell area plus macro area over the core area, with the
+keep-out counted as core. At 54% and 1.2:1 the first estimate gives:
+
+- area (10,006 + 23,628) / 0.54 = 62,285 um2
+- width sqrt(62,285 x 1.2) = 273.4 um, height 273.4 / 1.2 = 227.8 um
+- on the grid, with the width a multiple of 0.432 um (eight sites, nine M5
+  tracks) and the height a multiple of 2.16 um (eight rows, 45 M4 tracks, so
+  that macros flush with an edge keep their pins on track), 273.02 x 226.80 um,
+  61,922 um2, utilization 54.3%, ratio 1.20
+
+The die adds 2.16 um on each side, 277.34 x 231.12 um. The per-unit count
+would give 10,716 + 2,716 = 13,432 um2 of cells and (13,432 + 23,628) / 0.54 =
+68,630 um2, about 287 x 239 um. The outline is recomputed by the same rule
+from the synthesized cell area at RTL freeze. The macro rows stay flush with
+the north and south edges, so extra height goes to the central band and extra
+width to the bands at the sides.
+
+Macro rows, channels and the central band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The height holds two rows of 84 um macros and the central band, 226.80 - 2 x
+84.0 = 58.80 um. The width holds the west band, two bank pairs standing back to
+back, and the east band, 36.0 + 2 x (33.25 + 24.0 + 33.25) + 56.02 = 273.02 um.
+
+The channel width comes from vertical tracks. A bank's channel carries its
+write data down from the central band and its read data up to it, about 1,040
+vertical nets. M3, M5 and M7 give 1/0.036 + 1/0.048 + 1/0.064 = 64.2 tracks per
+um. At 70% usable after power straps and detours that is 45 tracks per um, so
+the channel needs 1,040 / 45 = 23.1 um, and we use 24 um. A 1.08 um halo on
+each macro leaves 21.8 um of rows (1,835 um2) for the write queue and read
+register, about 1,560 flops or 570 um2.
+
+The band height comes from horizontal tracks. East of the first channel the
+band carries the write bus with the forward copy (about 546 nets), the read bus
+of the first bank column (516) and control (about 200), 1,260 nets in all. M4
+and M6 give 1/0.048 + 1/0.064 = 36.5 tracks per um, 2,144 tracks over 58.80 um,
+so the band uses 59% of its raw horizontal tracks. The read data of the two
+banks of a column are muxed at the band, and one 512-bit bus continues east,
+so the band never carries four read buses.
+
+Pins
+~~~~
+
+Pin counts come from the port widths in the interface specification, section
+Ports. Spans are on the die edge, less 2 um at each corner and the keep-out's
+35 um. The west edge has 611 inputs and 2 outputs. The east edge has 611 beat
+and header outputs, credit and active, 16 bits of ``cpl_out_pw_seq`` and 34
+query pins. The south edge has 2 core clock and reset pins, 36 ring, 5 TAP and
+66 scan pins.
+
+===== ================================= ===== ======== ======================== ==========
+edge  ports                             pins  layers   pitch per layer (um)     span (um)
+===== ================================= ===== ======== ======================== ==========
+west  ``cpl_in_*``                      613   M4, M6   0.576 (12 and 9 tracks)  177 of 227
+east  ``cpl_out_*``                     663   M4, M6   0.480 M4, 0.512 M6       170 of 192
+north ``rd_req_*``, ``sub_req_*``       260   M5, M7   0.240 M5, 0.256 M7       33 of 36
+south clock, reset, ring, TAP, scan     109   M5, M7   0.480 M5, 0.512 M7       groups
+===== ================================= ===== ======== ======================== ==========
+
+Pins alternate between the two layers, which halves the density on each. On
+M4 alone at six tracks the east pins would fill 191 of the 192 um stretch. The
+north pins sit over the west band above the splitter. On the south edge the
+ring, TAP, ``scan_en``, ``test_mode`` and the scan ports of 16 chains (75 pins,
+19 um) are in the west band, ``core_clk`` and ``core_rst_n`` in the middle
+over the backs of the bank pairs, and the scan ports of the other 16 chains
+(32 pins, 8 um of the 23 um) between the south macro row and the keep-out.
+
+The keep-out, the 35 x 35 um square at the south-east die corner, is a
+placement and routing blockage on every layer that no power strap crosses. It
+takes 35 um from the east and south edges, where no pin lies, and the bump over
+it feeds only the monitor.
+
+Clocks and resets
+-----------------
+
+============ ===================== ============ ============================
+clock        func period           shift period relation
+============ ===================== ============ ============================
+``core_clk`` 888.8 ps (1.125 GHz)  10 ns        functional ports, MBIST
+``ring_clk`` 5 ns                  10 ns        asynchronous to the core
+``tap_tck``  10 ns                 10 ns        asynchronous to the core
+============ ===================== ============ ============================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock in both
+modes. ``tap_tdo`` is launched on the falling edge of ``tap_tck``.
+
+Each reset is asserted asynchronously and released through a two-stage
+``cplt_reset_sync`` on its own clock, which must be running. Core flops behind
+the synchronizer use synchronous reset, because the kit has no scan flop with
+an asynchronous reset. The synchronized core reset is an ordinary timed path
+at 888.8 ps, buffered as a tree to every core flop. ``test_mode`` holds the
+synchronizer outputs inactive. ``tap_trst_n`` resets the TAP state machine and
+instruction register directly (DFFASRHQNx1), so the TAP resets with ``tap_tck``
+stopped. Each reset input reaches its synchronizer within one period of its
+clock, a maximum-delay constraint with a written reason.
+
+The minimum reset lengths in the interface specification, section Resets,
+follow from the slowest clock that each handshake involves. The core and ring
+resets last four ``ring_clk`` cycles (20 ns), so the far side of the
+configuration and status handshakes sees the reset through its two-stage
+synchronizer and one more cycle. That is more than 22 core cycles, well beyond
+the two release stages and the eight-cycle pipeline that a core reset clears.
+The TAP reset lasts one ``tap_tck`` period (10 ns), and the core sees the BIST
+request fall within three core cycles (2.7 ns).
+
+============================= ===========================================================
+crossing                      scheme
+============================= ===========================================================
+ring to core, CONFIG copy     request and acknowledge, data held by the ring
+core to ring, status          free-running request and acknowledge, data held by the core
+TAP to core, BIST request     level through a two-stage ``cplt_sync``
+core to TAP, BIST status      free-running request and acknowledge, data held by the core
+============================= ===========================================================
+
+Every path from one clock to another is bounded by a maximum delay of one core
+period with clock latency ignored, and has no hold check, so held data settle
+before the synchronized request samples them. We declare no clock groups, so a
+crossing that nobody planned shows up as a timing failure. The functional
+ports are all synchronous to ``core_clk``.
+
+Clock tree
+~~~~~~~~~~
+
+The ``core_clk`` pin sits in the middle of the south edge, over the backs of
+the bank pairs. The trunk runs 84 um north on M5 to M7 over the macros to the
+root buffer at the centre of the central band. The 14 macro clock pins (one
+on each SRAM, ``rclk`` and ``wclk`` on each register file) are sinks of the same
+tree and are balanced with the registers, with no insertion offset. A macro
+clock pin is 25 fF, about 50 flop clock pins, so each gets its own buffer.
+
+Our clock check holds the tree to a global skew of at most 50 ps, an
+insertion delay of at most 400 ps at the slow corner, and port registers within
+25 ps of the mean arrival. The ring and TAP trees are local to the south-west.
+
+Registers with an enable are clock gated through ``cplt_clock_gate``: the FIFO
+entries, the write queue entries, the staging lines, the per-tag and
+per-parent state in groups of 16, and the macro port registers. ``scan_en``
+drives each gate's test enable, so every gated flop shifts.
+
+Port budgets
+------------
+
+Each outside delay is measured against the mean clock arrival at the block's
+registers. What remains of the period after the 27 ps uncertainty covers the
+register and the wire between pin and register, which OCV derates by 5%. The
+register terms are read from the slow-corner Liberty for SDFHx1 at 40 ps clock
+slew and 5.76 fF (clock to QN 94 ps, setup 25 ps).
+
+====================================== ===== ======== ======== ======== ========
+interface                              edge  period   outside  inside   left
+                                             (ps)     (ps)     (ps)     (ps)
+====================================== ===== ======== ======== ======== ========
+completion ingress inputs              west  888.8    445      416.8    392
+ingress credit and active              west  888.8    445      416.8    323
+requests in, ``sub_req_ready``         north 888.8    400      461.8    437
+``rd_req_ready``, sub-requests out     north 888.8    400      461.8    368
+egress credit, ``pw_seq``, answer      east  888.8    355      506.8    482
+egress beat and query outputs          east  888.8    355      506.8    413
+ring inputs                            south 5,000    2,000    2,973    2,948
+ring outputs                           south 5,000    2,000    2,973    2,879
+``tap_tms``, ``tap_tdi``               south 10,000   4,000    5,973    5,948
+``tap_tdo``, falling-edge launch       south 5,000    4,000    973      879
+every port in shift                    all   10,000   4,000    5,973    5,879
+====================================== ===== ======== ======== ======== ========
+
+Every interface is registered at its own edge with no logic between pin and
+register, in a column beside its pins (the north one in the splitter). Ready
+and credit outputs come straight from flops, and ready and credit inputs go
+straight into flops, so the sub-request output ends in a skid buffer. With a
+zero minimum outside delay and 8 ps hold uncertainty, the port registers need
+their own 25 ps skew target.
+
+Head-of-read pipeline
+---------------------
+
+Head-of-read is the first beat of the completion that carries the next bytes
+of a parent read that egress is waiting for. The beat is on the west pins in
+cycle 0 and its data must be on the east pins by cycle 8. Without contention
+(egress idle, credit held, no write pending, query port free) it takes seven.
+
+===== ========================================= ========================== ==============================================
+cycle west band                                 central band               east band
+===== ========================================= ========================== ==============================================
+0     beat on the ``cpl_in`` pins, accepted
+1     input register, dword rotation            context read address
+2     residue merge into a whole line           context data out           requester ID and stamp to the query register
+3     line register, write and forward copy                                query on the pins
+4                                               forward repeater register  answer registered
+5                                                                          head check, egress header with EP
+6                                                                          output mux, east output register loaded
+7                                                                          ``cpl_out_valid`` and first beat on the pins
+===== ========================================= ========================== ==============================================
+
+Cycle 8 is the spare. The query in cycle 3 is made for every arriving
+completion whose parent has relaxed ordering clear, before the head check
+knows whether it is needed, and its answer is dropped in cycle 5 if the line is
+not the parent's next. The stamp is sampled two cycles after the first beat was
+accepted, which only adds waiting. The egress completion's lines are fixed in
+cycle 3 (present lines and the rest of the streaming ingress completion, up to
+the MPS boundary), and the stamp covers all of them. The query port takes one
+query a cycle. When an arriving completion and a release from the buffer both
+ask, they alternate. With a fixed priority for arrivals, a steady stream of
+single-beat completions that cut through would keep a parent waiting in the
+buffer from ever being queried. Beats behind the head follow it at one a
+cycle.
+
+Tag loop
+--------
+
+The free map is one 256-bit register with a bit set for each free tag. Each
+cycle a priority encoder picks the lowest free tag, and the next map clears
+that bit when the splitter allocates and ORs in the tags freed by merge. The
+encoder is two levels of 16: an OR of each group of 16 bits, a priority over
+the 16 group bits, and inside each group a priority over its bits, combined
+into a one-hot grant. The allocate enable comes from a splitter flop and never
+from ``sub_req_ready`` in the same cycle. Frees arrive as a registered mask, and
+the binary index of the grant is encoded off the loop.
+
+The loop runs through the group OR (three stages), the group priority (three),
+the grant (one), and the clear and OR of frees (two). Stage delays are read
+from the slow-corner LVT Liberty for x1 cells at 60 ps input slew and 5.76 fF:
+NAND3x1 61 ps, NAND2x1 56 ps, OAI21x1 51 ps, AOI21x1 51 ps, INVx1 51 ps, NOR3x1
+50 ps and NOR2x1 49 ps. The stage count and the wire are estimates.
+
+============================================ ======= =====================================
+term                                         ps      source
+============================================ ======= =====================================
+SDFHx1 clock to QN                           94      Liberty, 40 ps clock slew, 5.76 fF
+nine stages at about 52 ps                   468     Liberty values, count estimated
+wire inside the pool                         30      estimate
+data path                                    592
+OCV, 5% late on the data path                30
+SDFHx1 setup                                 26      Liberty, 60 ps data and clock slew
+setup uncertainty                            27      specification
+skew and clock OCV between the flops         30      estimate
+total                                        705
+slack against 888.8 ps                       184     estimate
+============================================ ======= =====================================
+
+The scan flop costs about 16 ps against DFFHQNx1 (setup 25.9 against 12.0 ps,
+clock to QN 94.3 against 92.6 ps), and the loop keeps a fifth of the period.
+
+Throughput
+----------
+
+A tag is held from allocation until its last line has left at egress, which
+is the round trip R (sub-request on the north pins to its first completion
+beat on the west pins) plus about 20 cycles inside the block (estimate). A
+parent is held until its last tag is free. One beat a cycle holds while the
+beats that the tags, or the parents, keep in flight cover R + 20 cycles.
+
+=============================== ====== ====== ========================= ===============
+workload (MPS 256)              tags a beats  beats per R + 20          full rate while
+                                read   a read                           R is at most
+=============================== ====== ====== ========================= ===============
+4 KB, line-aligned, MRRS 256    16     64     1,024 (tags)              1,004
+4 KB, unaligned, MRRS 256       17     65     979 (tags)                959
+256 B, line-aligned             1      4      512 (128 parents)         492
+256 B, unaligned                2      5      640 (128 parents)         620
+64 B, line-aligned              1      1      128 (parents), at most    never
+                                              0.5 a cycle
+=============================== ====== ====== ========================= ===============
+
+The sustained workload (the first row) keeps 256 x 4 = 1,024 beats in flight
+with 16 parents open, 1,024 / 1,020 beats a cycle at R = 1,000. An unaligned
+start costs one more tag a read. A 64-byte read takes a splitter write and a
+merge read of the single-port parent table, so such reads reach half a beat a
+cycle up to R = 236 and 128 / (R + 20) beyond.
+
+The ceiling scales as 4 x NUM_TAGS beats per R + 20.
+
+======== =============== ================ ==================
+NUM_TAGS beats in flight full rate while  rate at R = 1,000
+                         R at most
+======== =============== ================ ==================
+192      768             748              75.3%
+208      832             812              81.6%
+224      896             876              87.8%
+240      960             940              94.1%
+256      1,024           1,004            100%
+======== =============== ================ ==================
+
+NUM_TAGS is a multiple of 16 between 192 and 256, so the encoder groups stay
+whole. It is set after the first synthesis to the value whose cell count comes
+nearest 48,000, and the macros do not change with it. The first synthesis at
+NUM_TAGS 256 counted [count] cells in run [run]. The measured throughput times
+256 / NUM_TAGS must stay at or above the specification's 99%.
+
+Floorplan
+---------
+
+========================= =============== ============== ===========
+object                    x (um)          y (um)         orientation
+========================= =============== ============== ===========
+bank 0 lo, bank 0 hi      36.00, 93.25    142.80         MY, R0
+bank 1 lo, bank 1 hi      126.50, 183.75  142.80         MY, R0
+bank 2 lo, bank 2 hi      36.00, 93.25    0.00           MY, R0
+bank 3 lo, bank 3 hi      126.50, 183.75  0.00           MY, R0
+context 0, context 1      38.00, 56.36    97.20          MY, R0
+parent lo, parent hi      219.16          203.04, 181.44 MY
+========================= =============== ============== ===========
+
+Coordinates are lower-left corners relative to the core, snapped to the site
+and row grid by the floorplan script, which finds each macro by its instance
+name. Banks 0 and 1 are flush with the north edge, banks 2 and 3 with the south
+edge. In each bank the lo macro (MY) faces east and the hi macro (R0) faces
+west onto the bank's 24 um channel. The two pairs stand back to back with no
+rows between them. The south row ends 23 um west of the keep-out.
+
+The context register files sit at the west end of the central band, facing
+each other across a 10 um channel that holds their port registers and the ties
+of their write masks. Further east the band carries both 512-bit buses, and a
+33.6 um tall macro would block M4 over more than half of it. Where they stand,
+the band carries only the write bus and control (about 700 nets) against 1,011
+usable tracks, and their data still reach the east band in the cycle after the
+read (218 ps access and about 180 um of buffered wire). In the middle of the
+band they would leave 1,444 raw tracks for 1,260 nets (87%). The parent table
+macros are stacked in the north part of the east band, facing east towards
+merge, and the splitter writes them over the north macro row on M6.
+
+The units take these regions:
+
+- west band (x 0 to 36 um): ingress, the splitter in the north part, the ring
+  node and TAP at the south end
+- bank channels: write queues and read registers, and the read mux of each
+  column where the channel meets the band
+- central band (x 36 to 217, y 84 to 142.8 um): context register files, tag
+  pool, forward repeater register, MBIST
+- east band (x 217 to 273 um): merge, parent table, staging, query register,
+  egress port registers
+
+Signals are routed on M1 to M7, with the router starting at M2. M8 and M9 carry
+only the power grid. Over the macros only M5 to M7 are free, and the splitter
+to parent table bus, the scan chains and the clock trunk use them.
+
+Power grid and IR
+-----------------
+
+The supply comes from the bump array overhead at 50 um pitch, VDD and VSS
+alternating in both directions. We assume that one bump sits at the centre of
+the keep-out, which puts columns at die x = 9.84, 59.84, 109.84, 159.84,
+209.84 and 259.84 um and rows at y = 17.5, 67.5, 117.5, 167.5 and 217.5 um. Of
+the 30 sites 29 are sources. Counting columns and rows from the south-west, a
+site is VDD when their sum is even, so the monitor's bump would have been VSS
+and VSS has 14 sources against 15. The budget uses 14 for both rails, because
+the chip may place the array in the other phase. Integration must keep this
+alignment.
+
+- M9 straps run under each bump column, a VDD and a VSS strap side by side,
+  each picking up the bumps of its rail.
+- M8 straps run under each bump row in the same way, and between the rows.
+- A lower mesh of M7, M6 and M5 straps reaches the M2 and M1 follow-pins on
+  every row.
+- Over the macros, M5 straps drop to the macros' M4 supply pins.
+- The straps of the east band are wider, because the east column has four
+  sources for the densest region.
+- Every strap stops at the keep-out.
+
+The IR run places a source at every M9 node under the pad footprint of each
+bump of the rail, and none at the monitor's bump. Strap widths and pitches are
+set in the grid script and checked by that run at the stated macro power.
+
+For IR each ``fakeram7_256x256`` counts at 4 mW and each small macro at 1.5 mW,
+in place of their Liberty. The kit's macro Liberty charges 1.345 pJ on each
+clock edge, 2.69 pJ a cycle or 3.0 mW a clock pin at 1.125 GHz. Sign-off
+therefore reads run-time copies of it without power groups, made by the flow
+outside the repository. Peak power is the sustained workload at the slow
+corner. Note that at full rate one bank is written and one read each cycle, so
+eight large macros at 4 mW is a conservative figure.
+
+========================================= ========= =========
+item                                      low (mW)  high (mW)
+========================================= ========= =========
+eight ``fakeram7_256x256`` at 4 mW        32        32
+two ``fakeram7_128x64`` at 1.5 mW         3         3
+two ``fakeregfile_128x64`` at 1.5 mW      3         3
+logic and clock tree (estimate)           60        120
+peak                                      98        158
+1.25 x peak                               123       198
+========================================= ========= =========
+
+Over 273.02 x 226.80 um (0.0619 mm2) the peak is 1.6 to 2.6 W/mm2, about 2 W/mm2
+at the middle of the logic estimate. The limit is 3% of 0.63 V at 1.25 times
+peak, 18.9 mV. Static drop is linear in current, so at peak the drop must stay
+within 18.9 / 1.25 = 15.1 mV per rail, the specification's 2.4%. The peak
+current is 98 / 0.63 = 156 mA to 158 / 0.63 = 251 mA, so each of 14 bumps of a
+rail carries 11 to 18 mA (14 to 22 mA at 1.25 times peak). Inside the array
+the farthest point from a bump of one rail is a bump of the other, 50 um away.
+
+======================================== ==========
+part of the path (estimate)              mV at peak
+======================================== ==========
+pad footprint and M9 straps              3
+M9 to M8 vias and M8 straps              3
+M7 to M5 mesh, macro M5 straps           5
+M2 and M1 follow-pins to the cell        4
+total, against 15.1 mV                   15
+======================================== ==========
+
+Test
+----
+
+The block has full scan in 32 chains that never mix clock domains. The ring
+and TAP have one chain each and the core 30, which holds 667 flops a chain at
+the first estimate and about 975 at the per-unit count, against at most 1,000.
+A core above 30,000 flops would need more chains, an interface change. Chains
+are stitched by location after the first global placement, none ends on a
+synchronizer's first stage, and the falling-edge ``tap_tdo`` flop is last on
+its chain. Chains in the east half use the south-east scan pins.
+
+Each ``scan_out`` is ANDed with ``scan_en``, so it is low in ``func``.
+``test_mode`` holds the reset synchronizer outputs inactive in shift and
+capture. Every clock gate takes ``scan_en`` on its test enable. Only the 14
+flops with an asynchronous reset stay off the chains: the two stages of each
+of the core, ring and TAP reset synchronizers, and the four state flops and
+four instruction register flops of the TAP.
+
+Memory BIST runs March C- (10 operations a word, about 2,600 cycles with the
+128-word macros alongside the 256-word ones) on all 12 macros at the core clock
+through the wrappers' BIST ports. It is started and read through the TAP
+(the interface specification, section Test access port and memory BIST).
+
+Verification
+------------
+
+The testbench checks against a reference model written from the interface
+specification. Every run checks data byte by byte and the ordering rules, and
+asserts that a completion's beats arrive in consecutive cycles and that no
+write queue overflows.
+
+========== ==============================================================================================
+run        what it covers
+========== ==============================================================================================
+workload   4 KB line-aligned reads, MRRS and MPS 256, R = 1,000, measuring throughput and tag count,
+           and giving the activity for power
+latency    one read into an idle block, measuring head-of-read latency
+rt2000     R = 2,000 against 4 x NUM_TAGS beats per R + 20
+random     every start dword and length, MRRS and MPS 64 to 256, across 4 KB, split and reordered
+           completions, gaps, credits withheld, mixed relaxed ordering
+errors     UR and CA mid-read, late completions after an error free, unexpected tag, generation and
+           excess bytes, poisoned lines, DROPPED saturating
+resets     each reset alone in mid-traffic and all together, at minimum length, from a random start, in
+           each cycle of a crossing, an access in the first cycle after each reset, TAP reset with
+           ``tap_tck`` stopped
+ring       accesses through several hops, CONFIG written in traffic, status refresh
+mbist      March C- through the TAP, a fault injected per macro model, refused start, stop by the
+           request falling
+bankstress 64-byte reads whose lines all map to one bank, write queue full
+pwo        a write one cycle before a completion's first beat, an egress completion over two ingress
+           completions with a write between, a busy answer, lines arriving after the query, the
+           count wrapping
+r64        64-byte reads against the half-beat ceiling
+spare      the first model counterexample that no other run covers
+========== ==============================================================================================
+
+``make model`` runs two small Murphi models outside CI, at the smallest size
+where requests collide. One covers the messages between splitter, fabric,
+ingress, merge and the GPU port, the other the merge pipeline cycle by cycle
+with only the stalls and bypasses stated here. They check ownership of tags
+and parent slots, data, order and deadlock, and each counterexample becomes a
+test.
+
+The sign-off command runs the testbench on the RTL and the netlists with
+coverage and mutants, equivalence, crossings, timing in both modes at both
+corners with 5% OCV, port budgets, electrical rules, placement and routing,
+the power grid and static IR, DRC and LVS. The block is flat, so no timing
+across a hierarchy is needed. Our own scripts cover the rest:
+
+- a scan shift simulation that shifts a pattern through every chain
+- a short four-state simulation in which no control output is unknown after
+  reset
+- the SLVT share, against the specification's 28% of cells
+- the starting utilization, 54% to within one point
+- clock skew and insertion delay against the targets under Clock tree
+- the floorplan check of utilization, keep-out, pin sides, macro orientation,
+  chains and routing layers, on the placed design and the flow's settings
+
+Deviations and decisions
+------------------------
+
+The five-line cut
+   A read of at most MRRS bytes is cut where it would touch a fifth line,
+   which PCIe would not do. It costs one tag on such reads.
+
+Dword-granular reads
+   Addresses are dword-aligned and the byte enables of the original request
+   are not carried. The GPU port trims partial dwords.
+
+Per-beat credits
+   Both completion interfaces count credits in 64-byte beats, not in PCIe
+   header and data credits. Ingress grants 8 after reset and returns one as
+   each beat leaves its FIFO. Egress sends a completion only when it holds a
+   credit for every beat of it.
+
+Generations not reset
+   The 2-bit generation of each slot is held in flops that no reset clears, so
+   a completion from before a timeout or a core reset never matches a new
+   sub-request. They are unknown at power-up. A four-state simulation would
+   carry that into the tag match and the drop counter, so the testbench
+   deposits a random value in each generation flop at time zero, as power-up
+   would.
+
+Parent slot kept until its tags are free
+   After an error completion ends a parent read, its slot stays allocated and
+   marked as ended until the splitter has issued the last piece and every tag
+   issued for the read is free. A late completion of an old tag then finds the
+   ended parent and is dropped, and never lands in a new read on that slot.
+
+Lines fixed at the query
+   An egress completion's lines are fixed in the cycle its posted-write query
+   is sent, and the query's stamp covers all of them. A line whose completion
+   arrives later goes into a later completion with its own query, so no line
+   passes a write accepted after the stamp.
+
+Poison per line
+   Each line has a poison bit in the per-tag state, set from EP of the
+   completion that wrote it and carried with the forward copy. Merge sets EP
+   on every egress completion that carries a poisoned line. The lines are
+   fixed at the query, so EP is known when the header is built in cycle 5.
