@@ -209,7 +209,8 @@ Completion egress
 
 The GPU port grants beat credits with ``cpl_out_credit`` after it sees
 ``cpl_out_active`` high, and starts from zero whenever ``cpl_out_active`` is
-low. The block sends a completion only when it holds a credit for every beat of
+low. The port never holds more than 32 credits granted beyond the beats it has
+received. The block sends a completion only when it holds a credit for every beat of
 it, and sends its beats in consecutive cycles: ``cpl_out_valid`` is high from
 ``cpl_out_sop`` to ``cpl_out_eop`` without a gap.
 
@@ -267,8 +268,9 @@ Errors and late completions
 ---------------------------
 
 A completion with an error status makes its tag fail. Bytes of the parent read
-ahead of the failed tag's first missing byte are released as usual. When the
-release reaches that byte, the block sends one error completion: one beat with
+ahead of the failed sub-request's first byte are released as usual. Data that
+the failed tag received before the error is discarded. When the release reaches
+the failed sub-request's first byte, the block sends one error completion: one beat with
 ``cpl_out_sop`` and ``cpl_out_eop``, ``length`` 0, ``status`` the received
 status, ``byte_count`` the bytes of the read not yet released, ``lower_addr``
 bits 6:0 of the first of them, ``ep`` clear, data don't-care. The error
@@ -278,7 +280,11 @@ tags is dropped without counting.
 
 A failed tag is freed at once, and its generation advances, so a later
 completion for the old wire tag is dropped and counted. A tag of an ended
-parent is freed when no byte is due for it any more (or when it fails too).
+parent is freed when no byte is due for it any more (or when it fails too),
+and its generation does not advance then, because no later completion can be
+due for it. Where several tags of one read fail, the error completion starts at
+the first byte of the earliest failed sub-request and carries that tag's
+status.
 The parent slot is freed only when the splitter has issued the last piece of
 the read and every tag that was issued for the read is free, so a late
 completion of an old tag never lands in a new read on the same slot.
@@ -326,7 +332,8 @@ Configuration and status registers
 The registers live on ``ring_clk``. The core keeps a copy of CONFIG, sent to
 it by a request and acknowledge handshake after every CONFIG write and after
 every core reset. Status reaches the ring the same way, refreshed without
-request about every 16 ``ring_clk`` cycles, so a status read may be that old.
+request, so a status read may be up to 16 ``ring_clk`` cycles old. After a ring
+reset DROPPED and STATUS read 0 until the first refresh arrives.
 
 ======= =========== ====== ======== ====================================================
 address name        access reset    fields
@@ -390,8 +397,9 @@ up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over every word of all
 12 macros at the core clock, and sets done with a fail bit for each macro
 that read a wrong word. If the request rises while BIST may not start, refused
 is set and nothing runs. When the request falls, a run in progress stops and the
-core takes its macros back; done, fail and refused clear. A TAP reset clears
-the request.
+core takes its macros back; done, fail and refused clear. A TAP reset, or the
+TAP entering Test-Logic-Reset, clears the request. Until the request falls the
+macros belong to BIST, also after done, and ``rd_req_ready`` stays low.
 
 === ================================ === ================================
 bit macro                            bit macro
@@ -435,9 +443,14 @@ reset           minimum low time  what a reset of this domain alone does
 The minimum lengths cover the slowest clock that each handshake involves: four
 ``ring_clk`` cycles for the core and ring resets, so that the other side of the
 configuration and status handshakes sees the reset through its two-stage
-synchronizer, and one ``tap_tck`` period for the TAP. The first access after a
-reset ends may come in the first cycle: a ring frame, a TAP shift, or a read
-request (which waits for ``rd_req_ready``).
+synchronizer, and one ``tap_tck`` period for the TAP.
+
+A domain leaves reset on the second rising edge of its own clock after its
+reset pin rises, when the synchronizer releases. The first access may come in
+the next cycle: the ring node takes a word sampled on the third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises, and a read request waits for
+``rd_req_ready``. The TAP state machine leaves reset as soon as ``tap_trst_n``
+rises, so TMS is sampled from the first ``tap_tck`` edge.
 
 Scan
 ----

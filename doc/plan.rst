@@ -546,8 +546,9 @@ and TAP have one chain each and the core 30, which holds 667 flops a chain at
 the first estimate and about 975 at the per-unit count, against at most 1,000.
 A core above 30,000 flops would need more chains, an interface change. Chains
 are stitched by location after the first global placement, none ends on a
-synchronizer's first stage, and the falling-edge ``tap_tdo`` flop is last on
-its chain. Chains in the east half use the south-east scan pins.
+synchronizer's first stage, and the falling-edge ``tap_tdo`` flop is first on
+its chain, because a falling-edge flop behind a rising-edge one would lose the
+bit captured ahead of it. Chains in the east half use the south-east scan pins.
 
 Each ``scan_out`` is ANDed with ``scan_en``, so it is low in ``func``.
 ``test_mode`` holds the reset synchronizer outputs inactive in shift and
