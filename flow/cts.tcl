@@ -1,0 +1,123 @@
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(FLOW_RESULTS)/3_place.odb
+source $::env(FLOW_DIR)/constraints.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# MACRO CLOCK PINS
+# The macros' clock pins leave the net while the tree is built, since the tree builder would give them a tree of their
+# own that runs well ahead of the registers. Each then gets a buffer of its own beside the nearest leaf buffer of the
+# register tree, driven from the same net, so that it is clocked with the registers.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin $::env(MACRO_CLOCK_PINS) {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend macro_clocks [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
+# TREES
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
+    -balance_levels {*}$::env(CTS_ARGS)
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Buffers of the tree below a net, not behind clock gates, whose outputs reach flop clock pins.
+proc leaf_buffers {net} {
+    set leaves {}
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+                set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+                if {[[$inst getMaster] isBlock] || [llength $inputs] != 1 || [llength $outputs] != 1} continue
+                set out_net [[lindex $outputs 0] getNet]
+                if {$out_net eq "NULL"} continue
+                foreach sink [$out_net getITerms] {
+                    if {[$sink isInputSignal] && [[$sink getInst] findITerm SI] ne "NULL"} {
+                        lappend leaves $inst
+                        break
+                    }
+                }
+                lappend next $out_net
+            }
+        }
+        set frontier $next
+    }
+    return $leaves
+}
+
+set buffer_master [$db findMaster $::env(CTS_MACRO_BUFFER)]
+set index 0
+foreach entry $macro_clocks {
+    lassign $entry iterm net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set best 1e30
+    foreach leaf [leaf_buffers $net] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    if {$nearest eq ""} {
+        $iterm connect $net
+        continue
+    }
+    set input [lindex [lmap term [$nearest getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    set buffer [odb::dbInst_create $block $buffer_master "clock_macro_buffer_$index"]
+    set out_net [odb::dbNet_create $block "clock_macro_net_$index"]
+    $out_net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $out_net
+    $iterm connect $out_net
+    $buffer setLocation {*}[$nearest getLocation]
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+puts "Clock tree: $index macro clock pins hung on the register tree"
+detailed_placement
+
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
+# REPAIR
+# Port budgets count from the tree's mean arrival, so the constraints are read again now that it stands.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/constraints.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# The platform bars the HB delay cells with the fractional drives. Hold repair takes them, since each macro data pin
+# needs about 50 ps.
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_CELLS)
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+set stage 4_cts
+set timed 1
+source $::env(FLOW_DIR)/report.tcl
+report_clock_skew -digits 1 > $::env(FLOW_REPORTS)/4_cts.skew.rpt
+write_db $::env(FLOW_RESULTS)/4_cts.odb

@@ -1,0 +1,125 @@
+# DESIGN
+export DESIGN ?= cplt
+export THREADS ?= 8
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export BUILD_DIR ?= $(PROJECT_DIR)/build
+export FLOW_RESULTS := $(BUILD_DIR)/flow
+export FLOW_REPORTS := $(FLOW_RESULTS)/reports
+
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+endif
+export RTL_FILES
+export SDC_FUNC ?= $(PROJECT_DIR)/constraints/cplt_func.sdc
+export SDC_SHIFT ?= $(PROJECT_DIR)/constraints/cplt_shift.sdc
+export SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# PLATFORM
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACROS := fakeram7_256x256 fakeram7_128x64 fakeregfile_128x64
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+export MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export SETRC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SITE := asap7sc7p5t
+
+# Flops and clock gates come from LVT alone; SLVT adds only combinational cells.
+corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
+	$(foreach group,INVBUF_LVT_$(1)_nldm_220122 SIMPLE_LVT_$(1)_nldm_211120 AO_LVT_$(1)_nldm_211120 OA_LVT_$(1)_nldm_211120 \
+		INVBUF_SLVT_$(1)_nldm_220122 SIMPLE_SLVT_$(1)_nldm_211120 AO_SLVT_$(1)_nldm_211120 OA_SLVT_$(1)_nldm_211120,\
+		$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+export SLOW_LIBS := $(call corner_libs,SS)
+export FAST_LIBS := $(call corner_libs,FF)
+
+# The platform bars the fractional-drive cells for congestion. DFFHQx4 and DFFLQx4 have no scan twin.
+export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# SYNTHESIS
+export SYNTH_EFFORT ?= medium
+
+# FLOORPLAN
+export CORE_UTILIZATION ?= 54
+export CORE_ASPECT ?= 1.2
+export CORE_MARGIN ?= 2.16
+export CORE_WIDTH ?=
+export CORE_HEIGHT ?=
+export KEEPOUT_SIZE ?= 35
+export SCAN_TWINS ?= DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+export BANK_MACROS ?= u_buffer/u_bank0_lo u_buffer/u_bank0_hi u_buffer/u_bank1_lo u_buffer/u_bank1_hi \
+	u_buffer/u_bank2_lo u_buffer/u_bank2_hi u_buffer/u_bank3_lo u_buffer/u_bank3_hi
+export CONTEXT_MACROS ?= u_context/u_context_0 u_context/u_context_1
+export PARENT_MACROS ?= u_parent_table/u_parent_lo u_parent_table/u_parent_hi
+export BANK_CHANNEL ?= 24
+export WEST_BAND ?= 36
+export CONTEXT_WEST ?= 38
+export CONTEXT_CHANNEL ?= 10
+export PARENT_GAP ?= 2.16
+export MIN_ROW_GAP ?= 14
+export MACRO_HALO ?= 1.08
+export TAP_CELL ?= TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE ?= 25
+
+# PINS
+export PINS_WEST ?= cpl_in_*
+export PINS_EAST ?= cpl_out_*
+export PINS_NORTH ?= rd_req_* sub_req_*
+export PINS_SOUTH_MIDDLE ?= core_clk core_rst_n
+export PIN_LAYERS_HORIZONTAL ?= M4 M6
+export PIN_LAYERS_VERTICAL ?= M5 M7
+export PIN_CORNER_GAP ?= 2
+export PIN_TRACKS_WEST ?= 12 9
+export PIN_TRACKS_EAST ?= 10 8
+export PIN_TRACKS_NORTH ?= 5 4
+export PIN_TRACKS_SOUTH ?= 10 8
+
+# POWER GRID
+export BUMP_PITCH ?= 50
+export BUMP_PAD ?= 16
+export RAIL_LAYER ?= M1
+export MESH_LAYERS ?= M2 M5 M6 M7
+export STRAP_M5_WIDTH ?= 0.216
+export STRAP_M5_PITCH ?= 10.8
+export STRAP_M6_WIDTH ?= 0.288
+export STRAP_M6_PITCH ?= 10.8
+export STRAP_M7_WIDTH ?= 0.544
+export STRAP_M7_PITCH ?= 10.0
+export STRAP_M8_WIDTH ?= 1.6
+export STRAP_M9_WIDTH ?= 3.2
+export STRAP_M9_WIDTH_EAST ?= 4.8
+export STRAP_TOP_SPACING ?= 2.0
+export MACRO_STRAP_WIDTH ?= 0.312
+export MACRO_STRAP_PITCH ?= 4.8
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.62
+export SCAN_CHAINS ?= 32
+export SCAN_CHAIN_MAX ?= 1000
+export SCAN_AND_CELL ?= AND2x2_ASAP7_75t_L
+export SCAN_OFF_CHAIN_CELLS ?= DFFASRHQNx1_ASAP7_75t_L
+export SETUP_MARGIN ?= 0
+
+# CLOCK TREE
+export CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_L
+export CTS_MACRO_BUFFER ?= BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_PINS ?= clk wclk rclk
+export CTS_WIRE_LAYER ?= M5
+export CTS_MAX_SKEW ?= 30
+export HOLD_MARGIN ?= 5
+export HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export HOLD_BUFFER_PERCENT ?= 40
+
+# ROUTING
+export SIGNAL_LAYERS ?= M2-M7
+export CLOCK_LAYERS ?= M4-M7
+export ROUTE_ITERATIONS ?= 64
+export ROUTE_PASSES ?= 3
+# Each threshold's implant needs fillers of its own.
+export FILL_CELLS ?= $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+	DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
