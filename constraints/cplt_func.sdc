@@ -1,0 +1,111 @@
+# CLOCKS
+create_clock -name core_clk -period 888.8 [get_ports core_clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+create_clock -name tap_tck -period 10000 [get_ports tap_tck]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Scan shift is off in functional mode, so every scan flop takes its D input.
+set_case_analysis 0 [get_ports scan_en]
+# The reset synchronizers drive the domain resets in functional mode.
+set_case_analysis 0 [get_ports test_mode]
+# The chain inputs are tied low outside scan, as the functional netlist comparison holds them.
+set_case_analysis 0 [get_ports scan_in*]
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM and register file views are typical only, so their arcs take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_128x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_128x64 */fakeregfile_128x64}]
+
+source /opt/signoff/sdc.tcl
+
+# CORE_CLK PORTS
+set core [at_mean_arrival core_clk]
+
+# read requests and sub-requests, north edge
+set north_in [get_ports {rd_req_valid rd_req_hdr* sub_req_ready}]
+set north_out [get_ports {rd_req_ready sub_req_valid sub_req_hdr*}]
+set_input_delay {*}$core -max 400 $north_in
+set_input_delay {*}$core -min 0 $north_in
+set_output_delay {*}$core -max 400 $north_out
+set_output_delay {*}$core -min 0 $north_out
+
+# completion ingress, west edge
+set west_in [get_ports {cpl_in_valid cpl_in_sop cpl_in_eop cpl_in_hdr* cpl_in_data*}]
+set west_out [get_ports {cpl_in_credit cpl_in_active}]
+set_input_delay {*}$core -max 445 $west_in
+set_input_delay {*}$core -min 0 $west_in
+set_output_delay {*}$core -max 445 $west_out
+set_output_delay {*}$core -min 0 $west_out
+
+# completion egress, east edge
+set east_in [get_ports {cpl_out_credit cpl_out_pw_seq* cpl_out_pw_query_busy}]
+set east_out [get_ports {cpl_out_valid cpl_out_sop cpl_out_eop cpl_out_hdr* cpl_out_data* cpl_out_active cpl_out_pw_query_valid cpl_out_pw_query_rid* cpl_out_pw_query_seq*}]
+set_input_delay {*}$core -max 355 $east_in
+set_input_delay {*}$core -min 0 $east_in
+set_output_delay {*}$core -max 355 $east_out
+set_output_delay {*}$core -min 0 $east_out
+
+# RING_CLK PORTS
+set ring [at_mean_arrival ring_clk]
+set ring_in [get_ports {ring_in_valid ring_in_data*}]
+set ring_out [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring -max 2000 $ring_in
+set_input_delay {*}$ring -min 0 $ring_in
+set_output_delay {*}$ring -max 2000 $ring_out
+set_output_delay {*}$ring -min 0 $ring_out
+
+# TAP_TCK PORTS
+# tap_tdo is launched on the falling edge and taken on the next rising edge, so it has half a period less the budget.
+set tap [at_mean_arrival tap_tck]
+set tap_in [get_ports {tap_tms tap_tdi}]
+set_input_delay {*}$tap -max 4000 $tap_in
+set_input_delay {*}$tap -min 0 $tap_in
+set_output_delay {*}$tap -max 4000 [get_ports tap_tdo]
+set_output_delay {*}$tap -min 0 [get_ports tap_tdo]
+
+# RESETS
+# core_rst_n is asynchronous and reaches only the core reset synchronizer, whose two stages take its release. The bound keeps its wire within one core period.
+set_max_delay -ignore_clock_latency 888.8 -from [get_ports core_rst_n]
+# An asynchronous reset has no clock edge to hold against.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# ring_rst_n is asynchronous and reaches only the ring reset synchronizer, bounded to one ring period.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n]
+# An asynchronous reset has no clock edge to hold against.
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# tap_trst_n is asynchronous. It clears the TAP controller directly and the rest of the TAP through its reset synchronizer, bounded to one tap_tck period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports tap_trst_n]
+# An asynchronous reset has no clock edge to hold against.
+set_false_path -hold -from [get_ports tap_trst_n]
+
+# CROSSINGS
+# Ring to core: the CONFIG request and the status acknowledge pass two-stage synchronizers, and the CONFIG words are held until acknowledged. One core period settles the words before the synchronized request loads them.
+set_max_delay -ignore_clock_latency 888.8 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# The clocks are asynchronous, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Core to ring: the CONFIG acknowledge, the CONFIG resend request and the status request pass two-stage synchronizers, and the status words are held. Bounded to one core period like the other direction.
+set_max_delay -ignore_clock_latency 888.8 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The clocks are asynchronous, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# TAP to core: the BIST request level and the status acknowledge pass two-stage synchronizers, bounded to one core period.
+set_max_delay -ignore_clock_latency 888.8 -from [get_clocks tap_tck] -to [get_clocks core_clk]
+# The clocks are asynchronous, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks core_clk]
+
+# Core to TAP: the status request passes a two-stage synchronizer and the BIST status words are held, bounded to one core period.
+set_max_delay -ignore_clock_latency 888.8 -from [get_clocks core_clk] -to [get_clocks tap_tck]
+# The clocks are asynchronous, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tap_tck]
