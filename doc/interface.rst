@@ -244,17 +244,19 @@ shows that number on ``cpl_out_pw_seq`` from the next cycle on. Numbers compare
 modulo 2^16: ``a`` is at or below ``b`` when ``(b - a) mod 2^16 < 2^15``. The
 port never holds 2^15 or more undelivered writes.
 
-Each parent keeps a stamp: the newest ``cpl_out_pw_seq`` sampled for the
-completions that it has received, each sample taken no earlier than the cycle
-in which that completion's first beat was accepted.
+Each parent keeps as its stamp the latest ``cpl_out_pw_seq`` sample, taken for
+each completion that it receives no earlier than the cycle in which that
+completion's first beat was accepted. Samples are taken in acceptance order, so
+no comparison between them is made. (Keeping the newest by modular compare
+would be wrong once a parent waits 2^15 or more writes for a slow tag.)
 
 Before a completion whose parent has relaxed ordering clear is released, the
 block raises ``cpl_out_pw_query_valid`` for one cycle with the parent's
 requester ID and a stamp that covers every line that the completion will
 carry. The lines of the completion are fixed in that cycle: a line whose
 completion arrives later goes into a later completion. In the next cycle the
-port answers on ``cpl_out_pw_query_busy``: high if a write to that requester
-with a number at or below the stamp is still undelivered. The block releases
+port answers on ``cpl_out_pw_query_busy``: high when the oldest undelivered
+write to that requester has a number at or below the stamp. The block releases
 the completion only after a low answer, and queries again later after a high
 one. With relaxed ordering set, no query is made.
 
@@ -268,9 +270,12 @@ Errors and late completions
 ---------------------------
 
 A completion with an error status makes its tag fail. Bytes of the parent read
-ahead of the failed sub-request's first byte are released as usual. Data that
-the failed tag received before the error is discarded. When the release reaches
-the failed sub-request's first byte, the block sends one error completion: one beat with
+ahead of the failed sub-request are released as usual. Data that the failed tag
+received before the error and that has not been released yet is discarded. The
+error completion starts at the first byte of the failed sub-request that has
+not been released: at the sub-request's first byte when the release has not
+reached it, or at the release address when lines of it had already left before
+the error arrived. There the block sends one error completion: one beat with
 ``cpl_out_sop`` and ``cpl_out_eop``, ``length`` 0, ``status`` the received
 status, ``byte_count`` the bytes of the read not yet released, ``lower_addr``
 bits 6:0 of the first of them, ``ep`` clear, data don't-care. The error
@@ -282,9 +287,8 @@ A failed tag is freed at once, and its generation advances, so a later
 completion for the old wire tag is dropped and counted. A tag of an ended
 parent is freed when no byte is due for it any more (or when it fails too),
 and its generation does not advance then, because no later completion can be
-due for it. Where several tags of one read fail, the error completion starts at
-the first byte of the earliest failed sub-request and carries that tag's
-status.
+due for it. Where several tags of one read fail, the earliest failed sub-request
+decides where the error completion starts, and its status is sent.
 The parent slot is freed only when the splitter has issued the last piece of
 the read and every tag that was issued for the read is free, so a late
 completion of an old tag never lands in a new read on the same slot.
