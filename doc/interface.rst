@@ -275,7 +275,9 @@ received before the error and that has not been released yet is discarded. The
 error completion starts at the first byte of the failed sub-request that has
 not been released: at the sub-request's first byte when the release has not
 reached it, or at the release address when lines of it had already left before
-the error arrived. There the block sends one error completion: one beat with
+the error arrived. Lines already fixed in a completion whose posted-write query
+was answered clear (or, with relaxed ordering, already committed to egress)
+when the error arrives still leave, and the error completion follows them. There the block sends one error completion: one beat with
 ``cpl_out_sop`` and ``cpl_out_eop``, ``length`` 0, ``status`` the received
 status, ``byte_count`` the bytes of the read not yet released, ``lower_addr``
 bits 6:0 of the first of them, ``ep`` clear, data don't-care. The error

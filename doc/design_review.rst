@@ -1,0 +1,208 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases
+through it, and the completion protocol was then model-checked before its RTL
+was written. The table keeps each failing case, the fix that followed, and
+the run that must show the fix works.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - R1
+     - A completion starting at 0x24 lands on address lanes, so each beat
+       spans two lines. Two bank writes are needed in one cycle, and the
+       second write of a line overwrites bytes already stored, because the
+       macros have no write mask.
+     - serious
+     - Ingress rotates each beat by dwords and merges it with a residue
+       register, so it writes one whole address-aligned line a cycle and
+       flushes the last partial line after ``eop``.
+     - random
+   * - R2
+     - The cut-through decision was made before the posted-write answer and
+       the egress credit were known. A held completion then had its data
+       only in forward registers, and was lost or passed a posted write.
+     - serious
+     - Every line is written to the buffer. The forward copy is sent only if
+       the line is next, its query is clear and a credit is held, and is
+       otherwise dropped and read from the buffer later.
+     - pwo, latency
+   * - R3
+     - Cuts at MRRS-aligned addresses split a 256-byte read at 0x1040 into two
+       tags, halving the beats per tag, and cut reads that need no cut. The
+       throughput claim ignored the limit of 128 open parents.
+     - serious
+     - Reads are cut only over MRRS or at 4 KB, on line boundaries. The one
+       extra cut (a read of at most 256 bytes touching five lines) is a
+       stated deviation, and the ceilings of other workloads are stated.
+     - random, workload, rt2000
+   * - R4
+     - The posted-write count reached the west port one or two cycles late,
+       and a completion built from several ingress completions used the first
+       one's stamp, so a write accepted just before later data could be
+       passed. The 16-bit count could also wrap.
+     - serious
+     - Each parent keeps a stamp sampled at the east edge no earlier than
+       acceptance, covering every line that a completion carries, and numbers
+       compare modulo 2^16 with fewer than 2^15 writes undelivered.
+     - pwo, ``make model``
+   * - R5
+     - Single-line completions that all fall in one bank overflow its
+       two-entry write queue when reads always win, and ingress could not be
+       stopped.
+     - serious
+     - A full queue writes ahead of the read, merge reads ahead into staging,
+       the bank index mixes tag bits, and the stages after the ingress FIFO
+       stall, with credits returned only as beats leave the FIFO.
+     - bankstress, ``make model``
+   * - R6
+     - A late completion for a tag that the switch had timed out, or one sent
+       before a core reset, matched the next sub-request on that tag and
+       delivered wrong data.
+     - serious
+     - The wire tag carries a 2-bit generation that advances on an error free
+       and on every core reset, held in flops that no reset clears. A
+       mismatch is dropped and counted.
+     - errors, resets, ``make model``
+   * - R7
+     - A core reset alone restarted both credit counters while the fabric and
+       the GPU port kept theirs, and put the core's configuration back to
+       defaults while the ring still held the programmed values.
+     - serious
+     - ``cpl_in_active`` and ``cpl_out_active`` are low in reset, partners
+       drop credits and cut packets, credits restart from zero, and the ring
+       sends the configuration again before ``rd_req_ready`` rises.
+     - resets
+   * - R8
+     - With ``tap_tck`` stopped, a TAP reset taken through a synchronizer
+       never reached the TAP, and a random start could launch memory BIST
+       over live macros.
+     - serious
+     - The TAP state machine and instruction register reset asynchronously
+       and stay off the chains. BIST starts only with its enable set through
+       the ring and the block idle.
+     - resets, mbist
+   * - R9
+     - The macro Liberty already charges about 3 mW a clock pin at this rate,
+       so adding the stated 4 mW and 1.5 mW doubled the macro load in the IR
+       analysis.
+     - serious
+     - The stated macro power replaces the Liberty's, and sign-off reads
+       copies of the macro Liberty without power groups.
+     - sign-off power and ir
+   * - R10
+     - The head-of-read count started at the input register, so the spare
+       cycle did not exist at the pins, and the query fields crossed the die
+       in one cycle.
+     - minor
+     - The budget is counted pin to pin, the rotation amount comes from the
+       header, and the context register files sit mid-die. The path ends in
+       cycle 7.
+     - latency
+   * - R11
+     - The single-port parent table takes a splitter write and a merge read
+       for every 64-byte read, so such reads reach half a beat a cycle at
+       short round trips.
+     - minor
+     - None, because the requirements give these macros no second port. The
+       ceiling is stated in the specification.
+     - r64
+   * - R12
+     - Length goes out with the first beat, so merge could not end a
+       completion early once it had started on lines that had not arrived.
+     - minor
+     - The fabric sends a completion's beats back to back (asserted), and
+       merge includes only lines present or in a completion already
+       streaming.
+     - random
+   * - C1
+     - A 1 KB read on tags 10 to 13 ends with UR on tag 10. Its parent slot
+       is freed and taken by a new read while tags 11 to 13 are outstanding,
+       and tag 11's data then arrives at the new read's release point and
+       goes to the GPU.
+     - serious
+     - The parent slot stays allocated and marked ended until the splitter
+       has finished with the read and every tag issued for it is free.
+     - errors, ``make model``
+   * - C2
+     - Lines 0 and 1 are queried clear but egress is busy. A posted write is
+       then accepted, lines 2 and 3 arrive, and the completion goes out with
+       all four lines on the earlier answer, ahead of the write.
+     - serious
+     - A completion's lines are fixed when its query is made, with a stamp
+       that covers them. Later lines go into the next completion.
+     - pwo, ``make model``
+   * - C3
+     - A completer returns a successful completion with EP set. No unit keeps
+       the bit, merge builds a fresh header, and the GPU receives corrupt
+       data as good.
+     - serious
+     - Ingress marks the lines of a completion with EP as poisoned, the mark
+       travels with the forward copy, and every egress completion holding a
+       poisoned line has EP set.
+     - errors
+   * - M1
+     - A tag receives line 0 and then fails with UR. The plan both released
+       the bytes ahead of the failure and freed the failed tag at once, so
+       line 0 sat in a slot that could be reissued. Discarding line 0
+       instead loses it from a completion whose query has already come back
+       clear.
+     - serious
+     - The failed tag's lines that have not left are discarded, and the error
+       completion starts at the first unreleased byte of its sub-request.
+       Lines already fixed in a completion queried clear leave first, and the
+       tag is held until they have.
+     - errors, ``make model``
+   * - M2
+     - A parent's first line is stamped s, 2^15 writes then go by, and a
+       write is held when its second line arrives. Keeping the newer of two
+       stamps by modular compare keeps s, and the query misses the write.
+     - serious
+     - The stamp is the latest sample. Samples are taken in acceptance order,
+       so no compare is needed, and a stale stamp only delays a completion.
+     - pwo, ``make model``
+   * - M3
+     - A line's present bit was set as its write left the line register. The
+       buffer path then read the line while its forward copy was still on the
+       way to the head check, and the line left twice.
+     - serious
+     - The buffer path takes a line only after its forward copy has been
+       sent or dropped at the head check.
+     - bankstress, latency, ``make model``
+   * - M4
+     - The forward path and the buffer path both need the single posted-write
+       query port, and the plan did not say which goes first.
+     - minor
+     - The forward path queries each line as it leaves the line register,
+       because its timing is fixed, and the buffer path queries only in a
+       cycle without a forward query.
+     - pwo, latency, ``make model``
+   * - M5
+     - A merge read of a line still in the write queue returned the bank's
+       older contents while other reads kept the bank busy.
+     - serious
+     - A read of a queued line is served from the newest queue entry, as the
+       plan states.
+     - bankstress, ``make model``
+   * - M6
+     - A port holding 2^15 + 1 undelivered writes makes its oldest write
+       compare as above a stamp that is 2^15 newer.
+     - minor
+     - None needed. The check holds with 2^15 undelivered writes, and the
+       specification already limits the port to fewer.
+     - ``make model``
+   * - M7
+     - With a full write queue writing first, one line a cycle never
+       overflows the queue, so the line register stall never prevents an
+       overflow.
+     - minor
+     - None. The stall is kept as planned and costs a cycle only when a queue
+       is full.
+     - bankstress, ``make model``
