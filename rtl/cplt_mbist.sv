@@ -46,7 +46,6 @@ module cplt_mbist (
   // REQUEST FROM THE TAP
   cplt_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
     .d     (bist_request_async),
     .q     (request)
   );
@@ -96,7 +95,6 @@ module cplt_mbist (
   assign next_down      = (next_element == 3'd3) || (next_element == 3'd4);
 
   // ADDRESS AND OPERATION SEQUENCE
-  // A read is followed by the write of the same word, then the address moves on.
   always_ff @(posedge clk) begin
     if (!rst_n || !request) begin
       element   <= 3'd0;

@@ -41,7 +41,7 @@ module cplt_ring_node (
   logic [15:0] access_value;
   logic [15:0] next_word;
   logic        config_write;
-  logic [4:0]  config_reg;
+  logic [4:0]  config_value;
   logic        config_dirty;
   logic        config_wanted_sync;
   logic        config_start;
@@ -70,7 +70,7 @@ module cplt_ring_node (
   always_comb begin
     case (access_addr)
       ADDR_ID:      access_value = BLOCK_ID;
-      ADDR_CONFIG:  access_value = {11'd0, (access_write ? ring_in_data[4:0] : config_reg)};
+      ADDR_CONFIG:  access_value = {11'd0, (access_write ? ring_in_data[4:0] : config_value)};
       ADDR_DROPPED: access_value = status_shadow[20:5];
       ADDR_STATUS:  access_value = {11'd0, status_shadow[4:0]};
       default:      access_value = 16'd0;
@@ -94,11 +94,13 @@ module cplt_ring_node (
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_out_valid <= 1'b0;
-      ring_out_data  <= 16'd0;
     end else begin
       ring_out_valid <= ring_in_valid;
-      ring_out_data  <= next_word;
     end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_out_data <= next_word;
   end
 
   // FRAME TRACKING
@@ -121,13 +123,12 @@ module cplt_ring_node (
   // CONFIG REGISTER
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      config_reg <= CONFIG_RESET;
+      config_value <= CONFIG_RESET;
     end else if (config_write) begin
-      config_reg <= ring_in_data[4:0];
+      config_value <= ring_in_data[4:0];
     end
   end
 
-  // A CONFIG write during a transfer leaves the register dirty, so the new value follows.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       config_dirty <= 1'b0;
@@ -137,18 +138,16 @@ module cplt_ring_node (
   end
 
   // CONFIG TO CORE
-  // The core asks for CONFIG while its copy is invalid. The request is synchronized with reset
-  // value low, so a ring reset alone never overwrites the core's copy with the reset value.
+  // The core asks for CONFIG while its copy is invalid, so a ring reset alone never overwrites a
+  // valid copy with the reset value.
   cplt_sync u_config_wanted_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
     .d     (config_wanted),
     .q     (config_wanted_sync)
   );
 
   cplt_sync u_config_acknowledge_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
     .d     (config_acknowledge),
     .q     (config_acknowledge_sync)
   );
@@ -169,14 +168,13 @@ module cplt_ring_node (
   // still be sampling the word, so the word must stay as it was until the next transfer starts.
   always_ff @(posedge ring_clk) begin
     if (config_start) begin
-      config_held <= config_reg;
+      config_held <= config_value;
     end
   end
 
   // CONFIG COPY IN CORE
   cplt_sync u_config_request_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
     .d     (config_request),
     .q     (config_request_sync)
   );

@@ -22,7 +22,6 @@ module cplt_snapshot #(
   // SOURCE SIDE
   cplt_sync u_acknowledge_sync (
     .clk   (source_clk),
-    .rst_n (source_rst_n),
     .d     (request_sync),
     .q     (acknowledge_sync)
   );
@@ -52,7 +51,6 @@ module cplt_snapshot #(
   // phase. The word is taken one cycle later, while the source still holds it.
   cplt_sync u_request_sync (
     .clk   (dest_clk),
-    .rst_n (dest_rst_n),
     .d     (request),
     .q     (request_sync)
   );

@@ -3,7 +3,6 @@ module cplt_sync #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk,
-  input  logic             rst_n,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
@@ -11,14 +10,11 @@ module cplt_sync #(
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
 
+  // The stages have no reset on purpose. They follow the other domain through a local reset, so a
+  // handshake never sees a false idle partner and never reloads a word the partner is still taking.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage1 <= '0;
-      stage2 <= '0;
-    end else begin
-      stage1 <= d;
-      stage2 <= stage1;
-    end
+    stage1 <= d;
+    stage2 <= stage1;
   end
 
   assign q = stage2;

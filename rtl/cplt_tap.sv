@@ -83,7 +83,6 @@ module cplt_tap (
     endcase
   end
 
-  // tap_trst_n resets the state and the instruction directly, so it acts with tap_tck stopped.
   always_ff @(posedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       state <= TEST_LOGIC_RESET;

@@ -1,0 +1,287 @@
+// Tag free map with its one-cycle allocate loop and the per-tag state in flops.
+module cplt_tag_pool #(
+  parameter int NUM_TAGS = 256
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  // ALLOCATION
+  output logic       tag_available,
+  output logic [7:0] tag_candidate,
+  input  logic       tag_take,
+  input  logic [7:0] issue_tag,
+  output logic [1:0] issue_generation,
+
+  // PIECE INIT AND LINK
+  input  logic       init_valid,
+  input  logic [6:0] init_due,
+  input  logic [1:0] init_last_line,
+  input  logic       init_is_last,
+  input  logic [6:0] init_parent,
+  input  logic       link_valid,
+  input  logic [7:0] link_previous,
+
+  // INGRESS LOOKUP AND UPDATE
+  input  logic [7:0] ingress_tag,
+  output logic       ingress_open,
+  output logic [1:0] ingress_generation,
+  output logic [6:0] ingress_due,
+  output logic [7:0] ingress_next_tag,
+  output logic       ingress_next_valid,
+  output logic       ingress_is_last,
+  input  logic       update_valid,
+  input  logic [7:0] update_tag,
+  input  logic [6:0] update_due,
+  input  logic       update_fail,
+
+  // LINES LEFT IN THE BUFFER
+  input  logic       line_valid,
+  input  logic [7:0] line_tag,
+  input  logic [1:0] line_index,
+  input  logic       line_poisoned,
+
+  // MERGE LOOKUP
+  input  logic [7:0] probe_tag,
+  output logic [3:0] probe_present,
+  output logic [3:0] probe_poisoned,
+  output logic [1:0] probe_last_line,
+  output logic [7:0] probe_next_tag,
+  output logic       probe_next_valid,
+  output logic       probe_is_last,
+
+  // FREES
+  input  logic       free_valid,
+  input  logic [7:0] free_tag,
+  input  logic       ingress_free_valid,
+  input  logic [7:0] ingress_free_tag,
+
+  // SWEEP OF AN ENDED READ
+  input  logic       sweep_start,
+  input  logic [6:0] sweep_parent,
+  output logic       sweep_free_valid,
+  output logic [6:0] sweep_free_parent
+);
+
+  logic [255:0]    free_map;
+  logic [15:0]     group_any;
+  logic [15:0]     group_first;
+  logic [255:0]    grant;
+  logic [3:0]      group_index;
+  logic [3:0]      member_index [16];
+  logic [3:0]      chosen_member;
+  logic [255:0]    freed;
+  logic            started;
+  logic            sweep_active;
+  logic [6:0]      sweep_index;
+  logic [255:0]    sweep_match;
+  logic [255:0]    sweep_grant;
+  logic            sweep_found;
+
+  logic [1:0]      generation [NUM_TAGS];
+  logic [6:0]      due        [NUM_TAGS];
+  logic [3:0]      present    [NUM_TAGS];
+  logic [3:0]      poisoned   [NUM_TAGS];
+  logic [1:0]      last_line  [NUM_TAGS];
+  logic [7:0]      next_tag   [NUM_TAGS];
+  logic [NUM_TAGS-1:0] next_valid;
+  logic [NUM_TAGS-1:0] is_last;
+  logic [6:0]      owner      [NUM_TAGS];
+
+  // LOWEST FREE TAG
+  // Two levels of 16: the group bits pick the group and each group picks its member, so the loop from the map
+  // through the grant back into the map stays about nine gates deep.
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |free_map[16 * g +: 16];
+    end
+  end
+
+  always_comb begin
+    group_first = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group_first    = '0;
+        group_first[g] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      logic [15:0] member_first;
+      member_first    = '0;
+      member_index[g] = '0;
+      for (int m = 15; m >= 0; m--) begin
+        if (free_map[16 * g + m]) begin
+          member_first    = '0;
+          member_first[m] = 1'b1;
+          member_index[g] = 4'(m);
+        end
+      end
+      grant[16 * g +: 16] = member_first & {16{group_first[g]}};
+    end
+  end
+
+  always_comb begin
+    group_index   = '0;
+    chosen_member = '0;
+    for (int g = 0; g < 16; g++) begin
+      if (group_first[g]) begin
+        group_index   = group_index | 4'(g);
+        chosen_member = chosen_member | member_index[g];
+      end
+    end
+  end
+
+  assign tag_available = |group_any;
+  assign tag_candidate = {group_index, chosen_member};
+
+  // FREE MAP
+  always_comb begin
+    freed = sweep_grant;
+    if (free_valid) begin
+      freed[free_tag] = 1'b1;
+    end
+    if (ingress_free_valid) begin
+      freed[ingress_free_tag] = 1'b1;
+    end
+  end
+
+  // SWEEP
+  // When a read ends, its open tags with nothing more due are freed one a cycle; tags still waiting for data are
+  // freed by ingress as their last bytes arrive. A tag freed by another port in the same cycle is left out, so
+  // that the parent's tag count falls once for it.
+  always_comb begin
+    sweep_match = '0;
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      sweep_match[t] = !free_map[t] & (owner[t] == sweep_index) & (due[t] == 7'd0);
+    end
+    if (free_valid) begin
+      sweep_match[free_tag] = 1'b0;
+    end
+    if (ingress_free_valid) begin
+      sweep_match[ingress_free_tag] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    sweep_grant = '0;
+    for (int t = 255; t >= 0; t--) begin
+      if (sweep_match[t]) begin
+        sweep_grant    = '0;
+        sweep_grant[t] = sweep_active;
+      end
+    end
+  end
+
+  assign sweep_found       = |sweep_match;
+  assign sweep_free_valid  = sweep_active & sweep_found;
+  assign sweep_free_parent = sweep_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b0;
+    end else if (sweep_start) begin
+      sweep_active <= 1'b1;
+    end else if (!sweep_found) begin
+      sweep_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_start) begin
+      sweep_index <= sweep_parent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= {{(256 - NUM_TAGS){1'b0}}, {NUM_TAGS{1'b1}}};
+    end else begin
+      free_map <= (free_map & ~(grant & {256{tag_take}})) | freed;
+    end
+  end
+
+  // GENERATIONS
+  // No reset clears them, so a completion sent before a reset cannot match a new sub-request on the slot. Every
+  // generation advances once in the first cycle after a core reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      if (rst_n & (!started | (update_valid & update_fail & (update_tag == 8'(t))))) begin
+        generation[t] <= generation[t] + 2'd1;
+      end
+    end
+  end
+
+  // PER-TAG STATE
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      if (init_valid & (issue_tag == 8'(t))) begin
+        due[t]        <= init_due;
+        last_line[t]  <= init_last_line;
+        is_last[t]    <= init_is_last;
+        owner[t]      <= init_parent;
+        next_valid[t] <= 1'b0;
+        present[t]    <= '0;
+        poisoned[t]   <= '0;
+      end else begin
+        if (update_valid & (update_tag == 8'(t))) begin
+          due[t] <= update_due;
+        end
+        if (line_valid & (line_tag == 8'(t))) begin
+          present[t][line_index]  <= 1'b1;
+          poisoned[t][line_index] <= line_poisoned;
+        end
+        if (link_valid & (link_previous == 8'(t))) begin
+          next_tag[t]   <= issue_tag;
+          next_valid[t] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // LOOKUPS
+  always_comb begin
+    issue_generation   = '0;
+    ingress_open       = 1'b0;
+    ingress_generation = '0;
+    ingress_due        = '0;
+    ingress_next_tag   = '0;
+    ingress_next_valid = 1'b0;
+    ingress_is_last    = 1'b0;
+    probe_present      = '0;
+    probe_poisoned     = '0;
+    probe_last_line    = '0;
+    probe_next_tag     = '0;
+    probe_next_valid   = 1'b0;
+    probe_is_last      = 1'b0;
+    if (32'(issue_tag) < NUM_TAGS) begin
+      issue_generation = generation[issue_tag];
+    end
+    if (32'(ingress_tag) < NUM_TAGS) begin
+      ingress_open       = !free_map[ingress_tag];
+      ingress_generation = generation[ingress_tag];
+      ingress_due        = due[ingress_tag];
+      ingress_next_tag   = next_tag[ingress_tag];
+      ingress_next_valid = next_valid[ingress_tag];
+      ingress_is_last    = is_last[ingress_tag];
+    end
+    if (32'(probe_tag) < NUM_TAGS) begin
+      probe_present    = present[probe_tag];
+      probe_poisoned   = poisoned[probe_tag];
+      probe_last_line  = last_line[probe_tag];
+      probe_next_tag   = next_tag[probe_tag];
+      probe_next_valid = next_valid[probe_tag];
+      probe_is_last    = is_last[probe_tag];
+    end
+  end
+
+endmodule
