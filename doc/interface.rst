@@ -17,10 +17,10 @@ Parameters
 =============== ======= =====================================================
 name            value   meaning
 =============== ======= =====================================================
-NUM_TAGS        256     switch tags, one 256-byte buffer slot each (192 to 256)
+NUM_TAGS        192     switch tags, one 256-byte buffer slot each (192 to 256)
 NUM_PARENTS     128     parent reads open at once
 CREDITS_IN      8       ingress FIFO depth in beats, the credits granted after reset
-SCAN_CHAINS     32      width of ``scan_in`` and ``scan_out``
+SCAN_CHAINS     40      width of ``scan_in`` and ``scan_out``
 =============== ======= =====================================================
 
 Ports
@@ -69,8 +69,8 @@ port                             dir width clock    use
 ``tap_tdo``                      out 1    tap_tck   changes on the falling edge
 ``scan_en``                      in  1              scan shift enable
 ``test_mode``                    in  1              holds the reset synchronizers inactive
-``scan_in``                      in  32   any       chain inputs
-``scan_out``                     out 32   any       chain outputs, 0 while ``scan_en`` is low
+``scan_in``                      in  40   any       chain inputs
+``scan_out``                     out 40   any       chain outputs, 0 while ``scan_en`` is low
 ================================ === ===== ======== ================================================
 
 ``tap_tdo`` is driven low when no data register or instruction register is
@@ -415,7 +415,7 @@ bit macro                            bit macro
 2   bank 1, bits 255:0               8   parent table, bits 63:0
 3   bank 1, bits 511:256             9   parent table, bits 127:64
 4   bank 2, bits 255:0               10  context, tags 0 to 127
-5   bank 2, bits 511:256             11  context, tags 128 to 255
+5   bank 2, bits 511:256             11  context, tags 128 and up
 === ================================ === ================================
 
 A BIST run overwrites the macros, so the buffer, context and parent table hold

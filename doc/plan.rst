@@ -424,8 +424,17 @@ NUM_TAGS beats in flight full rate while  rate at R = 1,000
 NUM_TAGS is a multiple of 16 between 192 and 256, so the encoder groups stay
 whole. It is set after the first synthesis to the value whose cell count comes
 nearest 48,000, and the macros do not change with it. The first synthesis at
-NUM_TAGS 256 counted [count] cells in run [run]. The measured throughput times
-256 / NUM_TAGS must stay at or above the specification's 99%.
+NUM_TAGS 256 counted 132,548 cells with 35,680 flops (run r01 in the run
+table), far above every value in the range, so NUM_TAGS is 192, the value
+nearest 48,000. The measured throughput times 256 / NUM_TAGS must stay at or
+above the specification's 99%.
+
+The estimate of 20,000 flops and 28,000 other cells was low by a factor of
+about 2.7. By module, the tag pool (40,500 cells, 9,500 flops) and the parent
+table (36,700 cells, 9,000 flops) hold most of it, because their per-entry
+state sits in flops with several write sources and read ports, each costing
+about three cells per stored bit. The core outline grows with the cell area
+at the same 54% starting utilization.
 
 Floorplan
 ---------
@@ -541,10 +550,10 @@ total, against 15.1 mV                   15
 Test
 ----
 
-The block has full scan in 32 chains that never mix clock domains. The ring
-and TAP have one chain each and the core 30, which holds 667 flops a chain at
-the first estimate and about 975 at the per-unit count, against at most 1,000.
-A core above 30,000 flops would need more chains, an interface change. Chains
+The block has full scan in 40 chains that never mix clock domains. The ring
+and TAP have one chain each and the core 38. The first synthesis counted
+35,680 flops at 256 tags, which 30 core chains of at most 1,000 flops could
+not hold, so the chain count was raised from the planned 32 to 40. Chains
 are stitched by location after the first global placement, none ends on a
 synchronizer's first stage, and the falling-edge ``tap_tdo`` flop is first on
 its chain, because a falling-edge flop behind a rising-edge one would lose the
