@@ -4,7 +4,7 @@ include tools/tools.mk
 include flow/stages.mk
 -include mk/checks.mk
 -include mk/model.mk
--include mk/sim.mk
+-include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/cplt.toml
 

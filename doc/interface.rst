@@ -401,7 +401,9 @@ value. The request is a level held on ``tap_tck``. While it is high, and
 CONFIG.bist_enable is set and the core is idle, the core runs March C- (w0;
 up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over every word of all
 12 macros at the core clock, and sets done with a fail bit for each macro
-that read a wrong word. If the request rises while BIST may not start, refused
+that read a wrong word. A run is 2,560 accesses (the 128-word macros take part
+in the lower half of each sweep), and done is set at most 2,600 ``core_clk``
+cycles after the request rises. If the request rises while BIST may not start, refused
 is set and nothing runs. When the request falls, a run in progress stops and the
 core takes its macros back; done, fail and refused clear. A TAP reset, or the
 TAP entering Test-Logic-Reset, clears the request. Until the request falls the
@@ -465,5 +467,6 @@ Scan
 own clock. Chains are stitched after placement, so the order of flops on a
 chain is not part of this interface. ``scan_out`` is held low while
 ``scan_en`` is low. ``test_mode`` is high during shift and capture. The flops
-off the chains are the reset synchronizers' and the TAP's state machine and
-instruction register, which have asynchronous resets.
+off the chains are the reset synchronizers', the TAP's state machine and
+instruction register, and the BIST request flop, which ``tap_trst_n`` clears
+asynchronously.
