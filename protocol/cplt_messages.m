@@ -68,12 +68,10 @@ type
     epoch : Epoch;       -- advances on every reuse of the slot, not held by the hardware
     lines : LineCount;
     first_piece : PieceCount;
-    align : 0..MPS_LINES-1;
-    relaxed : boolean;
     cut : LineCount;
     release : LineCount;
     stamp : Seq;
-    fail_line : LineIndex;
+    fail_line : LineCount;
     query : QueryState;
     query_lines : PieceCount;
   end;
@@ -86,7 +84,6 @@ var
   requests : array [TagId] of array [Generation] of Request;
   fifo : Completion;
   fifo_beats : FifoCount;
-  pw_seq : Seq;
   pw_pending : Follow;
   aliased : boolean;
 
@@ -96,10 +93,11 @@ begin
   return (b + SEQ_MOD - a) % SEQ_MOD < SEQ_MOD / 2;
 end;
 
+-- The port's count is held at zero and every stamp is kept relative to it.
 -- The port compares the stamp with its oldest undelivered write.
 function port_busy(stamp : Seq) : boolean;
 begin
-  return pw_pending > 0 & at_or_below((pw_seq + SEQ_MOD + 1 - pw_pending) % SEQ_MOD, stamp);
+  return pw_pending > 0 & at_or_below((SEQ_MOD + 1 - pw_pending) % SEQ_MOD, stamp);
 end;
 
 -- TAG AND PARENT LOOKUP
@@ -113,9 +111,10 @@ begin
   return line < parents[p].lines & exists t : TagId do holds(t, p, line) end;
 end;
 
-function mps_end(p : ParentId; line : Position) : boolean;
+-- reads start on an MPS boundary
+function mps_end(line : Position) : boolean;
 begin
-  return (line + parents[p].align) % MPS_LINES = 0;
+  return line % MPS_LINES = 0;
 end;
 
 -- lines present from the release point, stopping at an MPS boundary
@@ -125,7 +124,7 @@ begin
   count := 0;
   while present(p, parents[p].release + count) & count < MPS_LINES do
     count := count + 1;
-    if mps_end(p, parents[p].release + count) then
+    if mps_end(parents[p].release + count) then
       return count;
     end;
   end;
@@ -174,8 +173,6 @@ begin
     parents[p].epoch := 1 - parents[p].epoch;
     undefine parents[p].lines;
     undefine parents[p].first_piece;
-    undefine parents[p].align;
-    undefine parents[p].relaxed;
     undefine parents[p].cut;
     undefine parents[p].release;
     undefine parents[p].stamp;
@@ -212,7 +209,8 @@ end;
 procedure ingress(c : Completion);
 var t : TagId;
     p : ParentId;
-    failed : LineIndex;
+    committed : Position;
+    failed : LineCount;
 begin
   t := c.tag;
   if !tags[t].busy | (FAULT != 1 & tags[t].generation != c.generation) then
@@ -223,9 +221,7 @@ begin
   p := tags[t].parent;
 
   if c.status = SC then
-    if tags[t].received + c.lines > tags[t].count then
-      return;
-    end;
+    assert tags[t].received + c.lines <= tags[t].count "more data than due for a matching tag";
     if parents[p].state = P_LIVE then
       for j : PieceLine do
         if j < c.lines then
@@ -234,11 +230,11 @@ begin
       end;
       tags[t].received := tags[t].received + c.lines;
       if FAULT = 5 & !isundefined(parents[p].stamp) then
-        if at_or_below(parents[p].stamp, pw_seq) then
-          parents[p].stamp := pw_seq;
+        if at_or_below(parents[p].stamp, 0) then
+          parents[p].stamp := 0;
         end;
       else
-        parents[p].stamp := pw_seq;
+        parents[p].stamp := 0;
       end;
     else
       tags[t].received := tags[t].received + c.lines;
@@ -249,17 +245,26 @@ begin
   else
     advance_generation(t);
     if parents[p].state = P_LIVE then
-      failed := tags[t].first + tags[t].received;
+      -- Lines of the failed tag that have not left are discarded, except those
+      -- already fixed in a completion whose query came back clear.
+      committed := parents[p].release;
+      if parents[p].query = Q_CLEAR & FAULT != 4 then
+        committed := committed + parents[p].query_lines;
+      end;
+      if committed > tags[t].first then
+        failed := committed;
+      else
+        failed := tags[t].first;
+      end;
       if isundefined(parents[p].fail_line) then
         parents[p].fail_line := failed;
       elsif failed < parents[p].fail_line then
         parents[p].fail_line := failed;
       end;
 
-      -- Lines of the failed tag below the failure are still released, so
-      -- the slot is held until they have left.
-      tags[t].count := tags[t].received;
-      if FAULT = 4 | parents[p].release >= tags[t].first + tags[t].received then
+      tags[t].count := failed - tags[t].first;
+      tags[t].received := tags[t].count;
+      if tags[t].count = 0 then
         free_tag(t);
       end;
     else
@@ -279,7 +284,7 @@ begin
     if k < count then
       line := parents[p].release + k;
       if k > 0 then
-        assert !mps_end(p, line) "completion crosses an MPS boundary";
+        assert !mps_end(line) "completion crosses an MPS boundary";
       end;
       found := false;
       for t : TagId do
@@ -287,7 +292,7 @@ begin
           found := true;
           assert !isundefined(buffer[t][line - tags[t].first].follow) "released line holds no data";
           assert tags[t].epoch = parents[p].epoch "released data belongs to another read";
-          assert parents[p].relaxed | buffer[t][line - tags[t].first].follow = 0 "completion passes an earlier posted write";
+          assert buffer[t][line - tags[t].first].follow = 0 "completion passes an earlier posted write";
         end;
       end;
       assert found "released line is not present";
@@ -328,7 +333,6 @@ begin
   undefine requests;
   undefine fifo;
   fifo_beats := 0;
-  pw_seq := 0;
   pw_pending := 0;
   aliased := false;
 end;
@@ -342,16 +346,14 @@ ruleset p : ParentId; lines : 1..READ_LINES; first_piece : 1..PIECE_LINES do
     parents[p].state := P_LIVE;
     parents[p].lines := lines;
     parents[p].first_piece := first_piece;
-    parents[p].align := 0;
-    parents[p].relaxed := false;
     parents[p].cut := 0;
     parents[p].release := 0;
     parents[p].query := Q_IDLE;
   end;
 end;
 
--- Every stamp is kept relative to the port's count, which stays at zero, so
--- that states differing only by an offset of all numbers are one state.
+-- Accepting a write moves every stamp one back, so that states differing
+-- only by an offset of all numbers are one state.
 rule "posted write accepted"
   WRITES = 1 & (pw_pending < PORT_WRITES | FAULT = 6 & pw_pending < PORT_WRITES + 2)
 ==>
@@ -450,22 +452,20 @@ ruleset t : TagId; g : Generation do
     end;
   end;
 
-  ruleset s : Status do
-    rule "completer error"
-      ERRORS = 1 & !isundefined(requests[t][g].serial) & s = UR & fifo_beats = 0
-    ==>
-    var c : Completion;
-    begin
-      undefine c;
-      c.tag := t;
-      c.generation := g;
-      c.status := s;
-      c.lines := 0;
-      c.serial := requests[t][g].serial;
-      c.follow := pw_pending;
-      push(c);
-      undefine requests[t][g];
-    end;
+  rule "completer error"
+    ERRORS = 1 & !isundefined(requests[t][g].serial) & fifo_beats = 0
+  ==>
+  var c : Completion;
+  begin
+    undefine c;
+    c.tag := t;
+    c.generation := g;
+    c.status := UR;
+    c.lines := 0;
+    c.serial := requests[t][g].serial;
+    c.follow := pw_pending;
+    push(c);
+    undefine requests[t][g];
   end;
 
   rule "switch timeout"
@@ -508,18 +508,11 @@ ruleset p : ParentId; count : 1..MPS_LINES do
   -- The answer is taken with the query. The gap between them is covered by the
   -- pipeline model.
   rule "posted-write query"
-    parents[p].state = P_LIVE & !parents[p].relaxed & parents[p].query = Q_IDLE & available(p) >= count & !port_busy(parents[p].stamp)
+    parents[p].state = P_LIVE & parents[p].query = Q_IDLE & available(p) >= count & !port_busy(parents[p].stamp)
   ==>
   begin
     parents[p].query := Q_CLEAR;
     parents[p].query_lines := count;
-  end;
-
-  rule "release relaxed"
-    parents[p].state = P_LIVE & parents[p].relaxed & available(p) >= count
-  ==>
-  begin
-    release(p, count);
   end;
 end;
 

@@ -5,7 +5,7 @@ const
   QUEUE_DEPTH : 2;
   SEQ_MOD : 4;
   PORT_WRITES : 1;
-  FAULT : 0;             -- planted fault, 0 for none
+  FAULT : 0;             -- planted fault, 0 for none, 5 removes the stall and still passes
 
 -- TYPES
 type

@@ -67,25 +67,21 @@ reason = "asserted asynchronously and released through a two-stage reset synchro
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node/config_request*", "u_ring_node/u_status_snapshot/u_request_sync/stage2*"]
-gated_by = ["u_core_reset_sync/stage2*"]
 reason = "ring_clk to core_clk: the CONFIG request, and the status request returned as its acknowledge once synchronized"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node/config_acknowledge*", "u_ring_node/config_wanted*", "u_ring_node/u_status_snapshot/request*"]
-gated_by = ["u_ring_reset_sync/stage2*"]
 reason = "core_clk to ring_clk: the CONFIG acknowledge, the request to resend CONFIG after a core reset, and the status request"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap/bist_request*", "u_tap/u_status_snapshot/u_request_sync/stage2*"]
-gated_by = ["u_core_reset_sync/stage2*"]
 reason = "tap_tck to core_clk: the BIST request level, and the status request returned as its acknowledge once synchronized"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap/u_status_snapshot/request*"]
-gated_by = ["u_tap/u_reset_sync/stage2*"]
 reason = "core_clk to tap_tck: the BIST status request"
 
 [[crossing]]
