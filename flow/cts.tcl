@@ -82,7 +82,14 @@ foreach entry $macro_clocks {
         $iterm connect $net
         continue
     }
-    set input [lindex [lmap term [$nearest getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    # Climbing the tree clocks the macro earlier by a buffer a level, which spares hold buffers on its inputs.
+    set feed [$nearest getITerms]
+    for {set level 0} {$level <= $::env(MACRO_CLOCK_LEAD_LEVELS)} {incr level} {
+        set input [lindex [lmap term $feed {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+        set driver [driver_of [$input getNet]]
+        if {$level == $::env(MACRO_CLOCK_LEAD_LEVELS) || $driver eq "" || [[$driver getInst] findITerm CLK] ne "NULL"} break
+        set feed [[$driver getInst] getITerms]
+    }
     set buffer [odb::dbInst_create $block $buffer_master "clock_macro_buffer_$index"]
     set out_net [odb::dbNet_create $block "clock_macro_net_$index"]
     $out_net setSigType CLOCK

@@ -35,7 +35,6 @@ foreach inst [$block getInsts] {
     unset -nocomplain base
 }
 
-set row_height 0.27
 set site_width 0.054
 # Heights on 2.16 um keep macros flush with the core edge and their M4 pins on track; widths on 0.432 um suit sites and M5.
 set height_step 2.16
@@ -112,13 +111,14 @@ set context_y [expr {round(($band_bottom + $band_top - $context_height) / 2 / $h
 put_macro [lindex $::env(CONTEXT_MACROS) 0] $context_x $context_y MY
 put_macro [lindex $::env(CONTEXT_MACROS) 1] [expr {$context_x + $context_width + $::env(CONTEXT_CHANNEL)}] $context_y R0
 
-# The parent table halves are stacked in the north part of the east band, pins facing merge to the east.
+# The parent table halves are stacked in the north part of the east band, pins facing merge to the east. A gap
+# between them keeps the router's wire into the lowest pin of the upper half clear of the lower half's M4.
 set parent_master [[macro_of [lindex $::env(PARENT_MACROS) 0]] getMaster]
 set parent_height [expr {double([$parent_master getHeight]) / $dbu}]
 set parent_x [expr {$core_left + [snap [expr {$row_end - $core_left + $::env(PARENT_GAP)}] $site_width]}]
-set parent_y [expr {$core_top - $::env(PARENT_GAP)}]
+set parent_y [expr {$core_top - $::env(PARENT_GAP) + $::env(PARENT_STACK_GAP)}]
 foreach wrapper $::env(PARENT_MACROS) {
-    set parent_y [expr {$parent_y - $parent_height}]
+    set parent_y [expr {$parent_y - $::env(PARENT_STACK_GAP) - $parent_height}]
     put_macro $wrapper $parent_x $parent_y MY
 }
 

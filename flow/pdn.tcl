@@ -28,6 +28,7 @@ add_pdn_stripe -grid core -layer M6 -width $::env(STRAP_M6_WIDTH) -pitch $::env(
 add_pdn_stripe -grid core -layer M7 -width $::env(STRAP_M7_WIDTH) -pitch $::env(STRAP_M7_PITCH) -offset 2.0
 
 # A pair of straps runs under every bump column on M9 and under every bump row on M8, each strap within the pad.
+# Further M8 pairs between the rows spread the current over the 50 um between bumps of one rail.
 # The columns of the east half, which carries egress and has lost a bump to the monitor, get wider straps.
 set spacing $::env(STRAP_TOP_SPACING)
 set west_columns [lmap x $bump_columns {expr {$x > $die_width / 2 ? [continue] : $x}}]
@@ -39,7 +40,7 @@ foreach columns [list $west_columns $east_columns] width [list $::env(STRAP_M9_W
 }
 set width $::env(STRAP_M8_WIDTH)
 set step [expr {($width + $spacing) / 2}]
-add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $bump_pitch -starts_with POWER \
+add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $::env(STRAP_M8_PITCH) -starts_with POWER \
     -offset [expr {[lindex $bump_rows 0] - $step - $core_bottom}]
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,6 +1,7 @@
 # SCAN ORDER BY CLOCK LEAF
-# Each chain keeps its flops, but once the tree stands they are ordered by the leaf buffer that clocks them. Neighbours
-# on one leaf share their clock path, so the shift path between them meets hold without the derates of two branches.
+# Each chain keeps its flops, but once the tree stands they are ordered by the leaf buffer that clocks them, and the
+# leaves by the buffer that feeds them. Neighbours on one leaf share their clock path, so the shift path between them
+# meets hold without the derates of two branches.
 # The falling-edge flops stay first, and a synchronizer's first stage still never ends a chain.
 source $::env(FLOW_DIR)/scan.tcl
 set block [ord::get_db_block]
@@ -56,9 +57,17 @@ dict for {chain flops} $chains {
             continue
         }
         set leaf [[driver_of [[$flop findITerm CLK] getNet]] getInst]
-        dict lappend leaves [$leaf getName] $flop
+        set feed [lindex [lmap term [$leaf getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+        set parent [driver_of [$feed getNet]]
+        set parent [expr {$parent eq "" ? "" : [[$parent getInst] getName]}]
+        dict update leaves $parent siblings {
+            dict lappend siblings [$leaf getName] $flop
+        }
     }
-    set order [concat $falling {*}[dict values $leaves]]
+    set order $falling
+    foreach siblings [dict values $leaves] {
+        lappend order {*}[concat {*}[dict values $siblings]]
+    }
     if {[crosses_clocks [lindex $order end]]} {
         for {set at [expr {[llength $order] - 2}]} {$at >= 0} {incr at -1} {
             if {![crosses_clocks [lindex $order $at]]} break

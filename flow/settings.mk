@@ -12,7 +12,6 @@ RTL_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; p
 endif
 export RTL_FILES
 export SDC_FUNC ?= $(PROJECT_DIR)/constraints/cplt_func.sdc
-export SDC_SHIFT ?= $(PROJECT_DIR)/constraints/cplt_shift.sdc
 export SIGNOFF_SDC_DIR ?= /opt/signoff
 
 # PLATFORM
@@ -59,6 +58,7 @@ export WEST_BAND ?= 36
 export CONTEXT_WEST ?= 38
 export CONTEXT_CHANNEL ?= 10
 export PARENT_GAP ?= 2.16
+export PARENT_STACK_GAP ?= 2.16
 export MIN_ROW_GAP ?= 14
 export MACRO_HALO ?= 1.08
 export TAP_CELL ?= TAPCELL_ASAP7_75t_L
@@ -80,27 +80,25 @@ export PIN_TRACKS_SOUTH ?= 10 8
 # POWER GRID
 export BUMP_PITCH ?= 50
 export BUMP_PAD ?= 16
-export RAIL_LAYER ?= M1
-export MESH_LAYERS ?= M2 M5 M6 M7
 export STRAP_M5_WIDTH ?= 0.216
-export STRAP_M5_PITCH ?= 10.8
+export STRAP_M5_PITCH ?= 5.4
 export STRAP_M6_WIDTH ?= 0.288
-export STRAP_M6_PITCH ?= 10.8
+export STRAP_M6_PITCH ?= 5.4
 export STRAP_M7_WIDTH ?= 0.544
-export STRAP_M7_PITCH ?= 10.0
-export STRAP_M8_WIDTH ?= 1.6
-export STRAP_M9_WIDTH ?= 3.2
-export STRAP_M9_WIDTH_EAST ?= 4.8
+export STRAP_M7_PITCH ?= 5.0
+export STRAP_M8_WIDTH ?= 2.0
+export STRAP_M8_PITCH ?= 12.5
+export STRAP_M9_WIDTH ?= 6.0
+export STRAP_M9_WIDTH_EAST ?= 6.5
 export STRAP_TOP_SPACING ?= 2.0
 export MACRO_STRAP_WIDTH ?= 0.312
-export MACRO_STRAP_PITCH ?= 4.8
+export MACRO_STRAP_PITCH ?= 1.2
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.62
 export SCAN_CHAINS ?= 32
 export SCAN_CHAIN_MAX ?= 1000
 export SCAN_AND_CELL ?= AND2x2_ASAP7_75t_L
-export SCAN_OFF_CHAIN_CELLS ?= DFFASRHQNx1_ASAP7_75t_L
 export SETUP_MARGIN ?= 0
 
 # CLOCK TREE
@@ -108,6 +106,7 @@ export CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_L
 export CTS_MACRO_BUFFER ?= BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_PINS ?= clk wclk rclk
+export MACRO_CLOCK_LEAD_LEVELS ?= 1
 export CTS_WIRE_LAYER ?= M5
 export CTS_MAX_SKEW ?= 30
 export HOLD_MARGIN ?= 5
