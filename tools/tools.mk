@@ -24,7 +24,7 @@ export SYNTH_MACRO_LIBS = $(MACRO_LIBS)
 export SYNTH_LEFS = $(SC_LEFS) $(MACRO_LEFS)
 SYNTH_SETTINGS = DESIGN THREADS RTL_FILES SYNTH_CELL_LIBS SYNTH_MACRO_LIBS TECH_LEF SYNTH_LEFS DONT_USE_CELLS SYNTH_EFFORT
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 $(BUILD_DIR)/keys/synth.key: FORCE
 	$(call content_key,$(RTL_FILES) $(SYNTH_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(TOOLS_DIR)/synth.tcl,$(SYNTH_SETTINGS))
@@ -41,7 +41,7 @@ synth: $(SYNTH_NETLIST)
 # The placed netlist, chains stitched, is proved against the RTL with scan_en held low. The scan outputs leave both
 # designs, since the RTL ties them. The checker refuses paths through links and inputs in its own folder.
 EQ_NETLIST ?= $(FLOW_RESULTS)/3_place.v
-EQ_WORK = $(realpath $(BUILD_DIR))/eqcheck
+EQ_WORK = $(realpath $(BUILD_DIR))/equivalence
 EQ_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 EQ_CLOCKS ?= core_clk ring_clk tap_tck
 EQ_CONSTANTS ?= scan_en
@@ -50,10 +50,10 @@ EQ_SETTINGS = DESIGN THREADS RTL_FILES EQ_LIBS EQ_CLOCKS EQ_CONSTANTS EQ_REMOVED
 comma := ,
 quoted = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
 
-$(BUILD_DIR)/keys/eqcheck.key: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
+$(BUILD_DIR)/keys/equivalence.key: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call content_key,$(EQ_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES),$(EQ_SETTINGS))
 
-$(BUILD_DIR)/eqcheck/equivalent: $(BUILD_DIR)/keys/eqcheck.key
+$(BUILD_DIR)/equivalence/equivalent: $(BUILD_DIR)/keys/equivalence.key
 	@rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/in
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) \
 		-o $(EQ_WORK)/in/ref.v --findings $(EQ_WORK)/in/findings.txt $(RTL_FILES) > $(EQ_WORK)/ref.log 2>&1 \
@@ -85,4 +85,4 @@ $(BUILD_DIR)/eqcheck/equivalent: $(BUILD_DIR)/keys/eqcheck.key
 	@grep -o "Verdict.*" $(EQ_WORK)/eqcheck.log
 	@touch $@
 
-eqcheck: $(BUILD_DIR)/eqcheck/equivalent
+equivalence: $(BUILD_DIR)/equivalence/equivalent
