@@ -49,8 +49,8 @@ module cplt
 
   input  logic                   scan_en,
   input  logic                   test_mode,
-  input  logic [SCAN_CHAINS-1:0] scan_in,
-  output logic [SCAN_CHAINS-1:0] scan_out
+  input  logic [cplt_pkg::SCAN_CHAINS-1:0] scan_in,
+  output logic [cplt_pkg::SCAN_CHAINS-1:0] scan_out
 );
 
   // RESETS
@@ -146,6 +146,10 @@ module cplt
   logic [PARENT_BITS-1:0] ended_index;
   logic                   parent_ended;
   logic                   fail_valid;
+  logic [TAG_BITS-1:0]    fail_tag;
+  logic                   fail_free_valid;
+  logic [TAG_BITS-1:0]    fail_free_tag;
+  logic [PARENT_BITS-1:0] fail_free_parent;
   logic [PARENT_BITS-1:0] fail_index;
   logic [10:0]            fail_left;
   logic [2:0]             fail_status;
@@ -159,6 +163,7 @@ module cplt
   logic [PARENT_BITS-1:0] sweep_parent;
   logic                   sweep_free_valid;
   logic [PARENT_BITS-1:0] sweep_free_parent;
+  logic                   sweep_busy;
   logic                   write_valid;
   logic [1:0]             write_bank;
   logic [TAG_BITS-1:0]    write_row;
@@ -274,6 +279,7 @@ module cplt
   ) u_tag_pool (
     .clk                (core_clk),
     .rst_n              (core_rst_n_sync),
+    .scan_en            (scan_en),
     .tag_available      (tag_available),
     .tag_candidate      (tag_candidate),
     .tag_take           (tag_take),
@@ -312,10 +318,13 @@ module cplt
     .free_tag           (tag_free_tag),
     .ingress_free_valid (ingress_free_valid),
     .ingress_free_tag   (ingress_free_tag),
+    .fail_free_valid    (fail_free_valid),
+    .fail_free_tag      (fail_free_tag),
     .sweep_start        (sweep_start),
     .sweep_parent       (sweep_parent),
     .sweep_free_valid   (sweep_free_valid),
-    .sweep_free_parent  (sweep_free_parent)
+    .sweep_free_parent  (sweep_free_parent),
+    .sweep_busy         (sweep_busy)
   );
 
   // CONTEXT
@@ -341,6 +350,7 @@ module cplt
   cplt_parent_table u_parent_table (
     .clk                (core_clk),
     .rst_n              (core_rst_n_sync),
+    .scan_en            (scan_en),
     .parent_available   (parent_available),
     .parent_candidate   (parent_candidate),
     .parent_take        (parent_take),
@@ -356,6 +366,8 @@ module cplt
     .ingress_free_index (ingress_free_parent),
     .sweep_free_valid   (sweep_free_valid),
     .sweep_free_index   (sweep_free_parent),
+    .fail_free_valid    (fail_free_valid),
+    .fail_free_index    (fail_free_parent),
     .fail_valid         (fail_valid),
     .fail_index         (fail_index),
     .fail_left          (fail_left),
@@ -444,6 +456,7 @@ module cplt
     .ended_index        (ended_index),
     .parent_ended       (parent_ended),
     .fail_valid         (fail_valid),
+    .fail_tag           (fail_tag),
     .fail_index         (fail_index),
     .fail_left          (fail_left),
     .fail_status        (fail_status),
@@ -521,6 +534,7 @@ module cplt
     .parent_open               (parent_open),
     .parent_freed              (parent_freed),
     .fail_valid                (fail_valid),
+    .fail_tag                  (fail_tag),
     .fail_index                (fail_index),
     .parent_init_valid         (parent_init_valid),
     .parent_init_index         (parent_init_index),
@@ -567,7 +581,11 @@ module cplt
     .tag_free_valid            (tag_free_valid),
     .tag_free_tag              (tag_free_tag),
     .tag_free_parent           (tag_free_parent),
+    .fail_free_valid           (fail_free_valid),
+    .fail_free_tag             (fail_free_tag),
+    .fail_free_parent          (fail_free_parent),
     .sweep_start               (sweep_start),
+    .sweep_busy                (sweep_busy),
     .sweep_parent              (sweep_parent),
     .read_valid                (read_valid),
     .read_bank                 (read_bank),

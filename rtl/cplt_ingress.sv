@@ -42,6 +42,7 @@ module cplt_ingress
   output logic [PARENT_BITS-1:0] ended_index,
   input  logic                   parent_ended,
   output logic                   fail_valid,
+  output logic [TAG_BITS-1:0]    fail_tag,
   output logic [PARENT_BITS-1:0] fail_index,
   output logic [10:0]            fail_left,
   output logic [2:0]             fail_status,
@@ -90,6 +91,7 @@ module cplt_ingress
 
   // CREDITS
   logic          active;
+  logic          credit;
   logic [3:0]    credit_backlog;
 
   // ROTATION STAGE
@@ -108,15 +110,26 @@ module cplt_ingress
   logic [2:0]    rotate_status;
   logic          rotate_ep;
   logic [9:0]    rotate_tag;
-  logic          rotate_freed;
-  logic          rotate_open;
-  logic [1:0]    rotate_generation;
-  logic [6:0]    rotate_due;
-  logic [7:0]    rotate_next;
-  logic          rotate_next_valid;
-  logic          rotate_is_last;
   logic [511:0]  rotated;
   logic          rotated_clock;
+
+  // ASSEMBLY STAGE
+  logic [511:0]  assembled;
+  logic          assembled_clock;
+  logic          assemble_valid;
+  logic          assemble_sop;
+  logic [6:0]    assemble_length;
+  logic [2:0]    assemble_status;
+  logic          assemble_ep;
+  logic [9:0]    assemble_tag;
+  logic          assemble_freed;
+  logic          assemble_open;
+  logic [1:0]    assemble_generation;
+  logic [6:0]    assemble_due;
+  logic [7:0]    assemble_next;
+  logic          assemble_next_valid;
+  logic          assemble_is_last;
+  context_t      context_word;
 
   // LINE STAGE
   logic [511:0]  residue;
@@ -202,19 +215,21 @@ module cplt_ingress
     if (!rst_n) begin
       active         <= 1'b0;
       credit_backlog <= 4'(CREDITS_IN);
-      cpl_in_credit  <= 1'b0;
+      credit         <= 1'b0;
     end else begin
       active <= 1'b1;
       if (active) begin
-        cpl_in_credit  <= (credit_backlog != 4'd0) | pop;
+        credit         <= (credit_backlog != 4'd0) | pop;
         credit_backlog <= credit_backlog + {3'b0, pop} - {3'b0, (credit_backlog != 4'd0) | pop};
       end else begin
-        cpl_in_credit  <= 1'b0;
+        credit         <= 1'b0;
       end
     end
   end
 
+  // Both come straight from flops, because the west output budget leaves no room for gates after them.
   assign cpl_in_active = active;
+  assign cpl_in_credit = credit;
 
   // ROTATION
   // A completion that ends in the dwords below its start offset leaves a last partial line in the residue, so
@@ -250,13 +265,6 @@ module cplt_ingress
       rotate_status     <= head.status;
       rotate_ep         <= head.ep;
       rotate_tag        <= head.tag;
-      rotate_freed      <= free_valid & (free_tag == head.tag[7:0]);
-      rotate_open       <= tag_open;
-      rotate_generation <= tag_generation;
-      rotate_due        <= tag_due;
-      rotate_next       <= tag_next;
-      rotate_next_valid <= tag_next_valid;
-      rotate_is_last    <= tag_is_last;
     end
   end
 
@@ -271,40 +279,41 @@ module cplt_ingress
     rotated <= rotated_now;
   end
 
-  assign tag_read     = head.tag[7:0];
   assign context_read = pop & head.sop;
   assign context_tag  = head.tag[7:0];
 
   // CLASSIFICATION
   // The completion just before may have updated the same tag after this one read its state, so its result is
   // bypassed for one cycle.
-  assign header_now     = rotate_valid & rotate_sop;
-  assign due_now        = (bypass_valid & (bypass_tag == rotate_tag[7:0])) ? bypass_due : rotate_due;
-  assign generation_now = (bypass_valid & (bypass_tag == rotate_tag[7:0])) ? bypass_generation : rotate_generation;
-  assign tag_valid      = rotate_open & !rotate_freed & !(free_valid & (free_tag == rotate_tag[7:0]))
-                          & (rotate_tag[9:8] == generation_now);
-  assign status_ok      = rotate_status == 3'd0;
-  assign too_long       = status_ok & (rotate_length > due_now);
+  assign header_now     = assemble_valid & assemble_sop;
+  assign due_now        = (bypass_valid & (bypass_tag == assemble_tag[7:0])) ? bypass_due : assemble_due;
+  assign generation_now = (bypass_valid & (bypass_tag == assemble_tag[7:0])) ? bypass_generation : assemble_generation;
+  assign tag_valid      = assemble_open & !assemble_freed & !(free_valid & (free_tag == assemble_tag[7:0]))
+                          & (assemble_tag[9:8] == generation_now);
+  assign status_ok      = assemble_status == 3'd0;
+  assign too_long       = status_ok & (assemble_length > due_now);
   assign counted_drop   = header_now & (!tag_valid | too_long);
   assign fail_now       = header_now & tag_valid & !status_ok;
-  assign take_data      = header_now & tag_valid & status_ok & !too_long & (rotate_length != 7'd0);
-  assign store_now      = take_data & !parent_ended;
-  assign ended_index    = context_data.parent;
+  assign take_data      = header_now & tag_valid & status_ok & !too_long & (assemble_length != 7'd0);
+  assign store_now      = take_data;
+  assign ended_index    = context_word.parent;
 
   assign update_valid  = fail_now | take_data;
-  assign update_tag    = rotate_tag[7:0];
-  assign update_due    = fail_now ? due_now : due_now - rotate_length;
+  assign update_tag    = assemble_tag[7:0];
+  assign update_due    = fail_now ? due_now : due_now - assemble_length;
   assign update_fail   = fail_now;
 
-  // A failed tag is freed at once and its read keeps a fail record. A tag of an ended read is freed when its
-  // last due bytes arrive; its data is not stored.
-  assign ingress_free_valid  = fail_now | (take_data & parent_ended & (update_due == 7'd0));
-  assign ingress_free_tag    = rotate_tag[7:0];
-  assign ingress_free_parent = context_data.parent;
+  // A failed tag gets a fail record in its read, and merge frees it once no queued packet still reads its slot.
+  // A tag of an ended read is freed here when its last due bytes arrive. Its lines are still written and
+  // forwarded, and merge drops them, which keeps the ended lookup off the line assembly path.
+  assign ingress_free_valid  = take_data & parent_ended & (update_due == 7'd0);
+  assign ingress_free_tag    = assemble_tag[7:0];
+  assign ingress_free_parent = context_word.parent;
   assign fail_valid          = fail_now;
-  assign fail_index          = context_data.parent;
-  assign fail_left           = context_data.left_at_start;
-  assign fail_status         = rotate_status;
+  assign fail_tag            = assemble_tag[7:0];
+  assign fail_index          = context_word.parent;
+  assign fail_left           = context_word.left_at_start;
+  assign fail_status         = assemble_status;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -315,13 +324,13 @@ module cplt_ingress
   end
 
   always_ff @(posedge clk) begin
-    bypass_tag        <= rotate_tag[7:0];
+    bypass_tag        <= assemble_tag[7:0];
     bypass_due        <= update_due;
     bypass_generation <= generation_now + {1'b0, fail_now};
   end
 
-  assign query_request      = store_now & !context_data.attr[1];
-  assign query_requester_id = context_data.requester_id;
+  assign query_request      = store_now & !context_word.attr[1];
+  assign query_requester_id = context_word.requester_id;
 
   // DROPPED COUNTER
   always_ff @(posedge clk) begin
@@ -355,31 +364,75 @@ module cplt_ingress
     residue <= rotated;
   end
 
-  assign start_address = context_data.piece_end - {4'b0, due_now};
+  // ASSEMBLY STAGE
+  // The assembled line, the header, the tag state and the context word are registered here, so the
+  // classification in the next cycle starts from flops and not from the register file's outputs.
+  cplt_clock_gate u_assembled_gate (
+    .clk       (clk),
+    .enable    (rotate_valid),
+    .scan_en   (scan_en),
+    .gated_clk (assembled_clock)
+  );
+
+  always_ff @(posedge assembled_clock) begin
+    assembled <= line_now;
+  end
+
+  assign tag_read = rotate_tag[7:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assemble_valid <= 1'b0;
+    end else begin
+      assemble_valid <= rotate_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rotate_valid) begin
+      assemble_sop <= rotate_sop;
+    end
+    if (rotate_valid & rotate_sop) begin
+      assemble_length     <= rotate_length;
+      assemble_status     <= rotate_status;
+      assemble_ep         <= rotate_ep;
+      assemble_tag        <= rotate_tag;
+      assemble_freed      <= free_valid & (free_tag == rotate_tag[7:0]);
+      assemble_open       <= tag_open;
+      assemble_generation <= tag_generation;
+      assemble_due        <= tag_due;
+      assemble_next       <= tag_next;
+      assemble_next_valid <= tag_next_valid;
+      assemble_is_last    <= tag_is_last;
+      context_word        <= context_data;
+    end
+  end
+
+  assign start_address = context_word.piece_end - {4'b0, due_now};
 
   always_comb begin
     meta_now                = stream_meta;
     meta_now.first          = 1'b0;
     if (header_now) begin
-      meta_now.tag            = rotate_tag[7:0];
-      meta_now.parent         = context_data.parent;
+      meta_now.tag            = assemble_tag[7:0];
+      meta_now.parent         = context_word.parent;
       meta_now.address        = start_address;
-      meta_now.completion_end = start_address + {4'b0, rotate_length};
-      meta_now.piece_end      = context_data.piece_end;
-      meta_now.next_tag       = rotate_next;
-      meta_now.next_valid     = rotate_next_valid;
-      meta_now.is_last        = rotate_is_last;
+      meta_now.completion_end = start_address + {4'b0, assemble_length};
+      meta_now.piece_end      = context_word.piece_end;
+      meta_now.next_tag       = assemble_next;
+      meta_now.next_valid     = assemble_next_valid;
+      meta_now.is_last        = assemble_is_last;
       meta_now.first          = 1'b1;
-      meta_now.poisoned       = rotate_ep;
-      meta_now.relaxed        = context_data.attr[1];
-      meta_now.requester_id   = context_data.requester_id;
-      meta_now.requester_tag  = context_data.requester_tag;
-      meta_now.attr           = context_data.attr;
-      meta_now.tc             = context_data.tc;
+      meta_now.poisoned       = assemble_ep;
+      meta_now.relaxed        = context_word.attr[1];
+      meta_now.requester_id   = context_word.requester_id;
+      meta_now.requester_tag  = context_word.requester_tag;
+      meta_now.attr           = context_word.attr;
+      meta_now.tc             = context_word.tc;
     end
   end
 
-  assign emit     = rotate_valid & (header_now ? store_now : stream_store);
+  assign emit     = assemble_valid & (header_now ? store_now : stream_store);
   assign bank_now = meta_now.address[5:4] + meta_now.tag[1:0] + meta_now.tag[3:2];
 
   // Later lines of the completion start on a line boundary.
@@ -407,7 +460,7 @@ module cplt_ingress
   );
 
   always_ff @(posedge line_clock) begin
-    line_data <= line_now;
+    line_data <= assembled;
     line_meta <= meta_now;
     line_bank <= bank_now;
   end
@@ -426,7 +479,7 @@ module cplt_ingress
 
   always_ff @(posedge clk) begin
     if (fail_now) begin
-      wake_parent <= context_data.parent;
+      wake_parent <= context_word.parent;
     end
   end
 
@@ -441,7 +494,7 @@ module cplt_ingress
   assign stamp_index   = line_meta.parent;
   assign wake_valid    = line_wake;
 
-  assign idle = (fifo_count == 4'd0) & !flush_next & !rotate_valid & !line_valid;
+  assign idle = (fifo_count == 4'd0) & !flush_next & !assemble_valid & !line_valid;
 
   // HELPERS
   function automatic logic [511:0] rotate_left(input logic [511:0] data, input logic [3:0] dwords);

@@ -37,6 +37,7 @@ module cplt_merge
   input  logic [NUM_PARENTS-1:0] parent_open,
   input  logic [NUM_PARENTS-1:0] parent_freed,
   input  logic                   fail_valid,
+  input  logic [TAG_BITS-1:0]    fail_tag,
   input  logic [PARENT_BITS-1:0] fail_index,
   input  logic                   parent_init_valid,
   input  logic [PARENT_BITS-1:0] parent_init_index,
@@ -85,7 +86,11 @@ module cplt_merge
   output logic                   tag_free_valid,
   output logic [TAG_BITS-1:0]    tag_free_tag,
   output logic [PARENT_BITS-1:0] tag_free_parent,
+  output logic                   fail_free_valid,
+  output logic [TAG_BITS-1:0]    fail_free_tag,
+  output logic [PARENT_BITS-1:0] fail_free_parent,
   output logic                   sweep_start,
+  input  logic                   sweep_busy,
   output logic [PARENT_BITS-1:0] sweep_parent,
 
   // BUFFER READ
@@ -104,7 +109,7 @@ module cplt_merge
   localparam logic [1:0] ACTION_ERROR  = 2'd2;
   localparam logic [1:0] ACTION_FREE   = 2'd3;
 
-  localparam int PROBE_STAGES = 6;
+  localparam int PROBE_STAGES = 7;
   localparam int QUEUE_DEPTH  = 4;
   localparam int STAGE_DEPTH  = 4;
 
@@ -129,7 +134,10 @@ module cplt_merge
     logic [2:0]             status;
     logic                   need_query;
     logic                   queried;
-    parent_header_t         header;
+    logic [3:0]             present;
+    logic [3:0]             present_poisoned;
+    logic [1:0]             last_line;
+    requester_t             header;
   } probe_t;
 
   typedef struct packed {
@@ -167,6 +175,7 @@ module cplt_merge
   logic [511:0]           repeat_data;
   forward_meta_t          repeat_meta;
   logic                   repeat_clock;
+  logic [1:0]             mps_code;
   logic [6:0]             mps_dwords;
   logic [6:0]             to_boundary;
   logic [6:0]             to_end;
@@ -198,18 +207,21 @@ module cplt_merge
   logic                   egress_free;
   logic                   cut_through;
   logic [2:0]             cut_left;
+  logic                   cut_free_tag;
+  logic [TAG_BITS-1:0]    cut_tag;
+  logic [PARENT_BITS-1:0] cut_parent;
 
   // PROBES
   logic [NUM_PARENTS-1:0] pending;
   logic [NUM_PARENTS-1:0] pending_set;
   logic [NUM_PARENTS-1:0] pending_clear;
-  logic [NUM_PARENTS-1:0] pending_open;
   logic [NUM_PARENTS-1:0] upper_mask;
   logic [PARENT_BITS-1:0] last_pick;
   logic                   pick_valid;
   logic [PARENT_BITS-1:0] pick;
   logic                   stage_valid [PROBE_STAGES + 1];
   logic                   stage_stale [PROBE_STAGES + 1];
+  logic                   stale_now   [PROBE_STAGES + 1];
   probe_t                 stage       [PROBE_STAGES + 1];
   logic [PARENT_BITS-1:0] select_parent;
   logic                   select_valid;
@@ -224,7 +236,8 @@ module cplt_merge
   logic [2:0]             present_run;
   logic [7:0]             probe_span;
   logic                   probe_ready;
-  probe_t                 stage_next_2;
+  probe_t                 stage_read;
+  probe_t                 stage_next_3;
   logic                   commit_done;
   logic                   probe_commit;
   probe_t                 commit;
@@ -242,6 +255,12 @@ module cplt_merge
 
   // DESCRIPTORS AND STAGING
   descriptor_t            queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_failed;
+  logic                   failed_valid;
+  logic [TAG_BITS-1:0]    failed_tag;
+  logic [PARENT_BITS-1:0] failed_parent;
+  logic [QUEUE_DEPTH-1:0] failed_hit;
+  logic                   failed_freed;
   logic                   queue_clock [QUEUE_DEPTH];
   logic [1:0]             queue_head;
   logic [1:0]             queue_tail;
@@ -271,6 +290,7 @@ module cplt_merge
 
   // EGRESS OUTPUT
   logic                   out_load;
+  logic                   out_valid;
   logic                   out_clock;
   logic                   out_sop_next;
   logic                   out_eop_next;
@@ -294,7 +314,7 @@ module cplt_merge
     end
   end
 
-  assign cpl_out_active = active;
+  assign cpl_out_active = active & rst_n;
   assign stamp_sample   = pw_seq;
 
   always_ff @(posedge clk) begin
@@ -308,7 +328,7 @@ module cplt_merge
   // QUERY PORT
   // Arriving completions query in cycle 3 so that the answer meets the head check. When a probe asks in the same
   // cycle the two take turns, so a stream of arrivals cannot starve a parent that waits in the buffer.
-  assign query_from_probe   = stage_valid[3] & !stage_stale[3] & stage[3].need_query;
+  assign query_from_probe   = stage_valid[4] & !stage_stale[4] & stage[4].need_query;
   assign query_take_ingress = query_request & !(query_from_probe & probe_turn);
   assign query_take_probe   = query_from_probe & !query_take_ingress;
 
@@ -339,12 +359,12 @@ module cplt_merge
       cpl_out_pw_query_rid <= query_requester_id;
       cpl_out_pw_query_seq <= pw_seq;
     end else if (query_take_probe) begin
-      cpl_out_pw_query_rid <= stage[3].header.requester_id;
-      cpl_out_pw_query_seq <= stage[3].stamp;
+      cpl_out_pw_query_rid <= stage[4].header.requester_id;
+      cpl_out_pw_query_seq <= stage[4].stamp;
     end
   end
 
-  assign cpl_out_pw_query_valid = query_valid;
+  assign cpl_out_pw_query_valid = query_valid & rst_n;
 
   // FORWARD REPEATER
   cplt_clock_gate u_repeat_gate (
@@ -369,7 +389,11 @@ module cplt_merge
 
   // CUT OF THE PACKET
   // A cut-through completion carries the rest of the streaming ingress completion up to the next MPS boundary.
-  assign mps_dwords  = (cfg_mps == 2'd0) ? 7'd16 : (cfg_mps == 2'd1) ? 7'd32 : 7'd64;
+  // The MPS decode is registered, because the configuration only changes through a slow handshake.
+  always_ff @(posedge clk) begin
+    mps_code   <= cfg_mps;
+    mps_dwords <= (cfg_mps == 2'd0) ? 7'd16 : (cfg_mps == 2'd1) ? 7'd32 : 7'd64;
+  end
   assign to_boundary = mps_dwords - (7'(repeat_meta.address[5:0]) & (mps_dwords - 7'd1));
   assign to_end      = 7'(repeat_meta.completion_end - repeat_meta.address);
   assign cut_dwords  = (to_end < to_boundary) ? to_end : to_boundary;
@@ -432,13 +456,21 @@ module cplt_merge
   assign present_line     = candidate_meta.address[5:4];
   assign present_poisoned = candidate_meta.poisoned;
 
-  assign pend_forward = candidate & !cut_through & ((candidate_meta.address == candidate_release) | candidate_ended)
+  assign pend_forward = candidate & !cut_through & (candidate_meta.address == candidate_release) & !candidate_ended
                         | cut_through & candidate_finish & !candidate_meta.is_last;
 
   assign cut_header = completion_header({3'b0, candidate_dwords}, 3'd0, candidate_meta.poisoned,
                                         {candidate_left[9:0], 2'b00}, {candidate_meta.address[4:0], 2'b00},
                                         candidate_meta.requester_tag, candidate_meta.requester_id,
                                         candidate_meta.attr, candidate_meta.tc);
+
+  always_ff @(posedge clk) begin
+    if (cut_through) begin
+      cut_free_tag <= candidate_finish & (candidate_meta.next_valid | candidate_meta.is_last);
+      cut_tag      <= candidate_meta.tag;
+      cut_parent   <= candidate_meta.parent;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -453,34 +485,16 @@ module cplt_merge
   // PENDING PARENTS
   // A parent is probed when it may have work in the buffer. The pick rotates, so a parent waiting on a busy
   // answer does not hold the others back.
-  assign pending_open = pending & parent_open;
 
+  // Pending bits are kept only for open parents, so the pick reads the register alone.
   always_comb begin
-    upper_mask = '0;
     for (int i = 0; i < NUM_PARENTS; i++) begin
       upper_mask[i] = PARENT_BITS'(i) > last_pick;
     end
   end
 
-  always_comb begin
-    logic [NUM_PARENTS-1:0] above;
-    above      = pending_open & upper_mask;
-    pick_valid = |pending_open;
-    pick       = '0;
-    if (|above) begin
-      for (int i = NUM_PARENTS - 1; i >= 0; i--) begin
-        if (above[i]) begin
-          pick = PARENT_BITS'(i);
-        end
-      end
-    end else begin
-      for (int i = NUM_PARENTS - 1; i >= 0; i--) begin
-        if (pending_open[i]) begin
-          pick = PARENT_BITS'(i);
-        end
-      end
-    end
-  end
+  assign pick_valid = |pending;
+  assign pick       = (|(pending & upper_mask)) ? lowest_parent(pending & upper_mask) : lowest_parent(pending);
 
   always_comb begin
     pending_set   = '0;
@@ -501,7 +515,7 @@ module cplt_merge
       pending_set[stage[1].parent] = 1'b1;
     end
     if (probe_retry_query) begin
-      pending_set[stage[3].parent] = 1'b1;
+      pending_set[stage[4].parent] = 1'b1;
     end
     if (probe_retry_commit) begin
       pending_set[commit.parent] = 1'b1;
@@ -550,19 +564,34 @@ module cplt_merge
 
   assign probe_retry_read = stage_valid[1] & !header_granted;
 
-  // Lines of the head tag from the release point, up to the piece end and the MPS boundary.
-  assign release_line      = stage[2].release_address[5:4];
-  assign lines_to_boundary = (cfg_mps == 2'd0) ? 3'd1
-                           : (cfg_mps == 2'd1) ? (3'd2 - {2'b0, release_line[0]})
+  // Stage 2 registers the head tag's state, and stage 3 finds the lines of the head tag from the release point, up
+  // to the piece end and the MPS boundary.
+  always_comb begin
+    stage_read                  = stage[2];
+    stage_read.header           = '{tc: header_data.tc,
+                                    attr: header_data.attr,
+                                    requester_tag: header_data.requester_tag,
+                                    requester_id: header_data.requester_id};
+    stage_read.present          = probe_present;
+    stage_read.present_poisoned = probe_poisoned;
+    stage_read.last_line        = probe_last_line;
+    stage_read.next_tag         = probe_next_tag;
+    stage_read.next_valid       = probe_next_valid;
+    stage_read.is_last          = probe_is_last;
+  end
+
+  assign release_line      = stage[3].release_address[5:4];
+  assign lines_to_boundary = (mps_code == 2'd0) ? 3'd1
+                           : (mps_code == 2'd1) ? (3'd2 - {2'b0, release_line[0]})
                            : (3'd4 - {1'b0, release_line});
-  assign lines_in_piece    = {1'b0, probe_last_line - release_line} + 3'd1;
+  assign lines_in_piece    = {1'b0, stage[3].last_line - release_line} + 3'd1;
   assign line_limit        = (lines_to_boundary < lines_in_piece) ? lines_to_boundary : lines_in_piece;
 
   always_comb begin
     present_run = '0;
     for (int k = 3; k >= 0; k--) begin
       if (3'(k) < line_limit) begin
-        if (probe_present[2'(release_line + 2'(k))]) begin
+        if (stage[3].present[2'(release_line + 2'(k))]) begin
           present_run = present_run + 3'd1;
         end else begin
           present_run = '0;
@@ -571,7 +600,7 @@ module cplt_merge
     end
   end
 
-  assign probe_span = {present_run, 4'b0} - {4'b0, stage[2].release_address[3:0]};
+  assign probe_span = {present_run, 4'b0} - {4'b0, stage[3].release_address[3:0]};
 
   always_comb begin
     probe_t next_probe;
@@ -579,39 +608,35 @@ module cplt_merge
     poisoned_any = 1'b0;
     for (int k = 0; k < 4; k++) begin
       if (3'(k) < present_run) begin
-        poisoned_any = poisoned_any | probe_poisoned[2'(release_line + 2'(k))];
+        poisoned_any = poisoned_any | stage[3].present_poisoned[2'(release_line + 2'(k))];
       end
     end
-    next_probe            = stage[2];
-    next_probe.header     = header_data;
+    next_probe            = stage[3];
     next_probe.lines      = present_run;
-    next_probe.dwords     = ({3'b0, probe_span} > stage[2].left) ? 7'(stage[2].left) : 7'(probe_span);
+    next_probe.dwords     = ({3'b0, probe_span} > stage[3].left) ? 7'(stage[3].left) : 7'(probe_span);
     next_probe.finish     = present_run == lines_in_piece;
     next_probe.poisoned   = poisoned_any;
-    next_probe.next_tag   = probe_next_tag;
-    next_probe.next_valid = probe_next_valid;
-    next_probe.is_last    = probe_is_last;
     next_probe.need_query = 1'b0;
     next_probe.queried    = 1'b0;
     next_probe.action     = ACTION_NONE;
     // The fail record is checked ahead of the head tag, whose slot may already serve another read.
-    if (stage[2].ended) begin
+    if (stage[3].ended) begin
       next_probe.action = ACTION_NONE;
-    end else if (stage[2].failed & (stage[2].left <= stage[2].fail_left)) begin
+    end else if (stage[3].failed & (stage[3].left <= stage[3].fail_left)) begin
       next_probe.action = ACTION_ERROR;
-    end else if (!stage[2].head_valid) begin
-      if (probe_next_valid) begin
+    end else if (!stage[3].head_valid) begin
+      if (stage[3].next_valid) begin
         next_probe.action = ACTION_FREE;
       end
     end else if (present_run != 3'd0) begin
       next_probe.action     = ACTION_PACKET;
-      next_probe.need_query = !header_data.attr[1];
+      next_probe.need_query = !stage[3].header.attr[1];
     end
     probe_ready  = next_probe.action != ACTION_NONE;
-    stage_next_2 = next_probe;
+    stage_next_3 = next_probe;
   end
 
-  assign probe_retry_query = stage_valid[3] & !stage_stale[3] & stage[3].need_query & !query_take_probe;
+  assign probe_retry_query = stage_valid[4] & !stage_stale[4] & stage[4].need_query & !query_take_probe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -620,23 +645,25 @@ module cplt_merge
       end
     end else begin
       stage_valid[1] <= select_valid;
-      stage_valid[2] <= stage_valid[1] & header_granted;
-      stage_valid[3] <= stage_valid[2] & probe_ready & !stage_stale_now(2);
-      stage_valid[4] <= stage_valid[3] & !stage_stale_now(3) & (!stage[3].need_query | query_take_probe);
-      stage_valid[5] <= stage_valid[4] & !stage_stale_now(4);
-      stage_valid[6] <= stage_valid[5] & !stage_stale_now(5);
+      stage_valid[2] <= stage_valid[1] & header_granted & parent_open[stage[1].parent];
+      stage_valid[3] <= stage_valid[2] & !stale_now[2];
+      stage_valid[4] <= stage_valid[3] & probe_ready & !stale_now[3];
+      stage_valid[5] <= stage_valid[4] & !stale_now[4] & (!stage[4].need_query | query_take_probe);
+      stage_valid[6] <= stage_valid[5] & !stale_now[5];
+      stage_valid[7] <= stage_valid[6] & !stale_now[6];
     end
   end
 
   always_ff @(posedge clk) begin
     stage[1]        <= '0;
     stage[1].parent <= select_parent;
-    stage[2]        <= probe_now;
-    stage[3]        <= stage_next_2;
-    stage[4]        <= stage[3];
-    stage[4].queried <= query_take_probe;
-    stage[5]        <= stage[4];
-    stage[6]        <= stage[5];
+    stage[2]         <= probe_now;
+    stage[3]         <= stage_read;
+    stage[4]         <= stage_next_3;
+    stage[5]         <= stage[4];
+    stage[5].queried <= query_take_probe;
+    stage[6]         <= stage[5];
+    stage[7]         <= stage[6];
   end
 
   // A stage is stale once its parent is written after the stage read it.
@@ -647,39 +674,43 @@ module cplt_merge
       end
     end else begin
       stage_stale[1] <= 1'b0;
-      stage_stale[2] <= stage_stale_now(1);
-      stage_stale[3] <= stage_stale_now(2);
-      stage_stale[4] <= stage_stale_now(3);
-      stage_stale[5] <= stage_stale_now(4);
-      stage_stale[6] <= stage_stale_now(5);
+      stage_stale[2] <= stale_now[1];
+      stage_stale[3] <= stale_now[2];
+      stage_stale[4] <= stale_now[3];
+      stage_stale[5] <= stale_now[4];
+      stage_stale[6] <= stale_now[5];
+      stage_stale[7] <= stale_now[6];
     end
   end
 
-  function automatic logic stage_stale_now(input int s);
-    stage_stale_now = stage_stale[s]
-                      | (parent_update_valid & (parent_update_index == stage[s].parent))
-                      | (parent_init_valid & (parent_init_index == stage[s].parent))
-                      | (fail_valid & (fail_index == stage[s].parent))
-                      | parent_freed[stage[s].parent];
-  endfunction
+  always_comb begin
+    for (int s = 1; s <= PROBE_STAGES; s++) begin
+      stale_now[s] = stage_stale[s]
+                     | (parent_update_valid & (parent_update_index == stage[s].parent))
+                     | (parent_init_valid & (parent_init_index == stage[s].parent))
+                     | (fail_valid & (fail_index == stage[s].parent))
+                     | parent_freed[stage[s].parent];
+    end
+    stale_now[0] = 1'b0;
+  end
 
   // COMMIT
-  assign commit = stage[6];
+  assign commit = stage[7];
 
   always_comb begin
-    probe_commit = stage_valid[6] & !stage_stale[6] & !cut_through;
+    probe_commit = stage_valid[7] & !stage_stale[7] & !cut_through & !(fail_valid & (fail_index == commit.parent));
     case (commit.action)
       ACTION_PACKET: probe_commit = probe_commit & (!commit.need_query | (commit.queried & answer_probe & !busy_in))
                                     & (credits >= {3'b0, commit.lines}) & (queue_count < 3'(QUEUE_DEPTH));
       // Frees still queued for the read leave first, so the sweep cannot free a tag twice.
       ACTION_ERROR:  probe_commit = probe_commit & (credits != 6'd0) & (queue_count == 3'd0) & !send_active
-                                    & (cut_left == 3'd0);
+                                    & (cut_left == 3'd0) & !sweep_busy;
       ACTION_FREE:   probe_commit = probe_commit & (queue_count < 3'(QUEUE_DEPTH));
       default:       probe_commit = 1'b0;
     endcase
   end
 
-  assign probe_retry_commit = stage_valid[6] & !stage_stale[6] & !probe_commit;
+  assign probe_retry_commit = stage_valid[7] & !stage_stale[7] & !probe_commit;
   assign commit_done        = ((commit.action == ACTION_PACKET) & commit.finish & commit.is_last)
                               | (commit.action == ACTION_ERROR);
   assign pend_commit        = probe_commit & !commit_done;
@@ -908,30 +939,37 @@ module cplt_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cpl_out_valid <= 1'b0;
-      cpl_out_sop   <= 1'b0;
-      cpl_out_eop   <= 1'b0;
+      out_valid   <= 1'b0;
+      cpl_out_sop <= 1'b0;
+      cpl_out_eop <= 1'b0;
     end else begin
-      cpl_out_valid <= out_load;
-      cpl_out_sop   <= out_load & out_sop_next;
-      cpl_out_eop   <= out_load & out_eop_next;
+      out_valid   <= out_load;
+      cpl_out_sop <= out_load & out_sop_next;
+      cpl_out_eop <= out_load & out_eop_next;
     end
   end
 
+  // Gated by the synchronized reset, so a beat never shows on the pins once reset is asserted.
+  assign cpl_out_valid = out_valid & rst_n;
+
   // FREES
-  // A buffered packet frees its tag with its last beat, after its lines were read. A cut-through packet frees
-  // it at the decision, because its lines come from the forward path and a reissued tag's first completion is a
-  // round trip away.
+  // A buffered packet frees its tag with its last beat, after its lines were read. A cut-through packet takes its
+  // lines from the forward path, so it frees the tag early enough that the reissued sub-request reaches the pins
+  // together with the packet's last beat, and never ahead of it.
   always_comb begin
     free_tag_next          = 1'b0;
     free_tag_index_next    = send_entry.tag;
     free_parent_index_next = send_entry.parent;
-    if (cut_through) begin
+    if (cut_through & (candidate_lines <= 3'd3)) begin
       free_tag_next          = candidate_finish & (candidate_meta.next_valid | candidate_meta.is_last);
       free_tag_index_next    = candidate_meta.tag;
       free_parent_index_next = candidate_meta.parent;
+    end else if (continuation & (cut_left == 3'd3)) begin
+      free_tag_next          = cut_free_tag;
+      free_tag_index_next    = cut_tag;
+      free_parent_index_next = cut_parent;
     end else if (dequeue) begin
-      free_tag_next = send_entry.free_tag;
+      free_tag_next = send_entry.free_tag | queue_failed[queue_head];
     end
   end
 
@@ -948,6 +986,44 @@ module cplt_merge
     tag_free_parent <= free_parent_index_next;
   end
 
+  // FAILED TAGS
+  // A failed tag is freed one cycle after its error is taken, unless a queued packet still reads its slot; that
+  // packet then frees it with its last beat. A tag freed by a cut-through decision needs no second free.
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      failed_hit[i] = failed_valid & ({1'b0, 2'(i) - queue_head} < queue_count) & (queue[i].action == ACTION_PACKET)
+                      & (queue[i].tag == failed_tag) & !(dequeue & (queue_head == 2'(i)));
+    end
+  end
+
+  assign failed_freed = (free_tag_next & (free_tag_index_next == failed_tag))
+                        | (tag_free_valid & (tag_free_tag == failed_tag));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      failed_valid    <= 1'b0;
+      fail_free_valid <= 1'b0;
+      queue_failed    <= '0;
+    end else begin
+      failed_valid    <= fail_valid;
+      fail_free_valid <= failed_valid & !(|failed_hit) & !failed_freed;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (enqueue & (queue_tail == 2'(i))) begin
+          queue_failed[i] <= 1'b0;
+        end else if (failed_hit[i]) begin
+          queue_failed[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    failed_tag       <= fail_tag;
+    failed_parent    <= fail_index;
+    fail_free_tag    <= failed_tag;
+    fail_free_parent <= failed_parent;
+  end
+
   assign sweep_start  = probe_commit & (commit.action == ACTION_ERROR);
   assign sweep_parent = commit.parent;
 
@@ -958,11 +1034,33 @@ module cplt_merge
     for (int s = 1; s <= PROBE_STAGES; s++) begin
       probes = probes | stage_valid[s];
     end
-    idle = !repeat_valid & !candidate_valid & (cut_left == 3'd0) & (queue_count == 3'd0) & !cpl_out_valid
+    idle = !repeat_valid & !candidate_valid & (cut_left == 3'd0) & (queue_count == 3'd0) & !out_valid
            & !probes & (pending == '0) & !query_valid & !answer_wait_valid;
   end
 
   // HELPERS
+  function automatic logic [PARENT_BITS-1:0] lowest_parent(input logic [NUM_PARENTS-1:0] bits);
+    logic [15:0] any;
+    logic [3:0]  group;
+    logic [2:0]  member;
+    for (int g = 0; g < 16; g++) begin
+      any[g] = |bits[8 * g +: 8];
+    end
+    group = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (any[g]) begin
+        group = 4'(g);
+      end
+    end
+    member = '0;
+    for (int m = 7; m >= 0; m--) begin
+      if (bits[8 * group + m]) begin
+        member = 3'(m);
+      end
+    end
+    lowest_parent = {group, member};
+  endfunction
+
   function automatic logic [95:0] completion_header(input logic [9:0] length, input logic [2:0] status,
                                                     input logic ep, input logic [11:0] byte_count,
                                                     input logic [6:0] lower_address, input logic [9:0] tag,

@@ -4,6 +4,7 @@ module cplt_parent_table
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // SLOT ALLOCATION
   output logic                   parent_available,
@@ -23,6 +24,8 @@ module cplt_parent_table
   input  logic [PARENT_BITS-1:0] ingress_free_index,
   input  logic                   sweep_free_valid,
   input  logic [PARENT_BITS-1:0] sweep_free_index,
+  input  logic                   fail_free_valid,
+  input  logic [PARENT_BITS-1:0] fail_free_index,
 
   // FAILED SUB-REQUESTS
   input  logic                   fail_valid,
@@ -106,6 +109,7 @@ module cplt_parent_table
   logic [NUM_PARENTS-1:0] failed;
   logic [10:0]            failed_left     [NUM_PARENTS];
   logic [2:0]             failed_status   [NUM_PARENTS];
+  logic [NUM_PARENTS-1:0] fail_take;
 
   logic                   macro_ce;
   logic                   macro_we;
@@ -116,13 +120,27 @@ module cplt_parent_table
   // FREE MAP
   // The candidate is registered, so a slot taken in one cycle is out of the candidate two cycles later; the splitter
   // never accepts in two consecutive cycles.
+  // Two levels, 16 groups of 8, to keep the search short.
   always_comb begin
-    lowest_index = '0;
-    for (int i = NUM_PARENTS - 1; i >= 0; i--) begin
-      if (free_map[i]) begin
-        lowest_index = PARENT_BITS'(i);
+    logic [15:0] group_any;
+    logic [3:0]  group;
+    logic [2:0]  member;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |free_map[8 * g +: 8];
+    end
+    group = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 4'(g);
       end
     end
+    member = '0;
+    for (int m = 7; m >= 0; m--) begin
+      if (free_map[8 * group + m]) begin
+        member = 3'(m);
+      end
+    end
+    lowest_index = {group, member};
   end
 
   assign parent_available = |free_map;
@@ -148,7 +166,12 @@ module cplt_parent_table
   // TAG COUNT
   // A slot is freed once the splitter has issued the last piece, every tag of the read is free again and the read
   // has been released or ended, so a late completion of an old tag can never land in a new read on the slot.
-  assign done      = ~free_map & last_issued & zero_counts() & (ended | released_all());
+  always_comb begin
+    for (int i = 0; i < NUM_PARENTS; i++) begin
+      done[i] = !free_map[i] & last_issued[i] & (tag_count[i] == 5'd0) & (ended[i] | (left[i] == 11'd0));
+    end
+  end
+
   assign freed_map = done;
 
   always_ff @(posedge clk) begin
@@ -175,21 +198,27 @@ module cplt_parent_table
       count = count + {4'b0, issue_valid & (issue_index == PARENT_BITS'(i))}
                     - {4'b0, release_free_valid & (release_free_index == PARENT_BITS'(i))}
                     - {4'b0, ingress_free_valid & (ingress_free_index == PARENT_BITS'(i))}
-                    - {4'b0, sweep_free_valid & (sweep_free_index == PARENT_BITS'(i))};
+                    - {4'b0, sweep_free_valid & (sweep_free_index == PARENT_BITS'(i))}
+                    - {4'b0, fail_free_valid & (fail_free_index == PARENT_BITS'(i))};
       tag_count[i] <= count;
     end
   end
 
   // FAIL RECORD
   // The earliest failed sub-request of a read decides, which is the one with the most dwords left after its start.
+  always_comb begin
+    for (int i = 0; i < NUM_PARENTS; i++) begin
+      fail_take[i] = fail_valid & (fail_index == PARENT_BITS'(i)) & (!failed[i] | (fail_left > failed_left[i]))
+                     & !(init_valid & (init_index == PARENT_BITS'(i)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_PARENTS; i++) begin
       if (init_valid & (init_index == PARENT_BITS'(i))) begin
         failed[i] <= 1'b0;
-      end else if (fail_valid & (fail_index == PARENT_BITS'(i)) & (!failed[i] | (fail_left > failed_left[i]))) begin
-        failed[i]        <= 1'b1;
-        failed_left[i]   <= fail_left;
-        failed_status[i] <= fail_status;
+      end else if (fail_take[i]) begin
+        failed[i] <= 1'b1;
       end
     end
   end
@@ -197,21 +226,65 @@ module cplt_parent_table
   assign ended_now = ended[ended_index];
 
   // RELEASE STATE
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_PARENTS; i++) begin
-      if (init_valid & (init_index == PARENT_BITS'(i))) begin
-        release_address[i] <= init_release;
-        left[i]            <= init_left;
-        head[i]            <= init_head;
-      end else if (update_valid & (update_index == PARENT_BITS'(i))) begin
-        release_address[i] <= update_release;
-        left[i]            <= update_left;
-        head[i]            <= update_head;
-      end
-      if (stamp_valid & (stamp_index == PARENT_BITS'(i))) begin
-        stamp[i] <= stamp_value;
-      end
+  // Each entry's fields are clock-gated by group, so they need no hold multiplexers.
+  for (genvar i = 0; i < NUM_PARENTS; i++) begin : g_entry
+    logic        init_hit;
+    logic        update_hit;
+    logic        release_clock;
+    logic        stamp_clock;
+    logic        fail_clock;
+    logic [10:0] entry_release;
+    logic [10:0] entry_left;
+    logic [7:0]  entry_head;
+    logic [15:0] entry_stamp;
+    logic [10:0] entry_fail_left;
+    logic [2:0]  entry_fail_status;
+
+    assign init_hit   = init_valid & (init_index == PARENT_BITS'(i));
+    assign update_hit = update_valid & (update_index == PARENT_BITS'(i));
+
+    cplt_clock_gate u_release_gate (
+      .clk       (clk),
+      .enable    (init_hit | update_hit),
+      .scan_en   (scan_en),
+      .gated_clk (release_clock)
+    );
+
+    always_ff @(posedge release_clock) begin
+      entry_release <= init_hit ? init_release : update_release;
+      entry_left    <= init_hit ? init_left : update_left;
+      entry_head    <= init_hit ? init_head : update_head;
     end
+
+    cplt_clock_gate u_stamp_gate (
+      .clk       (clk),
+      .enable    (stamp_valid & (stamp_index == PARENT_BITS'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (stamp_clock)
+    );
+
+    always_ff @(posedge stamp_clock) begin
+      entry_stamp <= stamp_value;
+    end
+
+    cplt_clock_gate u_fail_gate (
+      .clk       (clk),
+      .enable    (fail_take[i]),
+      .scan_en   (scan_en),
+      .gated_clk (fail_clock)
+    );
+
+    always_ff @(posedge fail_clock) begin
+      entry_fail_left   <= fail_left;
+      entry_fail_status <= fail_status;
+    end
+
+    assign release_address[i] = entry_release;
+    assign left[i]            = entry_left;
+    assign head[i]            = entry_head;
+    assign stamp[i]           = entry_stamp;
+    assign failed_left[i]     = entry_fail_left;
+    assign failed_status[i]   = entry_fail_status;
   end
 
   always_ff @(posedge clk) begin
@@ -250,17 +323,6 @@ module cplt_parent_table
   assign probe_fail_left  = failed_left[probe_index];
   assign probe_fail_status = failed_status[probe_index];
 
-  function automatic logic [NUM_PARENTS-1:0] released_all();
-    for (int i = 0; i < NUM_PARENTS; i++) begin
-      released_all[i] = left[i] == 11'd0;
-    end
-  endfunction
-
-  function automatic logic [NUM_PARENTS-1:0] zero_counts();
-    for (int i = 0; i < NUM_PARENTS; i++) begin
-      zero_counts[i] = tag_count[i] == 5'd0;
-    end
-  endfunction
 
   // HEADER MACROS
   // The splitter writes a new read's fields ahead of any merge read in the same cycle.

@@ -2,10 +2,10 @@
 package cplt_pkg;
 
   // SIZES
-  localparam int NUM_TAGS    = 256;
+  localparam int NUM_TAGS    = 192;
   localparam int NUM_PARENTS = 128;
   localparam int CREDITS_IN  = 8;
-  localparam int SCAN_CHAINS = 32;
+  localparam int SCAN_CHAINS = 40;
   localparam int TAG_BITS    = 8;
   localparam int PARENT_BITS = 7;
 
@@ -21,6 +21,14 @@ package cplt_pkg;
     logic [9:0]  requester_tag;
     logic [15:0] requester_id;
   } context_t;
+
+  // REQUESTER FIELDS OF AN EGRESS HEADER
+  typedef struct packed {
+    logic [2:0]  tc;
+    logic [2:0]  attr;
+    logic [9:0]  requester_tag;
+    logic [15:0] requester_id;
+  } requester_t;
 
   // PARENT HEADER WORD
   typedef struct packed {

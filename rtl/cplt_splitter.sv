@@ -57,6 +57,7 @@ module cplt_splitter
   logic                   request_valid;
   logic [127:0]           request_hdr;
   logic [PARENT_BITS-1:0] request_parent;
+  logic [1:0]             request_mrrs;           // MRRS in force when the read was taken
   logic                   request_move;
   logic                   accept;
   logic                   ready;
@@ -118,7 +119,9 @@ module cplt_splitter
   // REQUEST REGISTER
   assign accept       = rd_req_valid & ready;
   assign request_move = request_valid & (!piece_busy | (go & last_piece));
-  assign rd_req_ready = ready;
+  // Handshake outputs are also gated by the synchronized reset, so they fall as soon as reset is asserted and
+  // not only at the first clock edge of it.
+  assign rd_req_ready = ready & rst_n;
   assign parent_take  = accept;
 
   always_ff @(posedge clk) begin
@@ -135,6 +138,7 @@ module cplt_splitter
     if (accept) begin
       request_hdr    <= rd_req_hdr;
       request_parent <= parent_candidate;
+      request_mrrs   <= cfg_mrrs;
     end
   end
 
@@ -163,7 +167,7 @@ module cplt_splitter
       low           <= request_hdr[75:66];
       end_offset    <= {1'b0, request_hdr[75:66]} + total_dwords_of(request_hdr[9:0]);
       end_lines     <= end_lines_of({1'b0, request_hdr[75:66]} + total_dwords_of(request_hdr[9:0]));
-      mrrs_lines    <= mrrs_lines_of(cfg_mrrs);
+      mrrs_lines    <= mrrs_lines_of(request_mrrs);
       first_piece   <= 1'b1;
       piece_parent  <= request_parent;
       total_dwords  <= total_dwords_of(request_hdr[9:0]);
@@ -301,7 +305,7 @@ module cplt_splitter
     skid_hdr_1 <= issue_sub_req;
   end
 
-  assign sub_req_valid = out_valid;
+  assign sub_req_valid = out_valid & rst_n;
   assign sub_req_hdr   = out_hdr;
 
   assign idle = !request_valid & !piece_busy & !issue_valid & !out_valid;

@@ -4,6 +4,7 @@ module cplt_tag_pool #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   // ALLOCATION
   output logic       tag_available,
@@ -54,15 +55,19 @@ module cplt_tag_pool #(
   input  logic [7:0] free_tag,
   input  logic       ingress_free_valid,
   input  logic [7:0] ingress_free_tag,
+  input  logic       fail_free_valid,
+  input  logic [7:0] fail_free_tag,
 
   // SWEEP OF AN ENDED READ
   input  logic       sweep_start,
   input  logic [6:0] sweep_parent,
   output logic       sweep_free_valid,
-  output logic [6:0] sweep_free_parent
+  output logic [6:0] sweep_free_parent,
+  output logic       sweep_busy
 );
 
   logic [255:0]    free_map;
+  logic [255:0]    free_now;
   logic [15:0]     group_any;
   logic [15:0]     group_first;
   logic [255:0]    grant;
@@ -70,12 +75,15 @@ module cplt_tag_pool #(
   logic [3:0]      member_index [16];
   logic [3:0]      chosen_member;
   logic [255:0]    freed;
+  logic [255:0]    freed_late;
   logic            started;
   logic            sweep_active;
   logic [6:0]      sweep_index;
   logic [255:0]    sweep_match;
   logic [255:0]    sweep_grant;
   logic            sweep_found;
+  logic [7:0]      sweep_next;
+  logic [7:0]      sweep_pick;
 
   logic [1:0]      generation [NUM_TAGS];
   logic [6:0]      due        [NUM_TAGS];
@@ -89,10 +97,14 @@ module cplt_tag_pool #(
 
   // LOWEST FREE TAG
   // Two levels of 16: the group bits pick the group and each group picks its member, so the loop from the map
-  // through the grant back into the map stays about nine gates deep.
+  // through the grant back into the map stays about nine gates deep. Frees arrive from registers and are seen by
+  // the search in the cycle they are applied, which takes a cycle off every tag's hold time for one OR gate in the
+  // loop.
+  assign free_now = free_map | freed;
+
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      group_any[g] = |free_map[16 * g +: 16];
+      group_any[g] = |free_now[16 * g +: 16];
     end
   end
 
@@ -112,7 +124,7 @@ module cplt_tag_pool #(
       member_first    = '0;
       member_index[g] = '0;
       for (int m = 15; m >= 0; m--) begin
-        if (free_map[16 * g + m]) begin
+        if (free_now[16 * g + m]) begin
           member_first    = '0;
           member_first[m] = 1'b1;
           member_index[g] = 4'(m);
@@ -137,20 +149,35 @@ module cplt_tag_pool #(
   assign tag_candidate = {group_index, chosen_member};
 
   // FREE MAP
+  // Frees from merge and the sweep come from registers and reach the search at once; a free of a tag of an ended
+  // read comes from the ingress classification and only enters the map.
   always_comb begin
     freed = sweep_grant;
     if (free_valid) begin
       freed[free_tag] = 1'b1;
     end
+    if (fail_free_valid) begin
+      freed[fail_free_tag] = 1'b1;
+    end
+    freed_late = '0;
     if (ingress_free_valid) begin
-      freed[ingress_free_tag] = 1'b1;
+      freed_late[ingress_free_tag] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= {{(256 - NUM_TAGS){1'b0}}, {NUM_TAGS{1'b1}}};
+    end else begin
+      free_map <= (free_now & ~(grant & {256{tag_take}})) | freed_late;
     end
   end
 
   // SWEEP
   // When a read ends, its open tags with nothing more due are freed one a cycle; tags still waiting for data are
-  // freed by ingress as their last bytes arrive. A tag freed by another port in the same cycle is left out, so
-  // that the parent's tag count falls once for it.
+  // freed by ingress as their last bytes arrive. The pick is registered and freed in the next cycle, so the
+  // search stays off the allocate loop. A tag freed by merge in the same cycle is left out, so that the parent's
+  // tag count falls once for it; ingress only frees a tag whose due count was not zero, which the sweep skips.
   always_comb begin
     sweep_match = '0;
     for (int t = 0; t < NUM_TAGS; t++) begin
@@ -159,48 +186,45 @@ module cplt_tag_pool #(
     if (free_valid) begin
       sweep_match[free_tag] = 1'b0;
     end
-    if (ingress_free_valid) begin
-      sweep_match[ingress_free_tag] = 1'b0;
+    if (fail_free_valid) begin
+      sweep_match[fail_free_tag] = 1'b0;
+    end
+    if (sweep_free_valid) begin
+      sweep_match[sweep_pick] = 1'b0;
     end
   end
 
-  always_comb begin
-    sweep_grant = '0;
-    for (int t = 255; t >= 0; t--) begin
-      if (sweep_match[t]) begin
-        sweep_grant    = '0;
-        sweep_grant[t] = sweep_active;
+  assign sweep_found = |sweep_match;
+  assign sweep_next  = lowest_index(sweep_match);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active     <= 1'b0;
+      sweep_free_valid <= 1'b0;
+    end else begin
+      sweep_free_valid <= sweep_active & sweep_found;
+      if (sweep_start) begin
+        sweep_active <= 1'b1;
+      end else if (!sweep_found) begin
+        sweep_active <= 1'b0;
       end
     end
   end
 
-  assign sweep_found       = |sweep_match;
-  assign sweep_free_valid  = sweep_active & sweep_found;
-  assign sweep_free_parent = sweep_index;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sweep_active <= 1'b0;
-    end else if (sweep_start) begin
-      sweep_active <= 1'b1;
-    end else if (!sweep_found) begin
-      sweep_active <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    sweep_pick <= sweep_next;
     if (sweep_start) begin
       sweep_index <= sweep_parent;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_map <= {{(256 - NUM_TAGS){1'b0}}, {NUM_TAGS{1'b1}}};
-    end else begin
-      free_map <= (free_map & ~(grant & {256{tag_take}})) | freed;
-    end
+  always_comb begin
+    sweep_grant = '0;
+    sweep_grant[sweep_pick] = sweep_free_valid;
   end
+
+  assign sweep_free_parent = sweep_index;
+  assign sweep_busy        = sweep_active | sweep_free_valid;
 
   // GENERATIONS
   // No reset clears them, so a completion sent before a reset cannot match a new sub-request on the slot. Every
@@ -222,26 +246,76 @@ module cplt_tag_pool #(
   end
 
   // PER-TAG STATE
+  // The multi-bit fields are clock-gated per tag, so they need no hold multiplexers.
+  for (genvar t = 0; t < NUM_TAGS; t++) begin : g_tag
+    logic       init_hit;
+    logic       update_hit;
+    logic       link_hit;
+    logic       piece_clock;
+    logic       due_clock;
+    logic       link_clock;
+    logic [6:0] entry_due;
+    logic [1:0] entry_last_line;
+    logic [6:0] entry_owner;
+    logic [7:0] entry_next;
+
+    assign init_hit   = init_valid & (issue_tag == 8'(t));
+    assign update_hit = update_valid & (update_tag == 8'(t));
+    assign link_hit   = link_valid & (link_previous == 8'(t));
+
+    cplt_clock_gate u_piece_gate (
+      .clk       (clk),
+      .enable    (init_hit),
+      .scan_en   (scan_en),
+      .gated_clk (piece_clock)
+    );
+
+    always_ff @(posedge piece_clock) begin
+      entry_last_line <= init_last_line;
+      entry_owner     <= init_parent;
+    end
+
+    cplt_clock_gate u_due_gate (
+      .clk       (clk),
+      .enable    (init_hit | update_hit),
+      .scan_en   (scan_en),
+      .gated_clk (due_clock)
+    );
+
+    always_ff @(posedge due_clock) begin
+      entry_due <= init_hit ? init_due : update_due;
+    end
+
+    cplt_clock_gate u_link_gate (
+      .clk       (clk),
+      .enable    (link_hit),
+      .scan_en   (scan_en),
+      .gated_clk (link_clock)
+    );
+
+    always_ff @(posedge link_clock) begin
+      entry_next <= issue_tag;
+    end
+
+    assign due[t]       = entry_due;
+    assign last_line[t] = entry_last_line;
+    assign owner[t]     = entry_owner;
+    assign next_tag[t]  = entry_next;
+  end
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_TAGS; t++) begin
       if (init_valid & (issue_tag == 8'(t))) begin
-        due[t]        <= init_due;
-        last_line[t]  <= init_last_line;
         is_last[t]    <= init_is_last;
-        owner[t]      <= init_parent;
         next_valid[t] <= 1'b0;
         present[t]    <= '0;
         poisoned[t]   <= '0;
       end else begin
-        if (update_valid & (update_tag == 8'(t))) begin
-          due[t] <= update_due;
-        end
         if (line_valid & (line_tag == 8'(t))) begin
           present[t][line_index]  <= 1'b1;
           poisoned[t][line_index] <= line_poisoned;
         end
         if (link_valid & (link_previous == 8'(t))) begin
-          next_tag[t]   <= issue_tag;
           next_valid[t] <= 1'b1;
         end
       end
@@ -283,5 +357,28 @@ module cplt_tag_pool #(
       probe_is_last    = is_last[probe_tag];
     end
   end
+
+  // HELPERS
+  function automatic logic [7:0] lowest_index(input logic [255:0] bits);
+    logic [15:0] any;
+    logic [3:0]  group;
+    logic [3:0]  member;
+    for (int g = 0; g < 16; g++) begin
+      any[g] = |bits[16 * g +: 16];
+    end
+    group = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (any[g]) begin
+        group = 4'(g);
+      end
+    end
+    member = '0;
+    for (int m = 15; m >= 0; m--) begin
+      if (bits[16 * group + m]) begin
+        member = 4'(m);
+      end
+    end
+    lowest_index = {group, member};
+  endfunction
 
 endmodule
