@@ -96,7 +96,7 @@ export MACRO_STRAP_PITCH ?= 1.2
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.62
-export SCAN_CHAINS ?= 32
+export SCAN_CHAINS ?= 40
 export SCAN_CHAIN_MAX ?= 1000
 export SCAN_AND_CELL ?= AND2x2_ASAP7_75t_L
 export SETUP_MARGIN ?= 0
