@@ -41,6 +41,7 @@ synth: $(SYNTH_NETLIST)
 # The placed netlist, chains stitched, is proved against the RTL with scan_en held low. The scan outputs leave both
 # designs, since the RTL ties them. The checker refuses paths through links and inputs in its own folder.
 EQ_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+EQ_STAGE ?= $(FLOW_RESULTS)/3_place.odb
 EQ_WORK = $(realpath $(BUILD_DIR))/equivalence
 EQ_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 EQ_CLOCKS ?= core_clk ring_clk tap_tck
@@ -50,7 +51,8 @@ EQ_SETTINGS = DESIGN THREADS RTL_FILES EQ_LIBS EQ_CLOCKS EQ_CONSTANTS EQ_REMOVED
 comma := ,
 quoted = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
 
-$(BUILD_DIR)/keys/equivalence.key: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
+# The placement stage is a prerequisite, so that an RTL change runs synthesis and layout again before the proof.
+$(BUILD_DIR)/keys/equivalence.key: $(EQ_STAGE) $(SYNTH_NETLIST) FORCE
 	$(call content_key,$(EQ_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES),$(EQ_SETTINGS))
 
 $(BUILD_DIR)/equivalence/equivalent: $(BUILD_DIR)/keys/equivalence.key
