@@ -156,6 +156,11 @@ from the synthesized cell area at RTL freeze. The macro rows stay flush with
 the north and south edges, so extra height goes to the central band and extra
 width to the bands at the sides.
 
+At 192 tags the synthesized netlist has 104,658 cells and 34,168 flops (run
+r03), and the flow derives from its cell area a core of 311.472 x 259.200 um
+(80,734 um2) and a die of 315.792 x 263.520 um, at 54.1% starting
+utilization. That outline stands until RTL freeze, which has not been declared.
+
 Macro rows, channels and the central band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -187,7 +192,7 @@ Ports. Spans are on the die edge, less 2 um at each corner and the keep-out's
 35 um. The west edge has 611 inputs and 2 outputs. The east edge has 611 beat
 and header outputs, credit and active, 16 bits of ``cpl_out_pw_seq`` and 34
 query pins. The south edge has 2 core clock and reset pins, 36 ring, 5 TAP and
-66 scan pins.
+82 scan pins (40 chains, ``scan_en`` and ``test_mode``).
 
 ===== ================================= ===== ======== ======================== ==========
 edge  ports                             pins  layers   pitch per layer (um)     span (um)
@@ -195,7 +200,7 @@ edge  ports                             pins  layers   pitch per layer (um)     
 west  ``cpl_in_*``                      613   M4, M6   0.576 (12 and 9 tracks)  177 of 227
 east  ``cpl_out_*``                     663   M4, M6   0.480 M4, 0.512 M6       170 of 192
 north ``rd_req_*``, ``sub_req_*``       260   M5, M7   0.240 M5, 0.256 M7       33 of 36
-south clock, reset, ring, TAP, scan     109   M5, M7   0.480 M5, 0.512 M7       groups
+south clock, reset, ring, TAP, scan     125   M5, M7   0.480 M5, 0.512 M7       groups
 ===== ================================= ===== ======== ======================== ==========
 
 Pins alternate between the two layers, which halves the density on each. On
@@ -322,22 +327,30 @@ cycle 0 and its data must be on the east pins by cycle 8. Without contention
 ===== ========================================= ========================== ==============================================
 cycle west band                                 central band               east band
 ===== ========================================= ========================== ==============================================
-0     beat on the ``cpl_in`` pins, accepted
-1     input register, dword rotation            context read address
-2     residue merge into a whole line           context data out           requester ID and stamp to the query register
-3     line register, write and forward copy                                query on the pins
-4                                               forward repeater register  answer registered
-5                                                                          head check, egress header with EP
-6                                                                          output mux, east output register loaded
+0     beat on the ``cpl_in`` pins, taken into
+      a FIFO entry (the input register)
+1     FIFO pop, dword rotation                  context read address
+2     residue merge into a whole line           context word and per-tag
+                                                state registered
+3     classification from flops                                            requester ID and stamp to the query register
+4     line register, write and forward copy                                query on the pins
+5                                               forward repeater register  answer on the pins, registered
+6                                                                          head check, egress header with EP, east
+                                                                           output register loaded
 7                                                                          ``cpl_out_valid`` and first beat on the pins
 ===== ========================================= ========================== ==============================================
 
-Cycle 8 is the spare. The query in cycle 3 is made for every arriving
+The first placement put the context read data and the per-tag lookup in one
+cycle with the classification, 350 ps over the period (run r02), so a
+register stage was added in cycle 2 and the query moved from cycle 3 to 4.
+The bench measures seven cycles (run r03).
+
+Cycle 8 is the spare. The query in cycle 4 is made for every arriving
 completion whose parent has relaxed ordering clear, before the head check
-knows whether it is needed, and its answer is dropped in cycle 5 if the line is
-not the parent's next. The stamp is sampled two cycles after the first beat was
+knows whether it is needed, and its answer is dropped in cycle 6 if the line is
+not the parent's next. The stamp is sampled three cycles after the first beat was
 accepted, which only adds waiting. The egress completion's lines are fixed in
-cycle 3 (present lines and the rest of the streaming ingress completion, up to
+cycle 4 (present lines and the rest of the streaming ingress completion, up to
 the MPS boundary), and the stamp covers all of them. The query port takes one
 query a cycle. When an arriving completion and a release from the buffer both
 ask, they alternate. With a fixed priority for arrivals, a steady stream of
@@ -667,4 +680,4 @@ Poison per line
    Each line has a poison bit in the per-tag state, set from EP of the
    completion that wrote it and carried with the forward copy. Merge sets EP
    on every egress completion that carries a poisoned line. The lines are
-   fixed at the query, so EP is known when the header is built in cycle 5.
+   fixed at the query, so EP is known when the header is built in cycle 6.
