@@ -14,7 +14,7 @@ all: place
 
 # SIGN-OFF
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)

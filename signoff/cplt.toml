@@ -1,7 +1,7 @@
-include = "signoff/cplt.limits.toml"
+include = ["signoff/cplt.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 
-# The final layout by default; '-D layout=3_place' judges the placed design, for the crossings before routing.
+# The final layout by default. With '-D layout=3_place' the placed design is judged, for the crossings before routing.
 [vars]
 layout = "6_final"
 
@@ -45,7 +45,6 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement, and scan_en gates scan_out"
 
 # CROSSINGS
-# Shift holds test_mode high, which keeps every synchronized reset released.
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n", "tap_trst_n"]
@@ -56,7 +55,7 @@ reason = "test_mode holds the reset synchronizer outputs released while the chai
 scheme = "other"
 from = ["tap_trst_n"]
 to = ["u_tap/state*", "u_tap/instruction*", "u_tap/bist_request*"]
-reason = "IEEE 1149.1 clears the TAP controller and instruction register asynchronously, with tap_tck stopped too, and the BIST request with them; TMS is held high across the release, so the controller stays in Test-Logic-Reset and the request stays low"
+reason = "IEEE 1149.1 clears the TAP controller, the instruction register and the BIST request asynchronously, also with tap_tck stopped. TMS is held high across the release, so the controller stays in Test-Logic-Reset and the request stays low"
 
 [[crossing]]
 scheme = "reset"
