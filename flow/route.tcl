@@ -39,6 +39,15 @@ for {set pass 1} {$pass <= $::env(ROUTE_PASSES)} {incr pass} {
     if {!$violations} break
 }
 
+# A hook may repair timing on extracted parasitics and route again; it leaves its own violation report.
+if {[info exists ::env(POST_DETAIL_ROUTE_TCL)] && $::env(POST_DETAIL_ROUTE_TCL) ne ""} {
+    source $::env(POST_DETAIL_ROUTE_TCL)
+    set file [open $::env(FLOW_REPORTS)/5_route.drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $file]]
+    close $file
+    puts "Route: $violations violations after the hook"
+}
+
 set stage 5_route
 source $::env(FLOW_DIR)/report.tcl
 set report [open $::env(FLOW_REPORTS)/5_route.rpt a]
