@@ -10,6 +10,9 @@ KLAYOUT = klayout
 # The tree builder spends skew on timing unless a bound is given.
 export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
 
+# Timing is repaired on extracted parasitics after detailed routing by the layout tool's own command.
+export POST_DETAIL_ROUTE_TCL = $(TOOLS_DIR)/post_route.tcl
+
 # A name in the constraints that matches nothing, or an exception that is left empty, fails a layout stage.
 pnr_log_check = ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1) || { echo "$(1): constraints name objects that are missing"; false; }
 
