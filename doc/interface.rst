@@ -130,8 +130,8 @@ bits        field      meaning
 95:65       --         zero at egress, ignored at ingress
 =========== ========== ===========================================================
 
-At ingress the block uses ``length``, ``status``, ``ep``, ``lower_addr`` bits
-5:2 and ``tag``. ``byte_count`` is not checked. The lower address must be the
+At ingress the block uses ``length`` bits 6:0 (a completion carries at most
+64 dwords), ``status``, ``ep``, ``lower_addr`` bits 5:2 and ``tag``. ``byte_count`` is not checked. The lower address must be the
 address of the next byte due for that tag, as PCIe requires; the block rotates
 the payload by it and does not check it.
 

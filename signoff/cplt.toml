@@ -87,3 +87,22 @@ reason = "core_clk to tap_tck: the BIST status request"
 scheme = "qualified"
 from = ["u_ring_node/config_held*", "u_ring_node/u_status_snapshot/held_data*", "u_tap/u_status_snapshot/held_data*"]
 reason = "words held by the sender from request to acknowledge and loaded under the synchronized request"
+
+# UNREAD HEADER FIELDS
+[[allow]]
+what = "unread_input"
+names = [
+    "cpl_in_hdr[7]", "cpl_in_hdr[8]", "cpl_in_hdr[9]", "cpl_in_hdr[14]", "cpl_in_hdr[15]", "cpl_in_hdr[16]", "cpl_in_hdr[17]", "cpl_in_hdr[18]",
+    "cpl_in_hdr[19]", "cpl_in_hdr[20]", "cpl_in_hdr[21]", "cpl_in_hdr[22]", "cpl_in_hdr[23]", "cpl_in_hdr[24]", "cpl_in_hdr[25]", "cpl_in_hdr[26]",
+    "cpl_in_hdr[27]", "cpl_in_hdr[32]", "cpl_in_hdr[43]", "cpl_in_hdr[44]", "cpl_in_hdr[45]", "cpl_in_hdr[46]", "cpl_in_hdr[47]", "cpl_in_hdr[48]",
+    "cpl_in_hdr[49]", "cpl_in_hdr[50]", "cpl_in_hdr[51]", "cpl_in_hdr[52]", "cpl_in_hdr[53]", "cpl_in_hdr[54]", "cpl_in_hdr[55]", "cpl_in_hdr[56]",
+    "cpl_in_hdr[57]", "cpl_in_hdr[58]", "cpl_in_hdr[59]", "cpl_in_hdr[60]", "cpl_in_hdr[61]", "cpl_in_hdr[62]", "cpl_in_hdr[63]", "cpl_in_hdr[64]",
+    "cpl_in_hdr[65]", "cpl_in_hdr[66]", "cpl_in_hdr[67]", "cpl_in_hdr[68]", "cpl_in_hdr[69]", "cpl_in_hdr[70]", "cpl_in_hdr[71]", "cpl_in_hdr[72]",
+    "cpl_in_hdr[73]", "cpl_in_hdr[74]", "cpl_in_hdr[75]", "cpl_in_hdr[76]", "cpl_in_hdr[77]", "cpl_in_hdr[78]", "cpl_in_hdr[79]", "cpl_in_hdr[80]",
+    "cpl_in_hdr[81]", "cpl_in_hdr[82]", "cpl_in_hdr[83]", "cpl_in_hdr[84]", "cpl_in_hdr[85]", "cpl_in_hdr[86]", "cpl_in_hdr[87]", "cpl_in_hdr[88]",
+    "cpl_in_hdr[89]", "cpl_in_hdr[90]", "cpl_in_hdr[91]", "cpl_in_hdr[92]", "cpl_in_hdr[93]", "cpl_in_hdr[94]", "cpl_in_hdr[95]", "rd_req_hdr[10]",
+    "rd_req_hdr[11]", "rd_req_hdr[12]", "rd_req_hdr[13]", "rd_req_hdr[14]", "rd_req_hdr[15]", "rd_req_hdr[48]", "rd_req_hdr[49]", "rd_req_hdr[50]",
+    "rd_req_hdr[51]", "rd_req_hdr[52]", "rd_req_hdr[53]", "rd_req_hdr[54]", "rd_req_hdr[55]", "rd_req_hdr[56]", "rd_req_hdr[57]", "rd_req_hdr[58]",
+    "rd_req_hdr[59]", "rd_req_hdr[60]", "rd_req_hdr[61]", "rd_req_hdr[62]", "rd_req_hdr[63]", "rd_req_hdr[64]", "rd_req_hdr[65]",
+]
+reason = "the interface ignores these header fields: the ingress byte count, lower address bits 1:0 and 6, length bits 9:7 (a completion carries at most 64 dwords), the requester fields and reserved bits of a completion, and the ignored and zero address bits of a read request"
