@@ -32,3 +32,36 @@ each run that decided something.
      - 132,564
      - 43,487 (synthesis figure)
      - r01_first_synthesis.rst
+   * - r02
+     - after 789d09a (working tree)
+     - placement (chains over 1,000, not valid)
+     - -359
+     - -305,000
+     - not run
+     - not run
+     - not run
+     - 147,000
+     - not read
+     - r02_first_placement.rst
+   * - r03
+     - d32aeef
+     - placement, CI path from a clean clone
+     - +46.3
+     - 0
+     - -11.4 (before the tree)
+     - not run
+     - not run
+     - 113,617
+     - core 80,734
+     - r03_placement_192_tags.rst
+   * - r04
+     - 273c3ad
+     - routed, GDS, whole sign-off started
+     - +28.1 (flow)
+     - 0
+     - +10.4 (flow)
+     - 0
+     - 0 router violations
+     - 126,642
+     - core 80,734
+     - r04_routed.rst
