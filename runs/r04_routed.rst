@@ -40,9 +40,54 @@ Sign-off
 One whole run of the sign-off command (``-j 4``) started on this layout.
 While it ran, the flow was rerun from routing with the hook, so the checks
 that read the layout late in the run (timing, routing, power, IR, DRC) read
-the repaired database of 02:15, and the earlier ones (size, structure,
-equivalence, crossings, LVS) the database of 01:22. Both come from the same
-RTL and floorplan. The run is therefore a record of what passes, not a
-sign-off. Its lines:
+the repaired database of 02:15, and the earliest ones (size, design,
+structure, grid, placement, equivalence) the database of 01:22. Which one
+LVS read was not recorded. Both come from the same RTL and floorplan. The run
+is therefore a record of what passes, not a sign-off. Its lines:
 
-SIGNOFF_LINES
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 95 unread inputs not listed under [[allow]]
+    PASS  grid         7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    FAIL  electrical   4 of 13 items passed
+            fail slew/func/SS: 5 pins over; worst hold26889/Y 0.4714 ns (at most 0.32)
+            fail capacitance/func/SS: 2 pins over; worst hold26889/Y 25.15 fF (at most 23.04)
+            fail port_buffers: 35 ports meet logic with no buffer or pad between: scan_in[0], ...
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        39 of 42 items passed
+            fail hold/shift/SS: -0.061922 ns, scan_in[30] to u_merge/pending[110]/SI; 38 of 71539 endpoints miss
+    PASS  corners      11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  macros       15 of 15 items passed
+
+Setup and hold in ``func`` pass at SS, TT and FF; the worst func hold slack
+at FF is +8.4 ps. The 95 unread inputs are the header fields that the
+interface ignores; they were listed under ``[[allow]]`` with that reason,
+and a ``--only structure`` run then passed 7 of 7 items.
+
+The run was stopped by its 70-minute limit before gatesim, mutants, routing,
+ir, drc, clocks, sdc, constrained, exceptions, goals, faults and record
+reported, so it wrote no report.json and gave no verdict. Those checks are not
+run on this layout. The next run must start from a layout that nothing
+rewrites while it runs, with ``patience`` raised for this size.
+
+Causes and next fixes:
+
+- Shift hold from ``scan_in``: the flow repairs hold with the func
+  constraints, where ``scan_in`` is held by case analysis, so the first flop of
+  each chain is never repaired in shift. Buffering the scan inputs and
+  repairing hold under the shift SDC as well addresses both this and the port
+  buffer item.
+- The two hold buffers over the slew and capacitance limits drive long wires;
+  ``repair_design`` after the hold repair should size them.
