@@ -1,0 +1,1 @@
+/^ *query_valid *<= 1'b0;$/d
