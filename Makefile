@@ -5,6 +5,7 @@ include flow/stages.mk
 -include mk/checks.mk
 -include mk/model.mk
 -include tools/sim.mk
+-include tools/gatesim.mk
 
 SIGNOFF_CONFIG = signoff/cplt.toml
 
