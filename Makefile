@@ -3,6 +3,7 @@ include flow/settings.mk
 include tools/tools.mk
 include flow/stages.mk
 -include mk/checks.mk
+-include mk/layout_checks.mk
 -include mk/model.mk
 -include tools/sim.mk
 -include tools/gatesim.mk

@@ -274,9 +274,9 @@ on each SRAM, ``rclk`` and ``wclk`` on each register file) are sinks of the same
 tree and are balanced with the registers, with no insertion offset. A macro
 clock pin is 25 fF, about 50 flop clock pins, so each gets its own buffer.
 
-Our clock check holds the tree to a global skew of at most 50 ps, an
-insertion delay of at most 400 ps at the slow corner, and port registers within
-25 ps of the mean arrival. The ring and TAP trees are local to the south-west.
+Our clock check holds each of the three trees to a global skew of at most
+50 ps and an insertion delay of at most 400 ps at every corner, and port
+registers within 25 ps of the mean arrival. The ring and TAP trees are local to the south-west.
 
 Registers with an enable are clock gated through ``cplt_clock_gate``: the FIFO
 entries, the write queue entries, the staging lines, the per-tag and

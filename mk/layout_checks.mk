@@ -1,0 +1,98 @@
+# LAYOUT CHECKS
+LAYOUT_CHECKS_DIR = $(BUILD_DIR)/layout-checks
+LAYOUT_FAULTS_DIR = $(LAYOUT_CHECKS_DIR)/faults
+LAYOUT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+LAYOUT_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+LAYOUT_START_DB ?= $(FLOW_RESULTS)/1_floorplan.odb
+LAYOUT_CORNERS = slow typical fast
+LAYOUT_MODES = func shift
+
+corner_libs_slow = $(SLOW_LIBS)
+corner_libs_typical = $(call corner_libs,TT)
+corner_libs_fast = $(FAST_LIBS)
+mode_sdc_func = $(SDC_FUNC)
+mode_sdc_shift = $(PROJECT_DIR)/constraints/cplt_shift.sdc
+
+LAYOUT_CHECKS = slvt utilization $(addprefix clocks-,$(LAYOUT_CORNERS)) \
+	$(foreach mode,$(LAYOUT_MODES),$(addprefix clock-slew-$(mode)-,$(LAYOUT_CORNERS)))
+
+.PHONY: layout-checks layout-checks-fail $(addprefix layout-check-,$(LAYOUT_CHECKS))
+
+# A check passes only when it exits with 0, prints at least one ok or skip item and prints no miss. A skip line
+# gives the reason why the item does not apply, and an info line a figure without a limit.
+run_layout_check = @mkdir -p $(LAYOUT_CHECKS_DIR); status=0; \
+	$(2) > $(LAYOUT_CHECKS_DIR)/$(1).log 2>&1 || status=$$?; \
+	grep -E '^(ok|miss|skip|info) |Error' $(LAYOUT_CHECKS_DIR)/$(1).log; \
+	grep -qE '^(ok|skip) ' $(LAYOUT_CHECKS_DIR)/$(1).log || { tail -5 $(LAYOUT_CHECKS_DIR)/$(1).log; status=1; }; \
+	if [ $$status -eq 0 ] && grep -q '^miss ' $(LAYOUT_CHECKS_DIR)/$(1).log; then status=1; fi; \
+	exit $$status
+
+layout-check-slvt:
+	$(call run_layout_check,slvt,LAYOUT_ODB=$(LAYOUT_ODB) $(PNR) $(PROJECT_DIR)/scripts/check_layout_slvt.tcl)
+
+layout-check-utilization:
+	$(call run_layout_check,utilization,LAYOUT_START_DB=$(LAYOUT_START_DB) \
+		$(PNR) $(PROJECT_DIR)/scripts/check_layout_utilization.tcl)
+
+# Each corner is a session of its own, with the parasitics read once.
+define clock_checks
+layout-check-clocks-$(1):
+	$$(call run_layout_check,clocks-$(1),LAYOUT_ODB=$$(LAYOUT_ODB) LAYOUT_SPEF=$$(LAYOUT_SPEF) LAYOUT_SDC=$$(SDC_FUNC) \
+		CORNER=$(1) CORNER_LIBS="$$(corner_libs_$(1))" $$(PNR) $$(PROJECT_DIR)/scripts/check_layout_clocks.tcl)
+
+$(foreach mode,$(LAYOUT_MODES),
+layout-check-clock-slew-$(mode)-$(1):
+	$$(call run_layout_check,clock-slew-$(mode)-$(1),LAYOUT_ODB=$$(LAYOUT_ODB) LAYOUT_SPEF=$$(LAYOUT_SPEF) \
+		LAYOUT_SDC=$$(mode_sdc_$(mode)) MODE=$(mode) CORNER=$(1) CORNER_LIBS="$$(corner_libs_$(1))" \
+		$$(PNR) $$(PROJECT_DIR)/scripts/check_layout_clock_slew.tcl)
+)
+endef
+$(foreach corner,$(LAYOUT_CORNERS),$(eval $(call clock_checks,$(corner))))
+
+# Every check runs, and the items of all of them go into one report.
+layout-checks:
+	@mkdir -p $(LAYOUT_CHECKS_DIR)
+	@rm -f $(foreach check,$(LAYOUT_CHECKS),$(LAYOUT_CHECKS_DIR)/$(check).log)
+	@status=0; $(MAKE) --no-print-directory -k $(addprefix layout-check-,$(LAYOUT_CHECKS)) || status=$$?; \
+	{ echo "layout $(LAYOUT_ODB)"; echo "parasitics $(LAYOUT_SPEF)"; echo "floorplan $(LAYOUT_START_DB)"; \
+	  for check in $(LAYOUT_CHECKS); do \
+	    grep -E '^(ok|miss|skip|info) ' $(LAYOUT_CHECKS_DIR)/$$check.log 2>/dev/null || echo "miss $$check did not report"; \
+	  done; } > $(LAYOUT_CHECKS_DIR)/layout_checks.rpt; \
+	echo "$$(grep -c '^ok ' $(LAYOUT_CHECKS_DIR)/layout_checks.rpt) ok, $$(grep -c '^miss ' $(LAYOUT_CHECKS_DIR)/layout_checks.rpt) miss, $$(grep -c '^skip ' $(LAYOUT_CHECKS_DIR)/layout_checks.rpt) skip, in $(LAYOUT_CHECKS_DIR)/layout_checks.rpt"; \
+	exit $$status
+
+# PLANTED FAULTS
+# Each bad input is made from the layout by a script in tests/cases. The check must exit nonzero and name the
+# expected item as a miss. The faulty databases are large, so they are removed once their check has failed.
+expect_miss = $(2) > $(LAYOUT_FAULTS_DIR)/$(1).log 2>&1 \
+	&& { cat $(LAYOUT_FAULTS_DIR)/$(1).log; echo "$(1): the check passed a bad input"; exit 1; }; \
+	grep -E '^miss $(3) ' $(LAYOUT_FAULTS_DIR)/$(1).log \
+	|| { tail -20 $(LAYOUT_FAULTS_DIR)/$(1).log; echo "$(1): $(3) was not reported"; exit 1; }
+
+make_fault = $(2) > $(LAYOUT_FAULTS_DIR)/$(1).make.log 2>&1 || { tail -20 $(LAYOUT_FAULTS_DIR)/$(1).make.log; exit 1; }
+
+layout-checks-fail:
+	@rm -rf $(LAYOUT_FAULTS_DIR) && mkdir -p $(LAYOUT_FAULTS_DIR)
+	@$(call make_fault,slvt_swap,LAYOUT_ODB=$(LAYOUT_ODB) FAULTY_ODB=$(LAYOUT_FAULTS_DIR)/slvt_swap.odb \
+		$(PNR) $(PROJECT_DIR)/tests/cases/layout_slvt_swap.tcl)
+	@$(call expect_miss,slvt_swap,LAYOUT_ODB=$(LAYOUT_FAULTS_DIR)/slvt_swap.odb \
+		$(PNR) $(PROJECT_DIR)/scripts/check_layout_slvt.tcl,slvt_share_pct)
+	@rm -f $(LAYOUT_FAULTS_DIR)/slvt_swap.odb
+	@$(call make_fault,core_shrink,LAYOUT_START_DB=$(LAYOUT_START_DB) FAULTY_DB=$(LAYOUT_FAULTS_DIR)/core_shrink.odb \
+		$(PNR) $(PROJECT_DIR)/tests/cases/layout_core_shrink.tcl)
+	@$(call expect_miss,core_shrink,LAYOUT_START_DB=$(LAYOUT_FAULTS_DIR)/core_shrink.odb \
+		$(PNR) $(PROJECT_DIR)/scripts/check_layout_utilization.tcl,starting_utilization_pct)
+	@rm -f $(LAYOUT_FAULTS_DIR)/core_shrink.odb
+	@$(call make_fault,clock_leaf_delay,LAYOUT_ODB=$(LAYOUT_ODB) FAULTY_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_delay.odb \
+		$(PNR) $(PROJECT_DIR)/tests/cases/layout_clock_leaf_delay.tcl)
+	@$(call expect_miss,clock_leaf_delay,LAYOUT_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_delay.odb LAYOUT_SPEF=$(LAYOUT_SPEF) \
+		LAYOUT_SDC=$(SDC_FUNC) CORNER=slow CORNER_LIBS="$(corner_libs_slow)" \
+		$(PNR) $(PROJECT_DIR)/scripts/check_layout_clocks.tcl,core_clk_skew_slow_ps)
+	@rm -f $(LAYOUT_FAULTS_DIR)/clock_leaf_delay.odb
+	@$(call make_fault,clock_leaf_weak,LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SDC=$(SDC_FUNC) FAULTY_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb \
+		FAULTY_SDC=$(LAYOUT_FAULTS_DIR)/clock_slew_limit.sdc $(PNR) $(PROJECT_DIR)/tests/cases/layout_clock_leaf_weak.tcl)
+	@$(call expect_miss,clock_leaf_weak,LAYOUT_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb LAYOUT_SPEF=$(LAYOUT_SPEF) \
+		LAYOUT_SDC=$(LAYOUT_FAULTS_DIR)/clock_slew_limit.sdc MODE=func CORNER=slow CORNER_LIBS="$(corner_libs_slow)" \
+		$(PNR) $(PROJECT_DIR)/scripts/check_layout_clock_slew.tcl,core_clk_pin_slew_func_slow_ps)
+	@rm -f $(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb
+	@echo "each layout check failed on its bad input"
