@@ -5,6 +5,7 @@ include flow/stages.mk
 -include mk/checks.mk
 -include mk/layout_checks.mk
 -include mk/model.mk
+-include mk/views.mk
 -include tools/sim.mk
 -include tools/gatesim.mk
 
