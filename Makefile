@@ -11,7 +11,7 @@ include flow/stages.mk
 
 SIGNOFF_CONFIG = signoff/cplt.toml
 
-.PHONY: all ci signoff signoff-function
+.PHONY: all ci signoff signoff-function own-checks
 
 all: place
 
@@ -19,5 +19,16 @@ all: place
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off run, then the project's own checks of what it does not measure. Every one runs; the target
+# fails if any of them does.
+SIGNOFF_ARGS ?= -j 4
+
+signoff: final macro-libs
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+OWN_CHECKS = check-floorplan check-floorplan-fails layout-checks layout-checks-fail sim-xcheck sim-xcheck-fails \
+	gatesim-shift gatesim-shift-fails gatesim-bist views-check views-check-fails
+
+own-checks: $(OWN_CHECKS)

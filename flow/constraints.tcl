@@ -7,3 +7,11 @@ unset_case_analysis [get_ports scan_en]
 source $::env(SETRC_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The chain inputs are free in layout too, so that the first flop of each chain gets hold repair. Their setup is
+# judged in shift at 10 ns, so here they arrive with the clock.
+unset_case_analysis [get_ports scan_in*]
+foreach clock {core_clk ring_clk tap_tck} {
+    set_input_delay {*}[at_mean_arrival $clock] -max 0 -add_delay [get_ports scan_in*]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports scan_in*]
+}

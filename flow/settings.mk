@@ -27,7 +27,7 @@ export SETRC_TCL := $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SITE := asap7sc7p5t
 
-# Flops and clock gates come from LVT alone; SLVT adds only combinational cells.
+# Flops and clock gates come from LVT alone; SLVT adds combinational cells and the clock buffers.
 corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
 	$(foreach group,INVBUF_LVT_$(1)_nldm_220122 SIMPLE_LVT_$(1)_nldm_211120 AO_LVT_$(1)_nldm_211120 OA_LVT_$(1)_nldm_211120 \
 		INVBUF_SLVT_$(1)_nldm_220122 SIMPLE_SLVT_$(1)_nldm_211120 AO_SLVT_$(1)_nldm_211120 OA_SLVT_$(1)_nldm_211120,\
@@ -45,8 +45,9 @@ export SYNTH_EFFORT ?= medium
 export CORE_UTILIZATION ?= 54
 export CORE_ASPECT ?= 1.2
 export CORE_MARGIN ?= 2.16
-export CORE_WIDTH ?=
-export CORE_HEIGHT ?=
+# The outline is fixed at RTL freeze: 54% starting utilization at the frozen RTL.
+export CORE_WIDTH ?= 311.040
+export CORE_HEIGHT ?= 259.200
 export KEEPOUT_SIZE ?= 35
 export SCAN_TWINS ?= DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
 export BANK_MACROS ?= u_buffer/u_bank0_lo u_buffer/u_bank0_hi u_buffer/u_bank1_lo u_buffer/u_bank1_hi \
@@ -102,11 +103,12 @@ export SCAN_AND_CELL ?= AND2x2_ASAP7_75t_L
 export SETUP_MARGIN ?= 0
 
 # CLOCK TREE
-export CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
-export CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_L
-export CTS_MACRO_BUFFER ?= BUFx12_ASAP7_75t_L
+# SLVT clock buffers keep the core_clk insertion delay under 400 ps at the slow corner (420.8 ps in LVT, run r05).
+export CTS_BUFFERS ?= BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
+export CTS_MACRO_BUFFER ?= BUFx12_ASAP7_75t_SL
 export MACRO_CLOCK_PINS ?= clk wclk rclk
-export MACRO_CLOCK_LEAD_LEVELS ?= 1
+export MACRO_CLOCK_LEAD_LEVELS ?= 0
 export CTS_WIRE_LAYER ?= M5
 export CTS_MAX_SKEW ?= 30
 export HOLD_MARGIN ?= 5

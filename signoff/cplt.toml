@@ -1,5 +1,7 @@
 include = ["signoff/cplt.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
+# A whole run at 126,000 cells outlasts the default time-outs.
+patience = 3
 
 # The final layout by default. With '-D layout=3_place' the placed design is judged, for the crossings before routing.
 [vars]
