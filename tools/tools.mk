@@ -2,6 +2,9 @@
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SYNTH = gatesyn
 PNR = laypnr -exit -no_init -no_splash -threads $(THREADS)
+# Checks and views read finished stages, so their thread count stays out of the stages' content keys.
+CHECK_THREADS ?= 4
+PNR_CHECK = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
 SIM = poppy
 EQUIV = eqcheck
 OPENROAD = openroad
