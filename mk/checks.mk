@@ -5,15 +5,15 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 .PHONY: check-floorplan check-floorplan-fails early crossings-placed ci
 
 check-floorplan: place
-	PLACED_DEF=$(PLACED_DEF) $(PNR) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	PLACED_DEF=$(PLACED_DEF) $(PNR_CHECK) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the placed design with planted faults, and name each of them.
 check-floorplan-fails: place
 	@mkdir -p $(CHECKS_DIR)
 	PLACED_DEF=$(PLACED_DEF) FAULTY_DEF=$(CHECKS_DIR)/floorplan_faults.def \
-		$(PNR) $(PROJECT_DIR)/tests/cases/floorplan_faults.tcl > $(CHECKS_DIR)/floorplan_faults.log 2>&1 \
+		$(PNR_CHECK) $(PROJECT_DIR)/tests/cases/floorplan_faults.tcl > $(CHECKS_DIR)/floorplan_faults.log 2>&1 \
 		|| { tail -20 $(CHECKS_DIR)/floorplan_faults.log; exit 1; }
-	@if PLACED_DEF=$(CHECKS_DIR)/floorplan_faults.def $(PNR) $(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	@if PLACED_DEF=$(CHECKS_DIR)/floorplan_faults.def $(PNR_CHECK) $(PROJECT_DIR)/scripts/check_floorplan.tcl \
 		> $(CHECKS_DIR)/floorplan_check.log 2>&1; then \
 		cat $(CHECKS_DIR)/floorplan_check.log; echo "the floorplan check passed a layout with planted faults"; exit 1; \
 	fi

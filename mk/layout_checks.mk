@@ -28,23 +28,23 @@ run_layout_check = @mkdir -p $(LAYOUT_CHECKS_DIR); status=0; \
 	exit $$status
 
 layout-check-slvt:
-	$(call run_layout_check,slvt,LAYOUT_ODB=$(LAYOUT_ODB) $(PNR) $(PROJECT_DIR)/scripts/check_layout_slvt.tcl)
+	$(call run_layout_check,slvt,LAYOUT_ODB=$(LAYOUT_ODB) $(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_slvt.tcl)
 
 layout-check-utilization:
 	$(call run_layout_check,utilization,LAYOUT_START_DB=$(LAYOUT_START_DB) \
-		$(PNR) $(PROJECT_DIR)/scripts/check_layout_utilization.tcl)
+		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_utilization.tcl)
 
 # Each corner is a session of its own, with the parasitics read once.
 define clock_checks
 layout-check-clocks-$(1):
 	$$(call run_layout_check,clocks-$(1),LAYOUT_ODB=$$(LAYOUT_ODB) LAYOUT_SPEF=$$(LAYOUT_SPEF) LAYOUT_SDC=$$(SDC_FUNC) \
-		CORNER=$(1) CORNER_LIBS="$$(corner_libs_$(1))" $$(PNR) $$(PROJECT_DIR)/scripts/check_layout_clocks.tcl)
+		CORNER=$(1) CORNER_LIBS="$$(corner_libs_$(1))" $$(PNR_CHECK) $$(PROJECT_DIR)/scripts/check_layout_clocks.tcl)
 
 $(foreach mode,$(LAYOUT_MODES),
 layout-check-clock-slew-$(mode)-$(1):
 	$$(call run_layout_check,clock-slew-$(mode)-$(1),LAYOUT_ODB=$$(LAYOUT_ODB) LAYOUT_SPEF=$$(LAYOUT_SPEF) \
 		LAYOUT_SDC=$$(mode_sdc_$(mode)) MODE=$(mode) CORNER=$(1) CORNER_LIBS="$$(corner_libs_$(1))" \
-		$$(PNR) $$(PROJECT_DIR)/scripts/check_layout_clock_slew.tcl)
+		$$(PNR_CHECK) $$(PROJECT_DIR)/scripts/check_layout_clock_slew.tcl)
 )
 endef
 $(foreach corner,$(LAYOUT_CORNERS),$(eval $(call clock_checks,$(corner))))
@@ -74,25 +74,25 @@ make_fault = $(2) > $(LAYOUT_FAULTS_DIR)/$(1).make.log 2>&1 || { tail -20 $(LAYO
 layout-checks-fail:
 	@rm -rf $(LAYOUT_FAULTS_DIR) && mkdir -p $(LAYOUT_FAULTS_DIR)
 	@$(call make_fault,slvt_swap,LAYOUT_ODB=$(LAYOUT_ODB) FAULTY_ODB=$(LAYOUT_FAULTS_DIR)/slvt_swap.odb \
-		$(PNR) $(PROJECT_DIR)/tests/cases/layout_slvt_swap.tcl)
+		$(PNR_CHECK) $(PROJECT_DIR)/tests/cases/layout_slvt_swap.tcl)
 	@$(call expect_miss,slvt_swap,LAYOUT_ODB=$(LAYOUT_FAULTS_DIR)/slvt_swap.odb \
-		$(PNR) $(PROJECT_DIR)/scripts/check_layout_slvt.tcl,slvt_share_pct)
+		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_slvt.tcl,slvt_share_pct)
 	@rm -f $(LAYOUT_FAULTS_DIR)/slvt_swap.odb
 	@$(call make_fault,core_shrink,LAYOUT_START_DB=$(LAYOUT_START_DB) FAULTY_DB=$(LAYOUT_FAULTS_DIR)/core_shrink.odb \
-		$(PNR) $(PROJECT_DIR)/tests/cases/layout_core_shrink.tcl)
+		$(PNR_CHECK) $(PROJECT_DIR)/tests/cases/layout_core_shrink.tcl)
 	@$(call expect_miss,core_shrink,LAYOUT_START_DB=$(LAYOUT_FAULTS_DIR)/core_shrink.odb \
-		$(PNR) $(PROJECT_DIR)/scripts/check_layout_utilization.tcl,starting_utilization_pct)
+		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_utilization.tcl,starting_utilization_pct)
 	@rm -f $(LAYOUT_FAULTS_DIR)/core_shrink.odb
 	@$(call make_fault,clock_leaf_delay,LAYOUT_ODB=$(LAYOUT_ODB) FAULTY_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_delay.odb \
-		$(PNR) $(PROJECT_DIR)/tests/cases/layout_clock_leaf_delay.tcl)
+		$(PNR_CHECK) $(PROJECT_DIR)/tests/cases/layout_clock_leaf_delay.tcl)
 	@$(call expect_miss,clock_leaf_delay,LAYOUT_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_delay.odb LAYOUT_SPEF=$(LAYOUT_SPEF) \
 		LAYOUT_SDC=$(SDC_FUNC) CORNER=slow CORNER_LIBS="$(corner_libs_slow)" \
-		$(PNR) $(PROJECT_DIR)/scripts/check_layout_clocks.tcl,core_clk_skew_slow_ps)
+		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_clocks.tcl,core_clk_skew_slow_ps)
 	@rm -f $(LAYOUT_FAULTS_DIR)/clock_leaf_delay.odb
 	@$(call make_fault,clock_leaf_weak,LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SDC=$(SDC_FUNC) FAULTY_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb \
-		FAULTY_SDC=$(LAYOUT_FAULTS_DIR)/clock_slew_limit.sdc $(PNR) $(PROJECT_DIR)/tests/cases/layout_clock_leaf_weak.tcl)
+		FAULTY_SDC=$(LAYOUT_FAULTS_DIR)/clock_slew_limit.sdc $(PNR_CHECK) $(PROJECT_DIR)/tests/cases/layout_clock_leaf_weak.tcl)
 	@$(call expect_miss,clock_leaf_weak,LAYOUT_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb LAYOUT_SPEF=$(LAYOUT_SPEF) \
 		LAYOUT_SDC=$(LAYOUT_FAULTS_DIR)/clock_slew_limit.sdc MODE=func CORNER=slow CORNER_LIBS="$(corner_libs_slow)" \
-		$(PNR) $(PROJECT_DIR)/scripts/check_layout_clock_slew.tcl,core_clk_pin_slew_func_slow_ps)
+		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_clock_slew.tcl,core_clk_pin_slew_func_slow_ps)
 	@rm -f $(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb
 	@echo "each layout check failed on its bad input"

@@ -29,7 +29,7 @@ $(VIEWS_DIR)/work/$(DESIGN)_func.sdc: $(SDC_FUNC)
 	@! grep -q set_driving_cell $@ || { echo "$@ still sets a driving cell"; rm -f $@; exit 1; }
 
 view_run = @mkdir -p $(VIEWS_DIR)/logs; \
-	$(2) $(PNR) -log $(VIEWS_DIR)/logs/$(1).log $(FLOW_DIR)/views.tcl > /dev/null \
+	$(2) $(PNR_CHECK) -log $(VIEWS_DIR)/logs/$(1).log $(FLOW_DIR)/views.tcl > /dev/null \
 	|| { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }; \
 	$(call pnr_log_check,$(VIEWS_DIR)/logs/$(1).log) || exit 1
 
