@@ -27,17 +27,19 @@ add_pdn_stripe -grid core -layer M5 -width $::env(STRAP_M5_WIDTH) -pitch $::env(
 add_pdn_stripe -grid core -layer M6 -width $::env(STRAP_M6_WIDTH) -pitch $::env(STRAP_M6_PITCH) -offset 1.2
 add_pdn_stripe -grid core -layer M7 -width $::env(STRAP_M7_WIDTH) -pitch $::env(STRAP_M7_PITCH) -offset 2.0
 
-# A pair of straps runs under every bump column on M9 and under every bump row on M8, each strap within the pad.
-# Further M8 pairs between the rows spread the current over the 50 um between bumps of one rail.
-# The columns of the east half, which carries egress and has lost a bump to the monitor, get wider straps.
-set spacing $::env(STRAP_TOP_SPACING)
-set west_columns [lmap x $bump_columns {expr {$x > $die_width / 2 ? [continue] : $x}}]
-set east_columns [lmap x $bump_columns {expr {$x > $die_width / 2 ? $x : [continue]}}]
-foreach columns [list $west_columns $east_columns] width [list $::env(STRAP_M9_WIDTH) $::env(STRAP_M9_WIDTH_EAST)] {
-    set step [expr {($width + $spacing) / 2}]
-    add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $bump_pitch -starts_with POWER \
-        -number_of_straps [llength $columns] -offset [expr {[lindex $columns 0] - $step - $core_left}]
+# Each bump column has its VDD straps on M9 west of the column and its VSS straps east of it, all within the pad.
+# M9 may be at most 2 um wide, so each rail takes a group of narrow straps, added as nested pairs. The grid
+# generator drops a strap that comes within about 2 um of another of its rail, so the gap is 2.2 um.
+# M8 pairs run under every bump row, and further pairs between the rows spread the current over the 50 um
+# between bumps of one rail.
+set width $::env(STRAP_M9_WIDTH)
+set gap $::env(STRAP_M9_SPACING)
+for {set index 0} {$index < $::env(STRAP_M9_COUNT)} {incr index} {
+    set reach [expr {$gap / 2 + $width / 2 + $index * ($width + $gap)}]
+    add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {2 * $reach - $width}] -pitch $bump_pitch \
+        -starts_with POWER -number_of_straps [llength $bump_columns] -offset [expr {[lindex $bump_columns 0] - $reach - $core_left}]
 }
+set spacing $::env(STRAP_TOP_SPACING)
 set width $::env(STRAP_M8_WIDTH)
 set step [expr {($width + $spacing) / 2}]
 add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $::env(STRAP_M8_PITCH) -starts_with POWER \
