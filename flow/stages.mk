@@ -1,8 +1,9 @@
 # CONTENT KEYS
 # A stage runs again only when the content of its inputs or the value of its settings changes. Each key file is
-# rewritten only then, so make's date test on it follows content.
+# rewritten only then, so make's date test on it follows content. The inputs' paths stay out of the key, so that a
+# build folder reached by another path, or copied, is not built again.
 content_key = @mkdir -p $(@D); \
-	{ sha256sum $(1); $(foreach setting,$(2),echo '$(setting)=$($(setting))';) } | sha256sum > $@.new; \
+	{ sha256sum $(1) | cut -d ' ' -f 1; $(foreach setting,$(2),echo '$(setting)=$($(setting))';) } | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE floorplan pdn gpl place cts route final
