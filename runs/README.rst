@@ -65,3 +65,47 @@ each run that decided something.
      - 126,642
      - core 80,734
      - r04_routed.rst
+   * - r05
+     - c6a6fb1 with the scan-input timing of 4c0456a
+     - routed, GDS, sign-off slack and electrical
+     - +41.6 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 router violations
+     - 127,653
+     - core 80,622
+     - r05_scan_inputs.rst
+   * - r06
+     - r05 with SLVT clock buffers
+     - routed, GDS, own clock check
+     - +42.5 (flow)
+     - 0
+     - +4.9 (flow)
+     - 0
+     - 0 router violations
+     - 125,457
+     - core 80,622
+     - r06_slvt_clock_buffers.rst
+   * - r07
+     - 4c0456a
+     - routed, GDS, whole sign-off stopped in DRC
+     - +53.2 (flow), met (sign-off)
+     - 0
+     - +10.0 (flow), met (sign-off)
+     - 0
+     - M9.W.5 in 31 of 173 windows
+     - 126,571
+     - core 80,622
+     - r07_whole_signoff.rst
+   * - r08
+     - 0e35d05
+     - routed, GDS, whole sign-off
+     - +53.1 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - 0 router violations
+     - 126,571
+     - core 80,622
+     - r08_split_m9.rst
