@@ -41,6 +41,8 @@ crossings-placed: place macro-libs
 # CI
 ci:
 	$(MAKE) signoff-function
+	$(MAKE) sim-xcheck
+	$(MAKE) sim-xcheck-fails
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
