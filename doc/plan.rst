@@ -156,10 +156,24 @@ from the synthesized cell area at RTL freeze. The macro rows stay flush with
 the north and south edges, so extra height goes to the central band and extra
 width to the bands at the sides.
 
-At 192 tags the synthesized netlist has 104,658 cells and 34,168 flops (run
-r03), and the flow derives from its cell area a core of 311.472 x 259.200 um
-(80,734 um2) and a die of 315.792 x 263.520 um, at 54.1% starting
-utilization. That outline stands until RTL freeze, which has not been declared.
+RTL freeze
+~~~~~~~~~~
+
+RTL freeze is declared at commit ca21884, the last change under ``rtl/``.
+Later RTL changes need a reason from a report, a review finding or a failing
+test. At that RTL the synthesized netlist has 103,420 cells and 34,168 flops,
+and the rule above gives the outline, which is now fixed in the flow settings:
+
+=============== ============ ============ ============
+outline         width (um)   height (um)  area (um2)
+=============== ============ ============ ============
+core            311.040      259.200      80,621.6
+die             315.360      263.520      83,103.7
+=============== ============ ============ ============
+
+Starting utilization is 54.0% at the floorplan (19,915 um2 of cells with
+their scan flops and 23,628 um2 of macros), as the own utilization check reads
+it on run r07.
 
 Macro rows, channels and the central band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,14 +523,14 @@ and VSS has 14 sources against 15. The budget uses 14 for both rails, because
 the chip may place the array in the other phase. Integration must keep this
 alignment.
 
-- M9 straps run under each bump column, a VDD and a VSS strap side by side,
-  each picking up the bumps of its rail.
+- M9 straps run under each bump column, two VDD straps west of the column
+  and two VSS straps east of it, each picking up the bumps of its rail. The
+  kit's rules allow M9 at most 2 um wide, so each strap is 2 um with 2.2 um
+  between straps, and the four stay within the 16 um pad.
 - M8 straps run under each bump row in the same way, and between the rows.
 - A lower mesh of M7, M6 and M5 straps reaches the M2 and M1 follow-pins on
   every row.
 - Over the macros, M5 straps drop to the macros' M4 supply pins.
-- The straps of the east band are wider, because the east column has four
-  sources for the densest region.
 - Every strap stops at the keep-out.
 
 The IR run places a source at every M9 node under the pad footprint of each

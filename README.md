@@ -9,33 +9,54 @@ with 12 SRAM macros and its own power grid.
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow to a
-routed layout stand; the whole sign-off run and several targets are still open
-(see below and `signoff/pending`).
+**Status: not signed off.** The RTL is frozen at commit ca21884 and the
+outline is fixed (see below). The routed layout of run r08 meets timing in
+both modes at every corner in the flow, and the own checks pass on it. The
+whole sign-off run on that layout was still running when this state landed
+(see `runs/r08_split_m9.rst` and `signoff/pending`).
+
+## RTL freeze and outline
+
+RTL freeze is declared at commit ca21884, the last change under `rtl/`. Later
+RTL changes need a reason from a report, a review finding or a failing test.
+The outline is fixed in `flow/settings.mk` at the freeze's 54.0% starting
+utilization (`doc/plan.rst`, section Outline):
+
+| outline | width (um) | height (um) | area (um2) |
+|---|---|---|---|
+| core | 311.040 | 259.200 | 80,621.6 |
+| die | 315.360 | 263.520 | 83,103.7 |
 
 ## Targets and results
 
 Figures name the run that made them (see `runs/README.rst`). Timing figures
-from the flow's own reports are the flow's, not sign-off's.
+from the flow's own reports are the flow's, not sign-off's. Own checks are the
+project's scripts for what the sign-off command does not measure (`make
+own-checks`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| func mode setup and hold, SS, TT and FF | slack >= 0 | met at every corner (sign-off slack); flow: +28.1 ps setup | r04 |
-| core_clk hold, fast corner, func | slack >= 0 | +8.4 ps (sign-off), +10.4 ps (flow) | r04 |
-| ring_clk and tap_tck setup | slack >= 0 | +2,607 ps and +848 ps | r04 |
-| shift mode, all clocks at 10 ns | met | setup met; hold -62 ps on 38 scan_in paths | r04 (sign-off slack) |
-| placed core_clk WNS (CI bar) | >= -44 ps | +46.3 ps | r03 |
-| starting utilization | 54% | 54.1% | r03 |
-| outline aspect | about 1.2:1 | 1.20 (311.5 x 259.2 um core) | r03 |
-| SLVT share of cells | <= 28% | 4.7% | r04 |
+| func setup and hold, SS, TT and FF | slack >= 0 | met at every corner (sign-off slack, 42 of 42 items); flow: +53.1 ps setup, +10.0 ps hold | r07 sign-off, r08 flow |
+| shift mode, all clocks at 10 ns | met | met at every corner (sign-off slack); the 38 scan-input hold misses of r04 are gone | r05, r07 sign-off |
+| slew, capacitance, port buffers | sign-off limits | met (electrical, 13 of 13 items) | r07 sign-off |
+| ring_clk and tap_tck setup | slack >= 0 | +2,615 ps and +833 ps (flow) | r08 |
+| core_clk insertion delay, every corner | <= 400 ps | 337.6 ps SS, 265.3 ps TT, 227.3 ps FF (own check) | r08 |
+| clock skew, each tree, every corner | <= 50 ps | core_clk 40.0 ps SS, ring_clk 1.1 ps, tap_tck 0.4 ps (own check) | r08 |
+| clock-pin slew | the SDC's clock-path limit | no limit set in either mode, so only printed: core_clk worst 75.4 ps at SS (own check) | r08 |
+| starting utilization | 54% | 54.0% (own check, at the floorplan) | r08 |
+| outline aspect | about 1.2:1 | 1.20 | r08 |
+| SLVT share of cells | <= 28% | 6.1% (own check) | r08 |
+| static IR drop at peak | <= 2.4% | VDD 1.35% with 6 um M9 straps (sign-off, VSS not reported) | r07 |
+| DRC | no marker beyond the stock rules | M9.W.5 on the 6 um M9 straps in 31 of 173 windows; straps split in r08 | r07 |
+| routing | no router violation, no overflow | 0 violations, overflow 0 (flow's check) | r08 |
+| scan shift through every chain, final netlist | every chain shifts | 40 of 40 chains, 1,000 bits each (own check) | r08 |
+| memory BIST on the final netlist | passes | passes from three random starts, fail map 000 (own check) | r08 |
+| no control output unknown after reset | four-state run | passes; fails on its planted fault (own check) | commit aaa5bcc |
+| hand-off views | LEF and Liberty per corner | built and checked against the design (own check) | r07 |
 | head-of-read latency, pin to pin | <= 8 cycles | 7 | bench, commit ca21884 |
 | sustained throughput, scaled to 256 tags | >= 99% | 101.4% (76.04% at 192 tags) | bench, commit ca21884 |
 | tag count | 192 to 256 | 192 | bench |
-| tag allocate-and-mark loop | one cycle | one cycle, timed within core_clk | RTL |
-| cells | about 48,000 | 104,658 synthesized | r03 |
-| static IR drop at peak (3% at 1.25x) | <= 2.4% | not measured by sign-off | open |
-| routing | no router violation, no overflow | 0 violations, overflow 0 (flow's check) | r04 |
-| memory BIST on the final netlist | passes | passes on RTL only | open |
+| cells | about 48,000 | 103,420 synthesized, 126,571 routed | r08 |
 | RTL coverage | 90% lines and branches | 99.5% lines, 98.6% branches | commit ca21884 |
 
 ## Layout of the repository
@@ -44,13 +65,14 @@ from the flow's own reports are the flow's, not sign-off's.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `cplt` |
 | `models/` | behavioural models of the three macro types and the clock-gate cell |
-| `tb/` | self-checking testbench and reference model |
-| `tests/cases/` | directed cases, among them the protocol models' counterexamples |
+| `tb/` | self-checking testbench, reference model and the scan shift bench |
+| `tests/cases/` | directed cases, among them the protocol models' counterexamples, and the generators of the own checks' planted faults |
 | `protocol/` | Murphi models of the completion protocol (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | one Tcl script per layout stage, settings and make rules |
+| `flow/` | one Tcl script per layout stage, the views script, settings and make rules |
 | `tools/` | the tool layer: synthesis script, tool commands, versions |
-| `scripts/` | the floorplan and scan target check |
+| `scripts/` | the own checks: floorplan and scan, SLVT share, utilization, clock trees, clock-pin slew, views |
+| `mk/` | make rules of the own checks, the views and the protocol models |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | plan, interface specification, design review |
 | `runs/` | run table and records |
@@ -63,12 +85,21 @@ link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function sign-off checks (lock, design, bench, coverage, mutants), the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed design, and the floorplan check with its planted-fault test |
+| `make ci` | the test command: function sign-off checks (lock, design, bench, coverage, mutants), the four-state run and its planted fault, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed design, and the floorplan check with its planted-fault test |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitch |
 | `make final` | clock trees, routing, GDS and the layout picture |
-| `make signoff` | the flow to GDS, then the whole sign-off run |
+| `make signoff` | the flow to GDS, the whole sign-off run, then every own check (`make own-checks`) |
+| `make own-checks` | floorplan and scan check, layout checks, four-state run, scan shift and memory BIST on the final netlist, views check, each with its planted-fault test |
+| `make views` | the hand-off views in `build/views/`: LEF abstract, Liberty for SS, TT and FF, netlist and SPEF |
 | `make model` | the protocol models (needs Rumur) |
 | `make sim-xcheck`, `make sim-random` | four-state runs of the bench |
+
+The sign-off command is the project's sign-off, and only its SIGNOFF PASS
+signs the block off. The own checks cover what it does not measure: scan
+shift through the chains, BIST on the netlist, clock insertion and skew
+budgets, SLVT share, starting utilization, clock-pin slew where a limit is set,
+the four-state reset check and the views. At this size a whole sign-off run
+takes over three hours on four to five cores, most of it in the DRC windows.
 
 ## Open items
 
