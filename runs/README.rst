@@ -100,12 +100,12 @@ each run that decided something.
      - r07_whole_signoff.rst
    * - r08
      - 0e35d05
-     - routed, GDS, whole sign-off
-     - +53.1 (flow)
+     - routed, GDS, whole sign-off: SIGNOFF PASS
+     - +67.9 (sign-off)
      - 0
-     - +10.0 (flow)
+     - +8.7 (sign-off)
      - 0
-     - 0 router violations
+     - sign-off drc passed
      - 126,571
      - core 80,622
      - r08_split_m9.rst

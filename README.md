@@ -9,11 +9,10 @@ with 12 SRAM macros and its own power grid.
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit ca21884 and the
-outline is fixed (see below). The routed layout of run r08 meets timing in
-both modes at every corner in the flow, and the own checks pass on it. The
-whole sign-off run on that layout was still running when this state landed
-(see `runs/r08_split_m9.rst` and `signoff/pending`).
+**Status: signed off.** The whole sign-off run on the routed layout of run
+r08, with the sources of commit 0e35d05, gave SIGNOFF PASS (28 groups passed,
+the rest not applicable; `runs/r08_split_m9.rst`). The RTL is frozen at commit
+ca21884 and the outline is fixed. The own checks pass on the same layout.
 
 ## RTL freeze and outline
 
@@ -36,9 +35,9 @@ own-checks`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| func setup and hold, SS, TT and FF | slack >= 0 | met at every corner (sign-off slack, 42 of 42 items); flow: +53.1 ps setup, +10.0 ps hold | r07 sign-off, r08 flow |
-| shift mode, all clocks at 10 ns | met | met at every corner (sign-off slack); the 38 scan-input hold misses of r04 are gone | r05, r07 sign-off |
-| slew, capacitance, port buffers | sign-off limits | met (electrical, 13 of 13 items) | r07 sign-off |
+| func setup and hold, SS, TT and FF | slack >= 0 | met at every corner; sign-off setup +67.9 ps, hold +8.7 ps (slack, 42 of 42 items) | r08 sign-off |
+| shift mode, all clocks at 10 ns | met | met at every corner (sign-off slack); the 38 scan-input hold misses of r04 are gone | r08 sign-off |
+| slew, capacitance, port buffers | sign-off limits | met (electrical, 13 of 13 items) | r08 sign-off |
 | ring_clk and tap_tck setup | slack >= 0 | +2,615 ps and +833 ps (flow) | r08 |
 | core_clk insertion delay, every corner | <= 400 ps | 337.6 ps SS, 265.3 ps TT, 227.3 ps FF (own check) | r08 |
 | clock skew, each tree, every corner | <= 50 ps | core_clk 40.0 ps SS, ring_clk 1.1 ps, tap_tck 0.4 ps (own check) | r08 |
@@ -46,13 +45,13 @@ own-checks`).
 | starting utilization | 54% | 54.0% (own check, at the floorplan) | r08 |
 | outline aspect | about 1.2:1 | 1.20 | r08 |
 | SLVT share of cells | <= 28% | 6.1% (own check) | r08 |
-| static IR drop at peak | <= 2.4% | VDD 1.35% with 6 um M9 straps (sign-off, VSS not reported) | r07 |
-| DRC | no marker beyond the stock rules | M9.W.5 on the 6 um M9 straps in 31 of 173 windows; straps split in r08 | r07 |
-| routing | no router violation, no overflow | 0 violations, overflow 0 (flow's check) | r08 |
+| static IR drop at peak | <= 2.4% | VDD 1.55%, VSS 1.58% (sign-off ir passed; worst cells read from its results) | r08 sign-off |
+| DRC | no marker beyond the stock rules | passed on 173 of 864 windows (M9.W.5 on the 6 um straps of r07 is gone) | r08 sign-off |
+| routing | no router violation, no overflow | 0 violations, overflow 0; sign-off routing 6 of 6 items | r08 |
 | scan shift through every chain, final netlist | every chain shifts | 40 of 40 chains, 1,000 bits each (own check) | r08 |
 | memory BIST on the final netlist | passes | passes from three random starts, fail map 000 (own check) | r08 |
 | no control output unknown after reset | four-state run | passes; fails on its planted fault (own check) | commit aaa5bcc |
-| hand-off views | LEF and Liberty per corner | built and checked against the design (own check) | r07 |
+| hand-off views | LEF and Liberty per corner | built and checked against the design (own check) | r08 |
 | head-of-read latency, pin to pin | <= 8 cycles | 7 | bench, commit ca21884 |
 | sustained throughput, scaled to 256 tags | >= 99% | 101.4% (76.04% at 192 tags) | bench, commit ca21884 |
 | tag count | 192 to 256 | 192 | bench |
@@ -103,24 +102,27 @@ takes over three hours on four to five cores, most of it in the DRC windows.
 
 ## Open items
 
-The first whole sign-off run (r04) read a layout that the flow rewrote while
-it ran, so it is a record, not a sign-off. What it and the other runs left
-open:
-
-- Shift-mode hold misses by up to 62 ps on 38 paths from `scan_in` ports, and
-  35 scan inputs have no port buffer (sign-off electrical and slack).
-- Two hold buffers exceed the slew and capacitance limits (electrical).
-- Static IR drop, DRC, routing, clocks and gate-level simulation had not
-  reported when the run was stopped; the flow's own IR estimate on a stand-in
-  was 1.9%.
+- The bench change that catches mutant 92 landed after the whole run, so its
+  mutation figures come from a `--only bench,coverage,mutants` run and from CI.
 - The design is 103,420 synthesized cells against the planned 48,000, and the
-  outline grew with it (core 311.5 x 259.2 um). NUM_TAGS is 192, the value in
-  its range nearest the plan.
-- Not yet written: a scan shift simulation through every chain, memory BIST on
-  the final netlist, the block's LEF and Liberty views, RTL freeze.
-- Mutants 92, 107 and 109 survive; the bars are met. The BIST fail map needs a
-  fault-injecting macro model to be tested.
-- CI takes about 22 minutes from a clean clone (run r03), just over its
-  20-minute aim, mostly in the early sign-off run and mutants.
+  outline grew with it. NUM_TAGS is 192, the value in its range nearest the
+  plan (`doc/plan.rst`).
+- Mutant 107 survives and is equivalent: `queue_issued` never exceeds
+  `queue_count`, so the term it forces is implied by `queue_issued != 0` in
+  the same expression (`rtl/cplt_merge.sv`, lines 842 to 879). Mutant 109
+  (the BIST fail map accumulating outside a run) survives because the macro
+  models inject no faults. Both mutant bars are met.
+- Neither mode's constraints set a clock-path slew limit, so the clock-pin
+  slew check prints its figures and is skipped.
+- The hand-off views carry func timing only (no shift view), one set of
+  extraction rules serves every corner, and the macros' timing is typical
+  only, so figures through a macro are estimates.
+- From an all-unknown start the netlist keeps the BIST status handshake
+  unknown (the synchronizers have no reset), so memory BIST on the netlist
+  runs from random starts.
+- A whole sign-off run takes over three hours at this size, most of it in the
+  DRC windows and the constraint audits, so CI runs the function checks and
+  the early sign-off only. CI took 25 min 18 s from a clean clone with an
+  empty HOME (commit f225cb6, beside a running sign-off).
 
 `signoff/pending` lists the open items with their figures.
