@@ -6,6 +6,7 @@ include flow/stages.mk
 -include mk/layout_checks.mk
 -include mk/model.mk
 -include mk/views.mk
+-include mk/ir.mk
 -include tools/sim.mk
 -include tools/gatesim.mk
 
