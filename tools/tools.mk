@@ -94,3 +94,5 @@ $(BUILD_DIR)/equivalence/equivalent: $(BUILD_DIR)/keys/equivalence.key
 	@touch $@
 
 equivalence: $(BUILD_DIR)/equivalence/equivalent
+
+include $(TOOLS_DIR)/synth_hier.mk
