@@ -109,3 +109,14 @@ each run that decided something.
      - 126,571
      - core 80,622
      - r08_split_m9.rst
+   * - r09
+     - 4a160cd (RTL of ca21884)
+     - synthesis, units kept (cells by unit)
+     - +10 (layout estimate)
+     - -11,622 (ideal clocks)
+     - not run
+     - not run
+     - not run
+     - 104,120
+     - 40,856 (synthesis figure, macros included)
+     - r09_hierarchical_synthesis.rst
