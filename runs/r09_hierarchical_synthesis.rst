@@ -3,7 +3,7 @@ r09: synthesis with the units kept, cells by unit at 192 tags
 
 The plan's size estimate still rested on the architecture count at 256 tags
 and on r01's split by module, which predate the RTL changes that followed r01.
-To correct it we synthesized commit 1a98a69 (RTL of ca21884, NUM_TAGS 192)
+To correct it we synthesized the RTL of ca21884 (NUM_TAGS 192), with the target of commit 4a160cd,
 with ``make synth-hier``, which runs the flat synthesis script unchanged
 except that each of the ten units and the three macro wrappers keeps its ports
 and is built in place with the timing of the whole block. Clock gates,
