@@ -1,7 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import collections
+import os
 import re
 import sys
+import tomllib
+
+import sdc_reasons as sdc
+
+PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 class Unreadable(Exception):
@@ -70,7 +77,7 @@ def port_bits(ports):
 
 # DEF
 def read_def(path):
-    design = {"pins": {}, "keepouts": []}
+    design = {"pins": {}, "keepouts": [], "masters": {}}
     section = None
     pin = None
     with open_text(path) as text:
@@ -86,6 +93,8 @@ def read_def(path):
                     if len(numbers) != 4:
                         raise Unreadable(f"{path}:{number}: die area is not a rectangle: {stripped}")
                     design["die"] = numbers
+                elif re.match(r"COMPONENTS \d+ ;", stripped):
+                    section = "components"
                 elif re.match(r"PINS \d+ ;", stripped):
                     section = "pins"
                 elif re.match(r"BLOCKAGES \d+ ;", stripped):
@@ -93,8 +102,15 @@ def read_def(path):
                 elif stripped.startswith("SPECIALNETS") or stripped == "END DESIGN":
                     break
                 continue
-            if stripped in ("END PINS", "END BLOCKAGES"):
+            if stripped in ("END COMPONENTS", "END PINS", "END BLOCKAGES"):
                 section = None
+                continue
+            if section == "components":
+                match = re.match(r"- (\S+) (\S+)(?: |$)", stripped)
+                if match:
+                    design["masters"][match.group(2)] = design["masters"].get(match.group(2), 0) + 1
+                elif not stripped.startswith("+"):
+                    raise Unreadable(f"{path}:{number}: unparsed component: {stripped}")
                 continue
             if section == "blockages":
                 match = re.fullmatch(r"- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", stripped)
@@ -509,8 +525,288 @@ def check_liberty(checks, arguments, ports, corner, path):
     return figures
 
 
+# GDS
+def check_gds(checks, arguments, design):
+    try:
+        import klayout.db as layout_db
+    except ImportError:
+        raise Unreadable("the GDS reader (klayout's Python module) is missing")
+    if not os.path.isfile(arguments.gds):
+        raise Unreadable(f"{arguments.gds}: No such file or directory")
+    layout = layout_db.Layout()
+    try:
+        layout.read(arguments.gds)
+    except RuntimeError as error:
+        raise Unreadable(f"{arguments.gds}: {error}")
+    tops = [cell.name for cell in layout.top_cells()]
+    checks.expect(tops == [arguments.design], f"GDS has the one top cell {arguments.design}", f"top cells {some(tops)}")
+    top = layout.cell(arguments.design)
+    if top is None:
+        return
+
+    dbu = design["dbu"]
+    die = tuple(round(value / dbu, 4) for value in design["die"])
+    box = top.bbox().to_dtype(layout.dbu)
+    extent = tuple(round(value, 4) for value in (box.left, box.bottom, box.right, box.top))
+    checks.expect(extent == die, f"GDS extent equals the DEF die {die}", f"extent {extent}")
+
+    placed = {}
+    for instance in top.each_inst():
+        count = instance.na * instance.nb if instance.is_regular_array() else 1
+        placed[instance.cell.name] = placed.get(instance.cell.name, 0) + count
+    masters = design["masters"]
+    checks.expect(bool(masters), "the DEF lists its components", "no COMPONENTS section")
+    missing = [name for name in masters if layout.cell(name) is None]
+    checks.expect(not missing, f"every one of {len(masters)} DEF masters is a GDS cell", f"missing {some(missing)}")
+    wrong = [name for name, count in masters.items() if placed.get(name, 0) != count]
+    checks.expect(not wrong, f"GDS places each master as often as the DEF, {sum(masters.values())} instances",
+                  "differ on " + some(f"{name} {placed.get(name, 0)} of {masters[name]}" for name in wrong))
+    empty = [name for name in masters if name not in arguments.abstract_cells
+             and layout.cell(name) is not None and layout.cell(name).bbox().empty()]
+    checks.expect(not empty, "every master but the abstract macros has its layout merged", f"empty {some(empty)}")
+    abstract = [name for name in arguments.abstract_cells if name in masters]
+    print(f"GDS: {len(placed)} cells placed in {arguments.design}, macros without layout in the kit: {some(abstract)}")
+
+
+# SDC
+SDC_COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency",
+    "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_clock_sense", "set_input_delay",
+    "set_output_delay", "set_driving_cell", "set_input_transition", "set_load", "set_fanout_load",
+    "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_case_analysis", "set_disable_timing",
+    "set_timing_derate", "set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay",
+    "set_max_time_borrow", "set_ideal_network", "set_logic_zero", "set_logic_one", "set_wire_load_model",
+    "set_operating_conditions", "set_units", "set_max_area", "set_min_pulse_width", "set_data_check",
+    "set_sense", "group_path", "set_clock_gating_check", "set_resistance", "set_port_fanout_number",
+}
+OBJECT_COMMANDS = ("list", "get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells",
+                   "get_lib_pins", "all_inputs", "all_outputs", "all_clocks", "all_registers")
+
+
+def substitutions(word, where):
+    if sdc.braced(word):
+        return []
+    found = ["$" + name for name in re.findall(r"(?<!\\)\$(\w+)", re.sub(r"\[.*\]", "", word))]
+    for inner in re.findall(r"^\[(.*)\]$", word):
+        words = sdc.split_words(inner, where)
+        if not words or words[0] not in OBJECT_COMMANDS:
+            found.append(f"[{words[0] if words else ''}]")
+        for argument in words[1:]:
+            found += substitutions(argument, where)
+    return found
+
+
+def clocks(commands, where):
+    found = {}
+    for command in commands:
+        if command.name() != "create_clock":
+            continue
+        words = command.words[1:]
+        options = {}
+        index = 0
+        while index < len(words):
+            if words[index] in ("-name", "-period", "-waveform") and index + 1 < len(words):
+                options[words[index]] = words[index + 1]
+                index += 2
+            elif words[index] == "-add":
+                index += 1
+            else:
+                options.setdefault("sources", []).append(words[index])
+                index += 1
+        if "-name" not in options or "-period" not in options:
+            raise Unreadable(f"{where}:{command.line}: create_clock without a name or period")
+        try:
+            period = round(float(options["-period"]), 4)
+        except ValueError:
+            raise Unreadable(f"{where}:{command.line}: period {options['-period']} is not written out")
+        ports = sorted(name for word in options.get("sources", []) for _, name in sdc.objects(word, where))
+        found[options["-name"]] = (period, ports)
+    return found
+
+
+def check_sdc(checks, arguments, mode, path, sources):
+    try:
+        commands = sdc.read_commands(path)
+        unknown = [f"{command.name()} (line {command.line})" for command in commands
+                   if command.name() not in SDC_COMMANDS]
+        checks.expect(not unknown, f"{mode}: every SDC command is a constraint", f"also {some(unknown)}")
+        sourced = [str(command.line) for command in commands if command.name() == "source"]
+        checks.expect(not sourced, f"{mode}: no source command", f"source on line {some(sourced)}")
+        substituted = [f"{found} (line {command.line})" for command in commands for word in command.words[1:]
+                       for found in substitutions(word, f"{path}:{command.line}")]
+        checks.expect(not substituted, f"{mode}: every figure written out", f"substitutes {some(substituted)}")
+        designs = [command.words[1:] for command in commands if command.name() == "current_design"]
+        checks.expect(designs == [[arguments.design]], f"{mode}: current_design {arguments.design}", f"{designs}")
+
+        source_commands = [command for source in sources for command in sdc.read_commands(source)]
+        wanted = clocks(source_commands, sources[0])
+        written = clocks(commands, path)
+        differ = [f"{name} {written.get(name, ('none',))[0]} against {wanted.get(name, ('none',))[0]} ps"
+                  for name in sorted(set(written) | set(wanted)) if written.get(name) != wanted.get(name)]
+        checks.expect(bool(wanted) and not differ, f"{mode}: clocks and periods as the mode's constraints",
+                      ", ".join(differ) or "no clocks")
+
+        found = sdc.exceptions(commands, path)
+        bare = [f"{exception.command.name()} (line {exception.command.line})" for exception in found
+                if not sdc.reasons(exception.command)]
+        checks.expect(bool(found) and not bare, f"{mode}: every one of {len(found)} exceptions has a written reason",
+                      f"none above {some(bare)}")
+        try:
+            matched = sdc.match(found, sdc.source_exceptions(sources))
+        except sdc.SdcError as error:
+            checks.expect(False, f"{mode}: the exceptions are those of the mode's constraints", str(error))
+            return
+        lost = [f"{exception.command.name()} (line {exception.command.line})"
+                for exception, origins in matched.items()
+                if any(line not in exception.command.comments
+                       for origin in origins for line in sdc.reasons(origin.command))]
+        checks.expect(not lost, f"{mode}: the exceptions are those of the mode's constraints, with their reasons",
+                      f"reason differs above {some(lost)}")
+    except sdc.SdcError as error:
+        raise Unreadable(str(error))
+
+
+def modes_of(config):
+    try:
+        with open(config, "rb") as text:
+            modes = tomllib.load(text).get("mode", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Unreadable(f"{config}: {error}")
+    if not modes:
+        raise Unreadable(f"{config}: no [[mode]]")
+    return {mode["name"]: [os.path.join(PROJECT_DIR, path) for path in mode["sdc"]] for mode in modes}
+
+
+# PIN ORDER
+PIN_COLUMNS = ["edge", "order", "pin", "interface", "direction", "layer", "position_um", "x_um", "y_um"]
+# Edge of each interface in the interface specification, section Ports.
+INTERFACE_EDGES = {"read requests": "north", "sub-requests": "north", "completion ingress": "west",
+                   "completion egress": "east", "posted-write order": "east", "register ring": "south",
+                   "test access port": "south", "scan": "south", "core clock and reset": "south"}
+
+
+def read_pin_order(path):
+    rows = []
+    with open_text(path) as text:
+        header = text.readline().rstrip("\n").split("\t")
+        if header != PIN_COLUMNS:
+            raise Unreadable(f"{path}:1: columns {header}, expected {PIN_COLUMNS}")
+        for number, line in enumerate(text, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(PIN_COLUMNS):
+                raise Unreadable(f"{path}:{number}: {len(fields)} fields, expected {len(PIN_COLUMNS)}")
+            row = dict(zip(PIN_COLUMNS, fields))
+            try:
+                row["order"] = int(row["order"])
+                for column in ("position_um", "x_um", "y_um"):
+                    row[column] = float(row[column])
+            except ValueError:
+                raise Unreadable(f"{path}:{number}: unparsed number")
+            rows.append(row)
+    return rows
+
+
+def read_rst_pins(path):
+    with open_text(path) as text:
+        lines = text.read().split("\n")
+    for start, rule in enumerate(lines):
+        if re.fullmatch(r"=+( +=+)+", rule) and start + 2 < len(lines) and "position (um)" in lines[start + 1]:
+            break
+    else:
+        raise Unreadable(f"{path}: no table of pins with a position column")
+    spans = [found.span() for found in re.finditer(r"=+", rule)]
+    rows = []
+    for number in range(start + 3, len(lines)):
+        line = lines[number]
+        if line == rule:
+            return rows
+        fields = [line[begin:end if index < len(spans) - 1 else None].strip()
+                  for index, (begin, end) in enumerate(spans)]
+        gaps = [line[end:end + 1] for begin, end in spans[:-1]]
+        if "" in fields or any(gap not in (" ", "") for gap in gaps):
+            raise Unreadable(f"{path}:{number + 1}: unparsed table row: {line}")
+        rows.append(fields)
+    raise Unreadable(f"{path}: the table of pins has no closing rule")
+
+
+def edge_of(box, die):
+    hits = [edge for edge, hit in (("west", box[0] == die[0]), ("south", box[1] == die[1]),
+                                   ("east", box[2] == die[2]), ("north", box[3] == die[3])) if hit]
+    return hits[0] if len(hits) == 1 else None
+
+
+def check_pin_order(checks, arguments, bits, design):
+    rows = read_pin_order(arguments.pin_order)
+    names = [row["pin"] for row in rows]
+    twice = {name for name, count in collections.Counter(names).items() if count > 1}
+    missing = set(bits) - set(names)
+    extra = set(names) - set(bits)
+    faults = [f"{label} {some(found)}" for label, found in
+              (("missing", missing), ("twice", twice), ("not ports", extra)) if found]
+    checks.expect(not faults, f"pin order: every one of {len(bits)} port bits exactly once", ", ".join(faults))
+    wrong = [row["pin"] for row in rows if row["pin"] in bits and row["direction"] != bits[row["pin"]]]
+    checks.expect(not wrong, "pin order: directions match the netlist", f"differ on {some(wrong)}")
+
+    dbu = design["dbu"]
+    die = design["die"]
+    moved = []
+    for row in rows:
+        pin = design["pins"].get(row["pin"])
+        if pin is None or len(pin["shapes"]) != 1:
+            moved.append(row["pin"])
+            continue
+        layer, box = pin["shapes"][0]
+        edge = edge_of(box, die)
+        x, y = (box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu
+        along = y if edge in ("west", "east") else x
+        if (edge, layer) != (row["edge"], row["layer"]) or max(abs(x - row["x_um"]), abs(y - row["y_um"]),
+                                                               abs(along - row["position_um"])) > 0.0005:
+            moved.append(row["pin"])
+    checks.expect(not moved, "pin order: edges, layers and positions equal the DEF pins", f"differ on {some(moved)}")
+
+    width, height = (die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu
+    keepouts = {rect for _, rect in design["keepouts"]}
+    outside = []
+    for row in rows:
+        length = height if row["edge"] in ("west", "east") else width
+        if not 0 < row["position_um"] < length:
+            outside.append(row["pin"])
+        for x1, y1, x2, y2 in keepouts:
+            if row["edge"] == "south" and y1 == die[1] and x1 / dbu <= row["position_um"] <= x2 / dbu:
+                outside.append(row["pin"])
+            if row["edge"] == "east" and x2 == die[2] and y1 / dbu <= row["position_um"] <= y2 / dbu:
+                outside.append(row["pin"])
+    checks.expect(not outside, "pin order: positions inside the die and off the keep-out's stretch",
+                  f"{some(outside)}")
+
+    unordered = []
+    for edge in ("west", "north", "east", "south"):
+        on_edge = [row for row in rows if row["edge"] == edge]
+        if [row["order"] for row in on_edge] != list(range(1, len(on_edge) + 1)):
+            unordered.append(f"{edge} numbering")
+        unordered += [row["pin"] for row, after in zip(on_edge, on_edge[1:])
+                      if after["position_um"] <= row["position_um"]]
+    unordered += [row["pin"] for row in rows if row["edge"] not in INTERFACE_EDGES.values()]
+    checks.expect(not unordered, "pin order: numbered along each edge from the south-west corner", f"{some(unordered)}")
+
+    groups = {}
+    for row in rows:
+        groups.setdefault(re.sub(r"\[\d+\]$", "", row["pin"]), set()).add(row["interface"])
+    astray = [row["pin"] for row in rows if INTERFACE_EDGES.get(row["interface"]) != row["edge"]]
+    astray += [port for port, found in groups.items() if len(found) > 1]
+    checks.expect(not astray, "pin order: each interface on its edge of the interface specification", f"{some(astray)}")
+
+    table = read_rst_pins(arguments.pin_order_rst)
+    wanted = [[row["edge"], str(row["order"]), row["pin"], row["interface"], row["direction"], row["layer"],
+               f"{row['position_um']:.3f}"] for row in rows]
+    differ = [fields[2] if len(fields) > 2 else "?" for fields, other in zip(table, wanted) if fields != other]
+    checks.expect(table == wanted, "pin order: the RST table holds the same rows",
+                  f"{len(table)} rows against {len(wanted)}, differ on {some(differ)}")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Checks the hand-off views against the netlist, DEF and SPEF.")
+    parser = argparse.ArgumentParser(description="Checks the hand-off views against the netlist, DEF, SPEF and the "
+                                                 "constraints.")
     parser.add_argument("--design", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -523,6 +819,12 @@ def main():
     parser.add_argument("--output", default="cpl_out_valid")
     parser.add_argument("--input", default="cpl_in_valid")
     parser.add_argument("--load", type=float, default=5.0, help="output load in fF for the clock-to-output figure")
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--abstract-cells", nargs="*", default=[], help="macros that the kit has no layout of")
+    parser.add_argument("--sdc", action="append", required=True, metavar="MODE=PATH", help="one per sign-off mode")
+    parser.add_argument("--signoff-config", required=True, help="sign-off configuration that lists the modes")
+    parser.add_argument("--pin-order", required=True, help="pin order table, tab-separated")
+    parser.add_argument("--pin-order-rst", required=True)
     arguments = parser.parse_args()
 
     checks = Checks()
@@ -544,6 +846,18 @@ def main():
             if figures is None:
                 raise Unreadable(f"{path}: no figures")
             corners.append((corner, figures))
+
+        check_pin_order(checks, arguments, bits, design)
+
+        modes = modes_of(arguments.signoff_config)
+        views = dict(view.partition("=")[::2] for view in arguments.sdc)
+        checks.expect(sorted(views) == sorted(modes), "an SDC for every sign-off mode",
+                      f"views for {some(views)}, modes {some(modes)}")
+        for mode, path in views.items():
+            if mode in modes:
+                check_sdc(checks, arguments, mode, path, modes[mode])
+
+        check_gds(checks, arguments, design)
     except (Unreadable, KeyError, ValueError, IndexError) as error:
         print(f"fail  {error}")
         print("VIEWS FAIL")
