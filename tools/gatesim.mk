@@ -4,7 +4,6 @@ GATESIM_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 GATESIM_CHAINS ?= $(FLOW_RESULTS)/4_cts.scan_chains.tsv
 GATESIM_DIR = $(BUILD_DIR)/gatesim
 GATESIM_THREADS ?= 4
-GATESIM_BIST_SEEDS ?= 1 2 3
 GATESIM_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 GATESIM_CELLS = $(GATESIM_DIR)/cells/asap7_cells.v
 GATESIM_SIM = $(SIM) sim --timescale 1ns/1ps -nospecify --threads $(GATESIM_THREADS) -f tb/netlist_files.f $(GATESIM_CELLS)
@@ -50,20 +49,51 @@ gatesim-shift-fails: $(GATESIM_CELLS)
 	@echo "the shift run failed on the broken chains and on no other"
 
 # MEMORY BIST
-# The tag generation flops and the synchronizers have no reset, so every flop of the netlist starts from a random
-# value, as in the four-state traffic runs of the RTL. From unknowns the gates keep the BIST status handshake unknown
-# for good, where the RTL's if statements resolve it.
+# From all-unknown flops the run passes only when the test clock toggles through the resets at their minimum
+# lengths: with it stopped, the TAP's status handshake (request, its test-clock synchronizer and the core-clock
+# acknowledge synchronizer) keeps the unknown for good, where silicon settles from any value. The tag generations
+# have no reset by design, so that run leaves out the reads. The random starts run the reads, and together they start
+# each unreset stage of the status loops at both values, which the probe prints and the target checks.
+GATESIM_BIST_SEEDS ?= 1 2 3 4 5 6 7 8
+GATESIM_BIST_PROBE = tb/netlist_start_probe.sv --top netlist_start_probe
+
+.PHONY: gatesim-bist-unknown-fails
+
 gatesim-bist: $(GATESIM_CELLS)
 	$(call gatesim_inputs,$(GATESIM_NETLIST))
 	@mkdir -p $(GATESIM_DIR)
 	@for seed in $(GATESIM_BIST_SEEDS); do \
 		log=$(GATESIM_DIR)/bist.$$seed.log; \
-		$(GATESIM_SIM) $(GATESIM_NETLIST) --top cplt_tb -initreg random:$$seed --seed $$seed \
+		$(GATESIM_SIM) $(GATESIM_NETLIST) $(GATESIM_BIST_PROBE) --top cplt_tb -initreg random:$$seed --seed $$seed \
 			+test=mbist +seed=$$seed $(SIM_PERIOD) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		$(call gatesim_pass,$$log); \
 		grep '^mbist: done' $$log; \
 		echo "memory BIST on the netlist from random start $$seed: BENCH PASS"; \
 	done
+	@cat $(foreach seed,$(GATESIM_BIST_SEEDS),$(GATESIM_DIR)/bist.$(seed).log) | python3 scripts/start_values.py
+	@log=$(GATESIM_DIR)/bist.unknown.log; \
+	$(GATESIM_SIM) $(GATESIM_NETLIST) --top cplt_tb --seed 1 +test=mbist +seed=1 +min_resets +no_reads \
+		$(SIM_PERIOD) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	$(call gatesim_pass,$$log); \
+	grep '^mbist: done' $$log; \
+	echo "memory BIST on the netlist from all-unknown flops, resets at minimum length: BENCH PASS"
+
+# The same start from unknowns with the test clock stopped through the resets must fail on an unknown status word,
+# and one random start alone must leave stages that start at one value only.
+gatesim-bist-unknown-fails: gatesim-bist
+	$(call gatesim_inputs,$(GATESIM_NETLIST))
+	@mkdir -p $(GATESIM_DIR)
+	@log=$(GATESIM_DIR)/bist.unknown_stopped.log; \
+	$(GATESIM_SIM) $(GATESIM_NETLIST) --top cplt_tb --seed 1 +test=mbist +seed=1 +no_reads \
+		$(SIM_PERIOD) > $$log 2>&1; \
+	if tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
+		echo "the run with the test clock stopped through reset passed"; exit 1; fi; \
+	grep -m 1 -E 'ERROR .*status [0-9a-fA-F]*[xX]' $$log \
+		|| { tail -20 $$log; echo "the run failed, but not on an unknown status word"; exit 1; }
+	@first=$(firstword $(GATESIM_BIST_SEEDS)); \
+	if python3 scripts/start_values.py < $(GATESIM_DIR)/bist.$$first.log; then \
+		echo "one random start passed the start-value check"; exit 1; fi
+	@echo "the start from unknowns failed with the test clock stopped, and one start alone failed the value check"
 
 # FOUR-STATE CHECK ON A PLANTED FAULT
 # sim-xcheck runs unchanged on a copy of the tree whose RTL lost the reset of cpl_out_pw_query_valid, and must fail

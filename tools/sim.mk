@@ -24,3 +24,35 @@ sim-random:
 		tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
 		echo "$$run from random start $$seed: BENCH PASS"; \
 	done; done
+
+# TAG GRANT CHECK
+# The r64 run ends in a stream of single-line pieces, in which the bench owes a sub-request in every cycle. The run
+# must pass on the RTL, and fail on the bench's grant check with a copy of the RTL whose tag pool withholds the grant
+# in the cycle after each take.
+GRANT_RUN = r64
+GRANT_FAULT = tests/cases/tag_grant_bubble.sed
+GRANT_FAULT_DIR = $(SIM_DIR)/grant_fault
+
+.PHONY: sim-grant sim-grant-fails
+
+sim-grant:
+	@mkdir -p $(SIM_DIR)
+	$(SIM) sim -f tb/files.f --top cplt_tb --seed 1 --two-state=random:1 --two-state-module cplt \
+		+test=$(GRANT_RUN) +seed=1 $(SIM_PERIOD) > $(SIM_DIR)/grant.log 2>&1 || { tail -20 $(SIM_DIR)/grant.log; exit 1; }
+	@tail -n 1 $(SIM_DIR)/grant.log | grep -qx 'BENCH PASS' || { tail -20 $(SIM_DIR)/grant.log; exit 1; }
+	@grep -E '^tag grant: .*, 0 bubbles$$' $(SIM_DIR)/grant.log || { tail -20 $(SIM_DIR)/grant.log; exit 1; }
+
+sim-grant-fails:
+	@rm -rf $(GRANT_FAULT_DIR) && mkdir -p $(GRANT_FAULT_DIR)
+	cp -r rtl $(GRANT_FAULT_DIR)/rtl
+	sed -i -f $(GRANT_FAULT) $(GRANT_FAULT_DIR)/rtl/*.sv
+	@! diff -r rtl $(GRANT_FAULT_DIR)/rtl > /dev/null || { echo "$(GRANT_FAULT) changed nothing"; exit 1; }
+	sed 's|^rtl/|$(GRANT_FAULT_DIR)/rtl/|' tb/files.f > $(GRANT_FAULT_DIR)/files.f
+	$(SIM) sim -f $(GRANT_FAULT_DIR)/files.f --top cplt_tb --seed 1 --two-state=random:1 --two-state-module cplt \
+		+test=$(GRANT_RUN) +seed=1 $(SIM_PERIOD) > $(GRANT_FAULT_DIR)/run.log 2>&1 || true
+	@if ! tail -n 1 $(GRANT_FAULT_DIR)/run.log | grep -qx 'BENCH FAIL'; then \
+		tail -20 $(GRANT_FAULT_DIR)/run.log; echo "the $(GRANT_RUN) run did not fail on the RTL with the grant bubble"; exit 1; \
+	fi
+	@grep -m 3 -E '^ERROR $(GRANT_RUN) .*: tag grant bubble' $(GRANT_FAULT_DIR)/run.log \
+		|| { tail -20 $(GRANT_FAULT_DIR)/run.log; echo "the $(GRANT_RUN) run failed, but not on the grant check"; exit 1; }
+	@echo "the $(GRANT_RUN) run failed on the RTL with the grant bubble"
