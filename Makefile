@@ -30,6 +30,7 @@ signoff: final macro-libs
 	exit $$status
 
 OWN_CHECKS = check-floorplan check-floorplan-fails layout-checks layout-checks-fail sim-xcheck sim-xcheck-fails \
-	gatesim-shift gatesim-shift-fails gatesim-bist views-check views-check-fails
+	sim-grant sim-grant-fails gatesim-shift gatesim-shift-fails gatesim-bist gatesim-bist-unknown-fails \
+	views-check views-check-fails ir-map ir-map-fails
 
 own-checks: $(OWN_CHECKS)
