@@ -29,9 +29,12 @@ check-floorplan-fails: place
 signoff_verdict = { status=0; signoff run $(1) > $(2) 2>&1 || status=$$?; cat $(2); \
 	[ $$status -eq 0 ] && tail -n 1 $(2) | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL) '; }
 
+# Each mode and corner is timed by a single-threaded job, six in all, so THREADS cores leave none of them waiting.
+# The output folder is named, because sign-off writes under ./build whatever BUILD_DIR is.
 early: place macro-libs
 	@mkdir -p $(CHECKS_DIR)
-	@cd $(PROJECT_DIR) && $(call signoff_verdict,signoff/cplt.toml --early $(PLACED_DEF),$(CHECKS_DIR)/early.log)
+	@cd $(PROJECT_DIR) && $(call signoff_verdict,signoff/cplt.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/cplt.early \
+		--early $(PLACED_DEF),$(CHECKS_DIR)/early.log)
 
 # About 14 minutes at full size, so it stays out of CI.
 crossings-placed: place macro-libs
@@ -39,12 +42,47 @@ crossings-placed: place macro-libs
 	@cd $(PROJECT_DIR) && $(call signoff_verdict,signoff/cplt.toml -D layout=3_place --only crossings,$(CHECKS_DIR)/crossings.log)
 
 # CI
+# The function checks and the layout share no files, so they run side by side, each into its own log. The layout
+# branch never uses more than the flow's THREADS (8) cores, and the function checks get the other 7 of the runner's 15.
+CI_DIR = $(BUILD_DIR)/ci
+CI_FUNCTION_JOBS ?= 7
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+
+# Every step prints its wall time, and a branch stops at its first failure.
+ci_step = start=$$(date +%s); status=0; $(2) || status=$$?; \
+	echo "ci: $(1) took $$(($$(date +%s) - start)) s"; [ $$status -eq 0 ] || { echo "ci: $(1) failed"; exit 1; }
+
+.PHONY: ci-function ci-flow
+
+ci-function:
+	@$(call ci_step,signoff-function,signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --out $(BUILD_DIR)/signoff/cplt \
+		--only $(CI_FUNCTION_CHECKS))
+	@$(call ci_step,sim-xcheck,$(MAKE) --no-print-directory sim-xcheck)
+	@$(call ci_step,sim-xcheck-fails,$(MAKE) --no-print-directory sim-xcheck-fails)
+	@$(call ci_step,sim-grant-fails,$(MAKE) --no-print-directory sim-grant-fails)
+
+ci-flow:
+	@$(call ci_step,place,$(MAKE) --no-print-directory place)
+	@$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
+	@$(call ci_step,early,$(MAKE) --no-print-directory early)
+	@$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
+	@$(call ci_step,check-floorplan-fails,$(MAKE) --no-print-directory check-floorplan-fails)
+
+# Both branches run to their end whatever the other does. Their logs are printed in full, then the tail of each
+# failed one. A branch passes only on a recorded exit status of 0, so CI fails if either branch did or left none.
 ci:
-	$(MAKE) signoff-function
-	$(MAKE) sim-xcheck
-	$(MAKE) sim-xcheck-fails
-	$(MAKE) place
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-fails
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@echo "ci: function and flow branches started, logs in $(CI_DIR)"
+	@start=$$(date +%s); \
+	for branch in function flow; do \
+		{ $(MAKE) --no-print-directory ci-$$branch > $(CI_DIR)/$$branch.log 2>&1; echo $$? > $(CI_DIR)/$$branch.status; } & \
+	done; \
+	wait; \
+	for branch in function flow; do echo "ci: $$branch branch"; cat $(CI_DIR)/$$branch.log; done; \
+	status=0; \
+	for branch in function flow; do \
+		[ "$$(cat $(CI_DIR)/$$branch.status)" = 0 ] && continue; \
+		status=1; echo "ci: the $$branch branch failed, last lines of its log:"; tail -20 $(CI_DIR)/$$branch.log; \
+	done; \
+	echo "ci: both branches took $$(($$(date +%s) - start)) s"; \
+	exit $$status
