@@ -1,0 +1,494 @@
+===============================
+Kenyaite-CPLT integration notes
+===============================
+
+Kenyaite-CPLT (``cplt``) is the peer-read completion tracker of one x16 GPU
+port, and the switch carries four of them. It takes read requests from the GPU
+port and sends sub-requests to the switch at the north edge, takes completions
+from the fabric crossbar at the west edge, and returns completions to the GPU
+port at the east edge. The block is flat, in ASAP7, with 12 SRAM macros and
+its own power grid on M8 and M9. Signals use M1 to M7. The core clock runs at
+1.125 GHz, the register ring at 200 MHz and the TAP at up to 100 MHz.
+
+What the block does at its ports and registers is defined in the interface
+specification (``doc/interface.rst``), and its sizes and budgets are derived
+in the plan (``doc/plan.rst``). These notes add what the chip needs to place,
+connect, time and test the block. Figures come from layout run r08 (sources
+of commit 0e35d05), on which the whole sign-off run gave SIGNOFF PASS, and
+each one names its run.
+
+=============================== =================================================== ===============
+figure                          value                                               run
+=============================== =================================================== ===============
+die                             315.360 x 263.520 um                                fixed outline
+core                            311.040 x 259.200 um                                fixed outline
+standard cells, routed          126,571, without fillers, decaps and taps           r08
+flops                           34,168                                              r08
+macros                          8 ``fakeram7_256x256``, 2 ``fakeram7_128x64`` and 2
+                                ``fakeregfile_128x64``
+signal pins                     1,661                                               r08
+func setup and hold slack       +67.9 ps and +8.7 ps (sign-off)                     r08
+peak-workload power, SS         78.76 mW (sign-off power check, estimate)           r08
+=============================== =================================================== ===============
+
+Hand-off views
+==============
+
+``make views`` builds the views from the final layout into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - view
+     - file
+     - how it is made
+   * - routed GDS
+     - ``cplt.gds``
+     - The final DEF merged with the kit's standard-cell layouts
+       (``flow/gds.py``).
+   * - netlist
+     - ``cplt.v``
+     - Written by the finishing stage after fill.
+   * - parasitics
+     - ``cplt.spef``
+     - Extracted from the final layout with the kit's extraction rules.
+   * - LEF abstract
+     - ``cplt.lef``
+     - Abstract of the final database, with the keep-out left open and the M8
+       and M9 straps as supply pins (``flow/views.tcl``, see Power connection).
+   * - Liberty
+     - ``cplt_ss.lib``, ``cplt_tt.lib``, ``cplt_ff.lib``
+     - Timing model of the final database with its SPEF and the func
+       constraints, one corner at a time (``flow/views.tcl``).
+   * - constraints
+     - ``cplt_func.sdc``, ``cplt_shift.sdc``
+     - Each mode's constraints written out on the final database
+       (``flow/views_sdc.tcl``, ``scripts/sdc_reasons.py``).
+   * - pin order
+     - ``cplt_pins.tsv``, ``cplt_pins.rst``
+     - Read from the final DEF (``scripts/pin_order.py``). The same table
+       closes these notes.
+
+The GDS holds the macros only as the abstracts read from their LEF, because
+the kit has no drawn layout for the three macro types. The GDS merge of r08
+lists ``fakeram7_128x64``, ``fakeram7_256x256`` and ``fakeregfile_128x64`` as
+its only cells without a drawn layout, so the chip's merge must supply them.
+
+The Liberty views are made from the func constraints with their driving cell
+removed, because the model would count it into every arc, and the top drives
+the ports itself. Each view reads one corner of the kit's standard-cell
+libraries, and times are in ps and loads in fF.
+
+====== ======= =========== ====================
+view   supply  temperature run
+====== ======= =========== ====================
+SS     0.63 V  100 C       r08 (library header)
+TT     0.70 V  25 C        r08 (library header)
+FF     0.77 V  0 C         r08 (library header)
+====== ======= =========== ====================
+
+The constraint views are written by the timing tool on the final database
+with its SPEF, so that each port budget stands against its reference register
+and the file reads no other file. The reasons of the exceptions are copied
+back from ``constraints/``, and each file must read back to the same
+constraints.
+
+The kit has one set of extraction rules, so the one SPEF serves every corner,
+and wire resistance and capacitance are the same at SS, TT and FF. The kit
+also models the macros at one typical corner only (0.7 V, 25 C), and every
+Liberty view reads those typical macro models. Every timing figure through a
+macro is therefore an estimate, in the views as in sign-off, and the
+constraints derate macro arcs by 10% each way for this reason. The port
+arcs start or end at port registers and pass through no macro, but the
+minimum periods in the views do cover macro paths. The power and IR figures
+below are estimates too, because the macros are charged the specification's
+access power in place of a model.
+
+``make views-check`` checks the views against the design and fails on each
+of its planted faults. In r08 it built and passed the LEF, the three Liberty
+views, the netlist and the SPEF. The GDS copy, the constraint views and the
+pin order were not among r08's views, and were not checked on r08.
+
+Liberty for func alone
+----------------------
+
+We hand over Liberty for the func mode only. In func the chains stand still.
+The func constraints hold ``scan_en``, ``test_mode`` and ``scan_in`` at 0 by
+case analysis, and every ``scan_out`` is ANDed with ``scan_en``. The func
+views therefore give ``scan_in``, ``scan_en`` and ``test_mode`` a capacitance
+and no arc, and mark every ``scan_out`` as constant 0 (r08).
+
+In shift every chain runs from ``scan_in[n]`` to ``scan_out[n]`` on one clock
+at 10 ns, and no chain passes from one clock to another. The shift
+constraints give every port 4.0 ns outside the block with a zero minimum, and
+time each scan port against all three clocks, because only the stitch decides
+which clock a chain belongs to. That leaves 5,973 ps of the period inside the
+block for the path from ``scan_in`` to the first flop and from the last flop
+through its ``scan_en`` gate to ``scan_out``. Sign-off met shift setup and
+hold at every corner (r08).
+
+The top therefore does not need a shift Liberty to time its chains. It times
+its side of each scan port to the 4.0 ns budget in ``cplt_shift.sdc``, with
+its edge placed at the block's clock arrival, which the func views carry. The
+clock trees are the same in both modes, and the clock-pin slew check reads
+the same figures in func and shift (r08). A shift Liberty would add only arcs
+from the scan ports to the first and last flops of each chain, which this
+budget already bounds.
+
+No view times a change of ``scan_en`` or ``test_mode``, since each mode holds
+them constant. The tester or the top's test logic changes them between shift
+and capture with margin of its own.
+
+Clocks
+======
+
+The three clocks enter at the south edge: ``core_clk`` in the middle at x =
+128.5 um on M5, ``ring_clk`` at x = 9.6 um on M5 and ``tap_tck`` at x =
+29.3 um on M7 (r08). ``core_clk`` drives one tree over the whole die. Its
+sinks include the 14 clock pins of the 12 macros, which are balanced with the
+registers and have no insertion offset. The ring and TAP trees are local to
+the south-west corner. The trees are built to at most 400 ps of insertion
+delay and 50 ps of skew at every corner (the plan, section Clock tree).
+
+Arrival at the sinks, from the clock pin, as our clock check reads it on the
+routed layout with its parasitics. Insertion is the latest arrival and skew
+is the latest less the earliest.
+
+============ ====== ====== ============= =========== ========= ============================== ====
+clock        sinks  corner earliest (ps) latest (ps) skew (ps) latest sink                    run
+============ ====== ====== ============= =========== ========= ============================== ====
+``core_clk`` 34,054 SS     297.6         337.6       40.0      bank 3 macro, bits 511:256     r08
+``core_clk`` 34,054 TT     229.3         265.3       35.9      bank 3 macro, bits 511:256     r08
+``core_clk`` 34,054 FF     192.4         227.3       34.8      bank 3 macro, bits 511:256     r08
+``ring_clk`` 62     SS     58.2          59.3        1.1       ring output register           r08
+``ring_clk`` 62     TT     44.8          45.8        1.1       ring output register           r08
+``ring_clk`` 62     FF     37.2          38.4        1.1       ring output register           r08
+``tap_tck``  66     SS     101.8         102.2       0.4       TAP status register            r08
+``tap_tck``  66     TT     76.8          78.6        1.8       TAP instruction register       r08
+``tap_tck``  66     FF     63.6          65.7        2.1       TAP instruction register       r08
+============ ====== ====== ============= =========== ========= ============================== ====
+
+The Liberty views carry the clock latency, so the top's timing finds the
+block's registers without this table. The views check reads these figures at
+the first clock and data transition of each table, outputs at 5 fF:
+
+========================================= ======== ======== ======== ====
+figure (ps)                               SS       TT       FF       run
+========================================= ======== ======== ======== ====
+``core_clk`` latency, min                 264.3    209.1    178.5    r08
+``core_clk`` latency, max                 338.8    269.1    231.9    r08
+``cpl_out_valid`` clock to output, min    572.4    425.1    341.6    r08
+``cpl_out_valid`` clock to output, max    637.0    479.3    389.7    r08
+``cpl_in_valid`` setup                    13.1     -2.4     -10.3    r08
+``cpl_in_valid`` hold                     212.6    170.5    152.7    r08
+``core_clk`` minimum period               835.7    692.6    657.9    r08
+========================================= ======== ======== ======== ====
+
+The minimum period covers macro paths and is an estimate. Setup uncertainty
+is 27 ps and hold uncertainty 8 ps on every clock in both modes. ``tap_tdo``
+is launched on the falling edge of ``tap_tck``, so the duty cycle of
+``tap_tck`` enters its budget. Neither mode sets a clock-path slew limit, and
+the worst clock-pin slew of ``core_clk`` is 75.4 ps at SS (r08).
+
+The three clocks are asynchronous to one another in both modes. The block
+declares no clock groups, and every path from one clock to another is bounded
+by a maximum delay with a written reason in ``constraints/``.
+
+Resets
+======
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer on its own clock. The minimum lengths come from the
+interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 24 50
+
+   * - reset
+     - minimum low
+     - clock at release
+     - after release
+   * - ``core_rst_n``
+     - 20 ns
+     - ``core_clk`` running
+     - The core leaves reset on the second rising edge of ``core_clk``.
+       Ingress credits restart from zero, and ``rd_req_ready`` stays low
+       until the ring node has sent CONFIG to the core again.
+   * - ``ring_rst_n``
+     - 20 ns
+     - ``ring_clk`` running
+     - The ring node takes a word sampled on the third rising edge of
+       ``ring_clk``. The core keeps its copy of CONFIG.
+   * - ``tap_trst_n``
+     - 10 ns
+     - none, also with ``tap_tck`` stopped
+     - The TAP controller leaves reset at once and samples TMS from the
+       first ``tap_tck`` edge.
+
+The core and ring resets last four ``ring_clk`` cycles so that the far side
+of each handshake between them sees the reset through its synchronizer. The
+specification sets no order between the three resets, and the testbench
+applies them alone and together at these lengths. Note that the core takes no
+read after its reset until CONFIG has come from the ring node, so
+``ring_clk`` must run and ``ring_rst_n`` must be high before reads can start.
+
+TMS must be held high while ``tap_trst_n`` rises, so that the controller stays
+in Test-Logic-Reset and the BIST request stays low. The crossing analysis of
+sign-off takes this as given. ``test_mode`` must be low in functional
+operation, because it holds the synchronizer outputs inactive.
+
+Each reset pin is bounded by a maximum delay of one period of its clock
+(888.8 ps, 5 ns and 10 ns in func, 10 ns in shift) to its synchronizer, with
+clock latency ignored and no hold check. A reset therefore needs no timing
+relation to its clock at the top, only its minimum length.
+
+Port budgets
+============
+
+Each functional interface is registered at its own edge, with no logic
+between pin and register. Ready and credit outputs come straight from flops,
+and ready and credit inputs go straight into flops. The budgets are the
+specification's outside delays, set in ``constraints/``.
+
+======================================== ===== ========== ============ ============ ==========
+ports                                    edge  clock      period (ps)  outside (ps) inside (ps)
+======================================== ===== ========== ============ ============ ==========
+``rd_req_*``, ``sub_req_*``              north core_clk   888.8        400          461.8
+``cpl_in_*``                             west  core_clk   888.8        445          416.8
+``cpl_out_*``                            east  core_clk   888.8        355          506.8
+``ring_in_*``, ``ring_out_*``            south ring_clk   5,000        2,000        2,973
+``tap_tms``, ``tap_tdi``                 south tap_tck    10,000       4,000        5,973
+``tap_tdo``, falling-edge launch         south tap_tck    5,000        4,000        973
+every port in shift                      all   its clock  10,000       4,000        5,973
+======================================== ===== ========== ============ ============ ==========
+
+An outside delay is counted from the clock edge as it arrives on average at
+the block's registers, not from the edge at the block's clock pin. The top
+therefore adds the block's clock latency when it places its own edge. An
+input of ``cpl_in_*`` must be at the pin within 445 ps after the mean
+arrival, and the top's path from a ``cpl_out_*`` pin to its register gets
+355 ps before the next edge. The inside column is what remains of the period
+after the 27 ps setup uncertainty.
+
+The minimum outside delay is zero on every port. The block holds its outputs
+until the reference edge, and its inputs must hold until that edge too. With
+8 ps of hold uncertainty, the port registers have their own target of 25 ps
+from the mean arrival (the plan, section Clock tree).
+
+The block's timing drives every input from ``BUFx4_ASAP7_75t_L`` and loads
+every output with 5 fF. The Liberty views give each input its capacitance and
+each output its delay tables by load, with a maximum load of 92.16 fF on
+each output at all three corners (r08).
+
+Pins, sides and layers
+======================
+
+Each signal pin sits on the die edge of its interface, in bus and bit order,
+and alternates between the edge's two layers. No pin lies on the keep-out's
+stretch of the south and east edges. The section Pin order below lists every
+pin with its position, and ``build/views/cplt_pins.tsv`` holds the same rows
+with both coordinates.
+
+===== ========================================================== ===== ====== =========== ====
+edge  interfaces                                                 pins  layers pitch (um)  run
+===== ========================================================== ===== ====== =========== ====
+west  completion ingress                                         613   M4, M6 0.288       r08
+north read requests, sub-requests                                260   M5, M7 0.128       r08
+east  completion egress, posted-write order                      663   M4, M6 0.256       r08
+south ring, TAP, ``scan_en``, ``test_mode``, chains 0 to 19      83    M5, M7 0.256       r08
+south ``core_clk``, ``core_rst_n``                               2     M5, M7 0.256       r08
+south chains 20 to 39                                            40    M5, M7 0.256       r08
+===== ========================================================== ===== ====== =========== ====
+
+The pitch is the step from one pin to the next, so each layer holds a pin
+every two steps. The north pins stand at the west end of the edge, over the
+splitter, and the south-west group lies within the west band under the ring
+node and TAP. The scan ports of chains 20 to 39 stand between the south macro
+row and the keep-out (x = 243.8 to 253.7 um, r08), because the chains are
+numbered from west to east.
+
+Power connection
+================
+
+The block takes its supply from the bump array overhead at 50 um pitch, VDD
+and VSS alternating in both directions. The array is aligned to the monitor's
+bump at the centre of the keep-out, at (297.86, 17.50) um in block
+coordinates. Bump columns stand at x = 47.86, 97.86, 147.86, 197.86, 247.86
+and 297.86 um and rows at y = 17.50, 67.50, 117.50, 167.50 and 217.50 um.
+Counting columns and rows from the south-west bump, a bump is VDD when their
+sum is even. That gives 15 VDD and 14 VSS bumps, since the monitor's bump
+would have been VSS. The chip must place the block so that its array keeps
+this alignment. The IR figures below hold for this phase, and the other phase,
+which leaves VDD the 14 bumps, was not analysed.
+
+=================== ==================================================================== ====
+layer               straps                                                               run
+=================== ==================================================================== ====
+M9                  under each bump column, two VDD straps west of it and two VSS straps r08
+                    east of it, 2.0 um wide and 2.2 um apart, centred 2.1 and 6.3 um
+                    from the column, 12 straps a rail
+M8                  a VDD and a VSS strap every 12.5 um, 2.0 um wide, VDD centred at     r08
+                    y = 15.5 um and VSS at y = 19.5 um plus multiples of 12.5 um, 20
+                    straps a rail
+=================== ==================================================================== ====
+
+The four straps of a column lie within the 16 um pad of its bump, and each
+bump must connect to the two M9 straps of its own rail. Sign-off fed each
+rail at three points along both of its straps under every pad of that rail
+(90 VDD and 84 VSS points, r08). The LEF abstract gives both M8 and M9 straps
+as VDD and VSS pins, so the top can join the grid on either layer. It
+obstructs M1 to M7 and the implant layers over the die except the keep-out,
+and puts no obstruction on M8 and M9, which carry only the straps.
+
+The 35 x 35 um keep-out at the south-east corner (x = 280.36 to 315.36 um, y
+= 0 to 35 um) holds the switch's process and temperature monitor. Inside the
+block it is a placement and routing blockage on every layer, and no strap
+crosses it. The abstract leaves it open, so that the top places the monitor
+and routes to it there. The monitor's bump feeds the monitor alone and is no
+source of the block's grid.
+
+The static IR analysis of r08 held the bumps' feed points at 0.630 V and put
+the peak-workload power of the power check (78.76 mW) in the grid, about
+125 mA a rail (156 mA at 1.25 times peak). The drop below is the block's part, from the M9 feed points
+to the worst cell (``doc/ir_map.rst``):
+
+==== ============= ========== =============== ============== ======================== ====
+rail at peak (mV)  at peak    1.25 x peak     1.25 x peak    left for the top at      run
+                   (%)        (mV)            (%)            1.25 x peak (mV)
+==== ============= ========== =============== ============== ======================== ====
+VDD  9.77          1.55       12.22           1.94           6.68                     r08
+VSS  9.96          1.58       12.45           1.98           6.45                     r08
+==== ============= ========== =============== ============== ======================== ====
+
+The limit is 3% of the supply per rail at 1.25 times peak power, 18.90 mV.
+The drops of the block and of the supply path above its feed points add, so
+the bumps and whatever lies above M9 get the remainder in the last column if
+the chip holds the whole path to that limit. The figures are estimates
+because the macros are charged their stated access power. The IR map does
+not cover electromigration.
+
+Scan
+====
+
+The block has full scan in 40 chains, each on one clock. Chain ``n`` runs
+from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` high shifts each chain
+by one bit a cycle of its clock, and also opens the clock gates through their
+test enable. ``test_mode`` is high during shift and capture and
+holds the reset synchronizer outputs inactive. Each ``scan_out`` is ANDed
+with ``scan_en``, so it is low in func.
+
+============ ============ ====== =============================== ====
+chains       clock        count  flops                           run
+============ ============ ====== =============================== ====
+3            ``ring_clk`` 1      60                              r08
+7            ``tap_tck``  1      55                              r08
+the other 38 ``core_clk`` 38     895 on 10 chains, 896 on 28     r08
+all                       40     34,153                          r08
+============ ============ ====== =============================== ====
+
+The chains are stitched by location after the first placement, so which
+chain takes which clock, and the order of flops on a chain, belong to the
+layout and not to the interface. The stitch writes each flop's chain, clock
+and position with the layout (``4_cts.scan_chains.tsv`` in the flow
+results). The falling-edge ``tap_tdo`` flop is the first on the TAP chain.
+Fifteen flops stay off the chains (34,168 flops against 34,153 on chains,
+r08): the stages of the core, ring and TAP reset synchronizers, the TAP state
+machine and instruction register, and the BIST request flop.
+
+The shift rate is 100 MHz, the 10 ns period of the shift constraints on all
+three clocks, and a load of the longest chain takes 896 cycles (8.96 us).
+The scan shift run on the final netlist shifted 1,000 bits through each of
+the 40 chains with the expected length and polarity (own checks, r08). The
+macros are not on the chains. Memory BIST covers them.
+
+Memory BIST through the TAP
+===========================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. IDCODE
+(``0x1``, the reset instruction) reads ``0x1C917001``, BIST (``0x8``) selects
+a 16-bit control and status register, and every other code is BYPASS. A run
+goes as follows:
+
+1. Write CONFIG with ``bist_enable`` set through the ring (``0x001A`` keeps
+   the reset values of MRRS and MPS).
+2. Wait until the core is idle, which STATUS bit 1 shows. A request at any
+   other time sets ``refused`` and nothing runs.
+3. Load BIST and shift a 1 into bit 0 of the data register. Update-DR raises
+   the BIST request.
+4. Wait at least 2,600 ``core_clk`` cycles (2.31 us at 1.125 GHz). The run
+   is 2,560 accesses of March C- over all 12 macros.
+5. Capture and shift out the status word, ``{0, refused, running, done,
+   fail[11:0]}`` from bit 15 down. Each fail bit names one macro, as the
+   specification's table lists them. Update-DR sets the request from bit 0
+   of the value shifted in, so a 1 must go in there while polling.
+6. Shift a 0 into bit 0 to drop the request. The core then takes its macros
+   back, and ``done``, ``fail`` and ``refused`` clear.
+
+Until the request falls the macros belong to BIST and ``rd_req_ready`` stays
+low. The TAP must not pass through Test-Logic-Reset during a run, since that
+clears the request, as ``tap_trst_n`` does. A run overwrites the buffer,
+context and parent table. STATUS bits 2 to 4 show running, done and failed
+on the ring as well. The details are in the interface specification, section
+Test access port and memory BIST.
+
+Memory BIST passed on the final netlist from three random start states, with
+fail map ``000`` (own checks, r08).
+
+Register ring
+=============
+
+The block is one node of the chip's 16-bit register ring on ``ring_clk``.
+The node delays every word by one ``ring_clk`` cycle and acts on a frame
+whose hop count has reached zero, so the ring master addresses it by its
+position in the ring. It holds four registers: ID (``0xC917``), CONFIG,
+DROPPED and STATUS. The frame format and the register fields are in the
+interface specification, sections Register ring and Configuration and status
+registers.
+
+While ``ring_rst_n`` is low the node drops every word it receives and drives
+``ring_out_valid`` low, so a ring reset of this block breaks the chip's ring
+for its length. A status read may be up to 16 ``ring_clk`` cycles old, and
+reads 0 after a ring reset until the first refresh arrives.
+
+What the top must provide
+=========================
+
+- ``core_clk`` at 888.8 ps, ``ring_clk`` at 5 ns and ``tap_tck`` at 10 ns or
+  slower in func, and all three at 10 ns in shift, asynchronous to one
+  another in both modes.
+- Its boundary registers timed to the port budgets above, with the block's
+  clock latency from the Liberty views.
+- Resets of at least the minimum lengths, with ``core_clk`` and ``ring_clk``
+  running at release and TMS high while ``tap_trst_n`` rises.
+- ``scan_en``, ``test_mode`` and every ``scan_in`` low in functional
+  operation, as the func constraints assume.
+- The partners' side of each interface as the specification states it. The
+  fabric sends a beat only on a credit and a completion's beats in
+  consecutive cycles. The GPU port holds at most 32 egress credits ahead,
+  counts its posted writes on ``cpl_out_pw_seq`` and answers a query in the
+  next cycle. The switch owns completion timeout, since the block has no
+  timers.
+- The bump array at the alignment and phase above, each bump joined to its
+  own rail's M9 straps, and the monitor and its bump in the keep-out.
+- A supply path above the M9 feed points within what the block leaves of the
+  IR limit.
+- Drawn layouts of the three macro types in the chip's GDS merge.
+- A place for the node in the register ring, and the ring master's hop
+  counts for it.
+
+Two facts matter for gate-level simulation of the chip. The 2-bit tag
+generations are held in flops that no reset clears, and the testbench
+deposits a random value in each at time zero, as power-up would. The
+synchronizers of the BIST status handshake have no reset either, so from an
+all-unknown start the handshake stays unknown, and BIST on the netlist runs
+from random start states.
+
+Sign-off leaves some checks to the chip. In r08 the DRC deck ran on 173 of
+the die's 864 windows, the kit has no antenna rules, and LVS traced the GDS
+metal to the cells' pins with the macros as black boxes, because the kit has
+no LVS deck. The equivalence check compared the netlist with the RTL with
+``scan_en`` at 0 only.
+
+.. include:: pin_order.rst
