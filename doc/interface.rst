@@ -409,6 +409,14 @@ core takes its macros back; done, fail and refused clear. A TAP reset, or the
 TAP entering Test-Logic-Reset, clears the request. Until the request falls the
 macros belong to BIST, also after done, and ``rd_req_ready`` stays low.
 
+The status crosses from ``core_clk`` to ``tap_tck`` through a free-running
+handshake that moves only while ``tap_tck`` runs. A change of the status
+reaches the capture register after up to one and a half handshake round
+trips, about nine running ``tap_tck`` cycles, so a controller runs at least
+16 cycles (in Run-Test/Idle, for example) between a
+change it waits for and the Capture-DR that reads it. This also holds after
+any reset during which ``tap_tck`` stood still.
+
 === ================================ === ================================
 bit macro                            bit macro
 === ================================ === ================================
