@@ -7,6 +7,7 @@ include flow/stages.mk
 -include mk/model.mk
 -include mk/views.mk
 -include mk/ir.mk
+-include mk/record.mk
 -include tools/sim.mk
 -include tools/gatesim.mk
 
