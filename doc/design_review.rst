@@ -206,3 +206,73 @@ the run that must show the fix works.
      - None. The stall is kept as planned and costs a cycle only when a queue
        is full.
      - bankstress, ``make model``
+
+Review before hand-off
+----------------------
+
+The signed-off block was read again as a block owner does before hand-off.
+Each finding below names the run or test that settles it. Run r10 is one
+``make signoff`` from a fresh clone of commit 61b9cb5 into an empty build
+folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - H1
+     - The SIGNOFF PASS of r08 was reached in parts. The flow, the whole
+       sign-off run and the own checks ran separately, the own checks on
+       copies of the final files, and the bench changed after the run.
+     - serious
+     - One ``make signoff`` with ``--record`` from a fresh clone into an
+       empty build folder runs the flow, the whole sign-off and every own
+       check.
+     - r10
+   * - H2
+     - The worst paths were nowhere in the records, so a reader could not
+       tell what limits the clock.
+     - minor
+     - The r10 record lists the ten worst setup paths at SS and hold paths
+       at FF in each mode, timed again on the sign-off run's layout and
+       parasitics (``make worst-paths``), with what limits each.
+     - r10 record
+   * - H3
+     - The one-cycle allocate-and-mark loop had no evidence of its own. No
+       bench check saw a missed grant, and no figure gave the loop's slack.
+     - moderate
+     - The bench checks at the port that a sub-request is granted in every
+       cycle in which one is owed, and fails on a copy of the RTL with a
+       one-cycle bubble after each grant. The loop's setup slack at SS is
+       read from the free map to the free map.
+     - r64, ``make sim-grant``, ``make sim-grant-fails``, r10 record
+   * - H4
+     - Memory BIST on the netlist ran only from random starts. From
+       all-unknown flops the BIST status word stayed unknown.
+     - moderate
+     - No RTL change. The unknown is held by the TAP's status handshake
+       (the request flop, its two-stage ``tap_tck`` synchronizer and the
+       two-stage ``core_clk`` acknowledge synchronizer) when ``tap_tck``
+       stands still through the resets. With the test clock running
+       through resets of minimum length, the all-unknown start passes. In
+       silicon each stage holds 0 or 1 and the handshake settles within a
+       round trip of running test clocks, which the interface specification
+       now states. Eight random starts run each stage of the loop from 0 and
+       from 1.
+     - ``make gatesim-bist``, ``make gatesim-bist-unknown-fails``
+   * - H5
+     - DRC judged a sample of 173 of the die's 864 windows.
+     - moderate
+     - Two further seeds were run on the release layout. No marker was
+       found, so no fix was needed.
+     - DRC seeds 2 and 3, r10 record
+   * - H6
+     - CI took 24 to 25 minutes against its 20-minute aim.
+     - minor
+     - The function checks run beside the flow, each step prints its wall
+       time, and the early sign-off takes the flow's eight cores.
+     - CI dry run, r10 record

@@ -120,3 +120,14 @@ each run that decided something.
      - 104,120
      - 40,856 (synthesis figure, macros included)
      - r09_hierarchical_synthesis.rst
+   * - r10
+     - 61b9cb5
+     - one ``make signoff`` from a clean checkout: SIGNOFF PASS, every own check passed
+     - +67.9 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - sign-off drc passed; seeds 2 and 3 passed (342 of 864 windows in all)
+     - 126,571
+     - core 80,622
+     - r10_clean_signoff.rst

@@ -48,6 +48,8 @@ def describe(check):
         limit = "port budget (output)"
     elif start_point["cell"].startswith(MACROS) or end_point["cell"].startswith(MACROS):
         limit = "macro access"
+    elif stages == 0:
+        limit = "clock skew (flop to flop)"
     elif wire > 0.35 * (wire + cell):
         limit = "wire"
     else:
