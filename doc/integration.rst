@@ -13,22 +13,23 @@ its own power grid on M8 and M9. Signals use M1 to M7. The core clock runs at
 What the block does at its ports and registers is defined in the interface
 specification (``doc/interface.rst``), and its sizes and budgets are derived
 in the plan (``doc/plan.rst``). These notes add what the chip needs to place,
-connect, time and test the block. Figures come from layout run r08 (sources
-of commit 0e35d05), on which the whole sign-off run gave SIGNOFF PASS, and
-each one names its run.
+connect, time and test the block. Figures come from run r10, one ``make
+signoff`` from a clean checkout of commit 61b9cb5 that gave SIGNOFF PASS and
+passed every own check, and each one names its run. r10 rebuilt exactly the
+layout of the earlier run r08.
 
 =============================== =================================================== ===============
 figure                          value                                               run
 =============================== =================================================== ===============
 die                             315.360 x 263.520 um                                fixed outline
 core                            311.040 x 259.200 um                                fixed outline
-standard cells, routed          126,571, without fillers, decaps and taps           r08
-flops                           34,168                                              r08
+standard cells, routed          126,571, without fillers, decaps and taps           r10
+flops                           34,168                                              r10
 macros                          8 ``fakeram7_256x256``, 2 ``fakeram7_128x64`` and 2
                                 ``fakeregfile_128x64``
-signal pins                     1,661                                               r08
-func setup and hold slack       +67.9 ps and +8.7 ps (sign-off)                     r08
-peak-workload power, SS         78.76 mW (sign-off power check, estimate)           r08
+signal pins                     1,661                                               r10
+func setup and hold slack       +67.9 ps and +8.7 ps (sign-off)                     r10
+peak-workload power, SS         78.76 mW (sign-off power check, estimate)           r10
 =============================== =================================================== ===============
 
 Hand-off views
@@ -71,7 +72,7 @@ Hand-off views
        closes these notes.
 
 The GDS holds the macros only as the abstracts read from their LEF, because
-the kit has no drawn layout for the three macro types. The GDS merge of r08
+the kit has no drawn layout for the three macro types. The GDS merge of r10
 lists ``fakeram7_128x64``, ``fakeram7_256x256`` and ``fakeregfile_128x64`` as
 its only cells without a drawn layout, so the chip's merge must supply them.
 
@@ -83,9 +84,9 @@ libraries, and times are in ps and loads in fF.
 ====== ======= =========== ====================
 view   supply  temperature run
 ====== ======= =========== ====================
-SS     0.63 V  100 C       r08 (library header)
-TT     0.70 V  25 C        r08 (library header)
-FF     0.77 V  0 C         r08 (library header)
+SS     0.63 V  100 C       r10 (library header)
+TT     0.70 V  25 C        r10 (library header)
+FF     0.77 V  0 C         r10 (library header)
 ====== ======= =========== ====================
 
 The constraint views are written by the timing tool on the final database
@@ -106,9 +107,8 @@ below are estimates too, because the macros are charged the specification's
 access power in place of a model.
 
 ``make views-check`` checks the views against the design and fails on each
-of its planted faults. In r08 it built and passed the LEF, the three Liberty
-views, the netlist and the SPEF. The GDS copy, the constraint views and the
-pin order were not among r08's views, and were not checked on r08.
+of its planted faults. In r10 it built and passed every view listed above,
+and failed on each of its 17 planted faults.
 
 Liberty for func alone
 ----------------------
@@ -117,7 +117,7 @@ We hand over Liberty for the func mode only. In func the chains stand still.
 The func constraints hold ``scan_en``, ``test_mode`` and ``scan_in`` at 0 by
 case analysis, and every ``scan_out`` is ANDed with ``scan_en``. The func
 views therefore give ``scan_in``, ``scan_en`` and ``test_mode`` a capacitance
-and no arc, and mark every ``scan_out`` as constant 0 (r08).
+and no arc, and mark every ``scan_out`` as constant 0 (r10).
 
 In shift every chain runs from ``scan_in[n]`` to ``scan_out[n]`` on one clock
 at 10 ns, and no chain passes from one clock to another. The shift
@@ -126,13 +126,13 @@ time each scan port against all three clocks, because only the stitch decides
 which clock a chain belongs to. That leaves 5,973 ps of the period inside the
 block for the path from ``scan_in`` to the first flop and from the last flop
 through its ``scan_en`` gate to ``scan_out``. Sign-off met shift setup and
-hold at every corner (r08).
+hold at every corner (r10).
 
 The top therefore does not need a shift Liberty to time its chains. It times
 its side of each scan port to the 4.0 ns budget in ``cplt_shift.sdc``, with
 its edge placed at the block's clock arrival, which the func views carry. The
 clock trees are the same in both modes, and the clock-pin slew check reads
-the same figures in func and shift (r08). A shift Liberty would add only arcs
+the same figures in func and shift (r10). A shift Liberty would add only arcs
 from the scan ports to the first and last flops of each chain, which this
 budget already bounds.
 
@@ -145,7 +145,7 @@ Clocks
 
 The three clocks enter at the south edge: ``core_clk`` in the middle at x =
 128.5 um on M5, ``ring_clk`` at x = 9.6 um on M5 and ``tap_tck`` at x =
-29.3 um on M7 (r08). ``core_clk`` drives one tree over the whole die. Its
+29.3 um on M7 (r10). ``core_clk`` drives one tree over the whole die. Its
 sinks include the 14 clock pins of the 12 macros, which are balanced with the
 registers and have no insertion offset. The ring and TAP trees are local to
 the south-west corner. The trees are built to at most 400 ps of insertion
@@ -158,15 +158,15 @@ is the latest less the earliest.
 ============ ====== ====== ============= =========== ========= ============================== ====
 clock        sinks  corner earliest (ps) latest (ps) skew (ps) latest sink                    run
 ============ ====== ====== ============= =========== ========= ============================== ====
-``core_clk`` 34,054 SS     297.6         337.6       40.0      bank 3 macro, bits 511:256     r08
-``core_clk`` 34,054 TT     229.3         265.3       35.9      bank 3 macro, bits 511:256     r08
-``core_clk`` 34,054 FF     192.4         227.3       34.8      bank 3 macro, bits 511:256     r08
-``ring_clk`` 62     SS     58.2          59.3        1.1       ring output register           r08
-``ring_clk`` 62     TT     44.8          45.8        1.1       ring output register           r08
-``ring_clk`` 62     FF     37.2          38.4        1.1       ring output register           r08
-``tap_tck``  66     SS     101.8         102.2       0.4       TAP status register            r08
-``tap_tck``  66     TT     76.8          78.6        1.8       TAP instruction register       r08
-``tap_tck``  66     FF     63.6          65.7        2.1       TAP instruction register       r08
+``core_clk`` 34,054 SS     297.6         337.6       40.0      bank 3 macro, bits 511:256     r10
+``core_clk`` 34,054 TT     229.3         265.3       35.9      bank 3 macro, bits 511:256     r10
+``core_clk`` 34,054 FF     192.4         227.3       34.8      bank 3 macro, bits 511:256     r10
+``ring_clk`` 62     SS     58.2          59.3        1.1       ring output register           r10
+``ring_clk`` 62     TT     44.8          45.8        1.1       ring output register           r10
+``ring_clk`` 62     FF     37.2          38.4        1.1       ring output register           r10
+``tap_tck``  66     SS     101.8         102.2       0.4       TAP status register            r10
+``tap_tck``  66     TT     76.8          78.6        1.8       TAP instruction register       r10
+``tap_tck``  66     FF     63.6          65.7        2.1       TAP instruction register       r10
 ============ ====== ====== ============= =========== ========= ============================== ====
 
 The Liberty views carry the clock latency, so the top's timing finds the
@@ -176,20 +176,20 @@ the first clock and data transition of each table, outputs at 5 fF:
 ========================================= ======== ======== ======== ====
 figure (ps)                               SS       TT       FF       run
 ========================================= ======== ======== ======== ====
-``core_clk`` latency, min                 264.3    209.1    178.5    r08
-``core_clk`` latency, max                 338.8    269.1    231.9    r08
-``cpl_out_valid`` clock to output, min    572.4    425.1    341.6    r08
-``cpl_out_valid`` clock to output, max    637.0    479.3    389.7    r08
-``cpl_in_valid`` setup                    13.1     -2.4     -10.3    r08
-``cpl_in_valid`` hold                     212.6    170.5    152.7    r08
-``core_clk`` minimum period               835.7    692.6    657.9    r08
+``core_clk`` latency, min                 264.3    209.1    178.5    r10
+``core_clk`` latency, max                 338.8    269.1    231.9    r10
+``cpl_out_valid`` clock to output, min    572.4    425.1    341.6    r10
+``cpl_out_valid`` clock to output, max    637.0    479.3    389.7    r10
+``cpl_in_valid`` setup                    13.1     -2.4     -10.3    r10
+``cpl_in_valid`` hold                     212.6    170.5    152.7    r10
+``core_clk`` minimum period               835.7    692.6    657.9    r10
 ========================================= ======== ======== ======== ====
 
 The minimum period covers macro paths and is an estimate. Setup uncertainty
 is 27 ps and hold uncertainty 8 ps on every clock in both modes. ``tap_tdo``
 is launched on the falling edge of ``tap_tck``, so the duty cycle of
 ``tap_tck`` enters its budget. Neither mode sets a clock-path slew limit, and
-the worst clock-pin slew of ``core_clk`` is 75.4 ps at SS (r08).
+the worst clock-pin slew of ``core_clk`` is 75.4 ps at SS (r10).
 
 The three clocks are asynchronous to one another in both modes. The block
 declares no clock groups, and every path from one clock to another is bounded
@@ -280,7 +280,7 @@ from the mean arrival (the plan, section Clock tree).
 The block's timing drives every input from ``BUFx4_ASAP7_75t_L`` and loads
 every output with 5 fF. The Liberty views give each input its capacitance and
 each output its delay tables by load, with a maximum load of 92.16 fF on
-each output at all three corners (r08).
+each output at all three corners (r10).
 
 Pins, sides and layers
 ======================
@@ -294,19 +294,19 @@ with both coordinates.
 ===== ========================================================== ===== ====== =========== ====
 edge  interfaces                                                 pins  layers pitch (um)  run
 ===== ========================================================== ===== ====== =========== ====
-west  completion ingress                                         613   M4, M6 0.288       r08
-north read requests, sub-requests                                260   M5, M7 0.128       r08
-east  completion egress, posted-write order                      663   M4, M6 0.256       r08
-south ring, TAP, ``scan_en``, ``test_mode``, chains 0 to 19      83    M5, M7 0.256       r08
-south ``core_clk``, ``core_rst_n``                               2     M5, M7 0.256       r08
-south chains 20 to 39                                            40    M5, M7 0.256       r08
+west  completion ingress                                         613   M4, M6 0.288       r10
+north read requests, sub-requests                                260   M5, M7 0.128       r10
+east  completion egress, posted-write order                      663   M4, M6 0.256       r10
+south ring, TAP, ``scan_en``, ``test_mode``, chains 0 to 19      83    M5, M7 0.256       r10
+south ``core_clk``, ``core_rst_n``                               2     M5, M7 0.256       r10
+south chains 20 to 39                                            40    M5, M7 0.256       r10
 ===== ========================================================== ===== ====== =========== ====
 
 The pitch is the step from one pin to the next, so each layer holds a pin
 every two steps. The north pins stand at the west end of the edge, over the
 splitter, and the south-west group lies within the west band under the ring
 node and TAP. The scan ports of chains 20 to 39 stand between the south macro
-row and the keep-out (x = 243.8 to 253.7 um, r08), because the chains are
+row and the keep-out (x = 243.8 to 253.7 um, r10), because the chains are
 numbered from west to east.
 
 Power connection
@@ -326,10 +326,10 @@ which leaves VDD the 14 bumps, was not analysed.
 =================== ==================================================================== ====
 layer               straps                                                               run
 =================== ==================================================================== ====
-M9                  under each bump column, two VDD straps west of it and two VSS straps r08
+M9                  under each bump column, two VDD straps west of it and two VSS straps r10
                     east of it, 2.0 um wide and 2.2 um apart, centred 2.1 and 6.3 um
                     from the column, 12 straps a rail
-M8                  a VDD and a VSS strap every 12.5 um, 2.0 um wide, VDD centred at     r08
+M8                  a VDD and a VSS strap every 12.5 um, 2.0 um wide, VDD centred at     r10
                     y = 15.5 um and VSS at y = 19.5 um plus multiples of 12.5 um, 20
                     straps a rail
 =================== ==================================================================== ====
@@ -337,7 +337,7 @@ M8                  a VDD and a VSS strap every 12.5 um, 2.0 um wide, VDD centre
 The four straps of a column lie within the 16 um pad of its bump, and each
 bump must connect to the two M9 straps of its own rail. Sign-off fed each
 rail at three points along both of its straps under every pad of that rail
-(90 VDD and 84 VSS points, r08). The LEF abstract gives both M8 and M9 straps
+(90 VDD and 84 VSS points, r10). The LEF abstract gives both M8 and M9 straps
 as VDD and VSS pins, so the top can join the grid on either layer. It
 obstructs M1 to M7 and the implant layers over the die except the keep-out,
 and puts no obstruction on M8 and M9, which carry only the straps.
@@ -349,7 +349,7 @@ crosses it. The abstract leaves it open, so that the top places the monitor
 and routes to it there. The monitor's bump feeds the monitor alone and is no
 source of the block's grid.
 
-The static IR analysis of r08 held the bumps' feed points at 0.630 V and put
+The static IR analysis of r10 held the bumps' feed points at 0.630 V and put
 the peak-workload power of the power check (78.76 mW) in the grid, about
 125 mA a rail (156 mA at 1.25 times peak). The drop below is the block's part, from the M9 feed points
 to the worst cell (``doc/ir_map.rst``):
@@ -358,8 +358,8 @@ to the worst cell (``doc/ir_map.rst``):
 rail at peak (mV)  at peak    1.25 x peak     1.25 x peak    left for the top at      run
                    (%)        (mV)            (%)            1.25 x peak (mV)
 ==== ============= ========== =============== ============== ======================== ====
-VDD  9.77          1.55       12.22           1.94           6.68                     r08
-VSS  9.96          1.58       12.45           1.98           6.45                     r08
+VDD  9.77          1.55       12.22           1.94           6.68                     r10
+VSS  9.96          1.58       12.45           1.98           6.45                     r10
 ==== ============= ========== =============== ============== ======================== ====
 
 The limit is 3% of the supply per rail at 1.25 times peak power, 18.90 mV.
@@ -382,10 +382,10 @@ with ``scan_en``, so it is low in func.
 ============ ============ ====== =============================== ====
 chains       clock        count  flops                           run
 ============ ============ ====== =============================== ====
-3            ``ring_clk`` 1      60                              r08
-7            ``tap_tck``  1      55                              r08
-the other 38 ``core_clk`` 38     895 on 10 chains, 896 on 28     r08
-all                       40     34,153                          r08
+3            ``ring_clk`` 1      60                              r10
+7            ``tap_tck``  1      55                              r10
+the other 38 ``core_clk`` 38     895 on 10 chains, 896 on 28     r10
+all                       40     34,153                          r10
 ============ ============ ====== =============================== ====
 
 The chains are stitched by location after the first placement, so which
@@ -394,13 +394,13 @@ layout and not to the interface. The stitch writes each flop's chain, clock
 and position with the layout (``4_cts.scan_chains.tsv`` in the flow
 results). The falling-edge ``tap_tdo`` flop is the first on the TAP chain.
 Fifteen flops stay off the chains (34,168 flops against 34,153 on chains,
-r08): the stages of the core, ring and TAP reset synchronizers, the TAP state
+r10): the stages of the core, ring and TAP reset synchronizers, the TAP state
 machine and instruction register, and the BIST request flop.
 
 The shift rate is 100 MHz, the 10 ns period of the shift constraints on all
 three clocks, and a load of the longest chain takes 896 cycles (8.96 us).
 The scan shift run on the final netlist shifted 1,000 bits through each of
-the 40 chains with the expected length and polarity (own checks, r08). The
+the 40 chains with the expected length and polarity (own checks, r10). The
 macros are not on the chains. Memory BIST covers them.
 
 Memory BIST through the TAP
@@ -433,8 +433,15 @@ context and parent table. STATUS bits 2 to 4 show running, done and failed
 on the ring as well. The details are in the interface specification, section
 Test access port and memory BIST.
 
-Memory BIST passed on the final netlist from three random start states, with
-fail map ``000`` (own checks, r08).
+The status word crosses into the ``tap_tck`` domain through a handshake that
+moves only while ``tap_tck`` runs, so the controller runs at least 16 test
+clocks (in Run-Test/Idle, for example) before each Capture-DR whose value it
+waits for, also after a reset during which ``tap_tck`` stood still.
+
+Memory BIST passed on the final netlist with fail map ``000`` from eight
+random start states, which start each stage of the status handshake at 0 and
+at 1, and from all-unknown flops with every reset at its minimum length and
+``tap_tck`` running through them (own checks, r10).
 
 Register ring
 =============
@@ -479,14 +486,15 @@ What the top must provide
   counts for it.
 
 Two facts matter for gate-level simulation of the chip. The 2-bit tag
-generations are held in flops that no reset clears, and the testbench
-deposits a random value in each at time zero, as power-up would. The
-synchronizers of the BIST status handshake have no reset either, so from an
-all-unknown start the handshake stays unknown, and BIST on the netlist runs
-from random start states.
+generations are held in flops that no reset clears, and the project's
+simulations start them from random values, as power-up would. The
+synchronizers of the BIST status handshake have no reset either. From an
+all-unknown start they are cleared only if ``tap_tck`` runs through the core
+and TAP resets, so a chip-level simulation should toggle it there, or start
+from random values.
 
-Sign-off leaves some checks to the chip. In r08 the DRC deck ran on 173 of
-the die's 864 windows, the kit has no antenna rules, and LVS traced the GDS
+Sign-off leaves some checks to the chip. The DRC deck ran on 173 of the
+die's 864 windows in r10, and on 342 with two further seeds, the kit has no antenna rules, and LVS traced the GDS
 metal to the cells' pins with the macros as black boxes, because the kit has
 no LVS deck. The equivalence check compared the netlist with the RTL with
 ``scan_en`` at 0 only.
