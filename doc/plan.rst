@@ -559,8 +559,8 @@ Power grid and IR
 
 The supply comes from the bump array overhead at 50 um pitch, VDD and VSS
 alternating in both directions. We assume that one bump sits at the centre of
-the keep-out, which puts columns at die x = 9.84, 59.84, 109.84, 159.84,
-209.84 and 259.84 um and rows at y = 17.5, 67.5, 117.5, 167.5 and 217.5 um. Of
+the keep-out, which on the fixed die puts columns at x = 47.86, 97.86,
+147.86, 197.86, 247.86 and 297.86 um and rows at y = 17.5, 67.5, 117.5, 167.5 and 217.5 um. Of
 the 30 sites 29 are sources. Counting columns and rows from the south-west, a
 site is VDD when their sum is even, so the monitor's bump would have been VSS
 and VSS has 14 sources against 15. The budget uses 14 for both rails, because
