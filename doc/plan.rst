@@ -7,8 +7,8 @@ sub-requests that the switch issues under its own tags, collects the
 completions that return under those tags in a 64 KB reassembly buffer, and
 sends completions back to the GPU under the original requester's tag, in
 address order and behind earlier posted writes. The block is one flat level
-(``cplt``) in ASAP7 at 1.125 GHz with its own power grid, about 48,000 cells
-and 12 SRAM macros. What is seen at the ports and registers is defined in the
+(``cplt``) in ASAP7 at 1.125 GHz with its own power grid, about 103,000
+synthesized cells at 192 tags and 12 SRAM macros. What is seen at the ports and registers is defined in the
 interface specification (Kenyaite-CPLT interface), which this plan cites by
 section and does not repeat.
 
@@ -500,9 +500,10 @@ table), far above every value in the range, so NUM_TAGS is 192, the value
 nearest 48,000. The measured throughput times 256 / NUM_TAGS must stay at or
 above the specification's 99%.
 
-The estimate of 20,000 flops and 28,000 other cells was low by a factor of
-about 2.7. By module, the tag pool (40,500 cells, 9,500 flops) and the parent
-table (36,700 cells, 9,000 flops) hold most of it, because their per-entry
+The first estimate of 20,000 flops and 28,000 other cells was low by a
+factor of about 2.7 at 256 tags (r01). At 192 tags the tag pool (26,229
+cells, 7,186 flops) and the parent table (28,846 cells, 8,967 flops) hold
+most of it (run r09, section Cells), because their per-entry
 state sits in flops with several write sources and read ports, each costing
 about three cells per stored bit. The core outline grows with the cell area
 at the same 54% starting utilization.
