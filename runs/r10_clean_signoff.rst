@@ -253,6 +253,32 @@ The start states that ran on the r10 netlist:
   MBIST's request synchronizer, and each of the 8 probed stages started at 0
   in some run and at 1 in another. A single start fails that check.
 
+CI time
+-------
+
+CI ran the function checks one after the other with the flow, 24 min 3 s on
+commit 1a98a69. It now runs two branches side by side, and each step prints
+its wall time. A dry run of ``.ci/run`` from a clean clone of commit 344bab5
+with an empty HOME took 14 min 55 s, with little else on the machine:
+
+=================== ============================================= ========
+branch              step                                          time
+=================== ============================================= ========
+function (7 cores)  sign-off lock, design, bench, coverage,       809 s
+                    mutants
+function            four-state run, its fault, the grant fault    2 s
+flow (8 cores)      synthesis to scan stitch                      169 s
+flow                equivalence of the placed netlist             55 s
+flow                early sign-off on the placed design           648 s
+flow                floorplan check and its faults                16 s
+both                whole ``make ci``                             888 s
+=================== ============================================= ========
+
+The early sign-off used all 15 cores before and took 623 s then. It runs six
+single-threaded timing jobs and two audits, so it now takes the flow's eight.
+On a machine loaded by other runs CI can still pass 20 minutes: one trial at
+a load of about 17 took 20 min 9 s.
+
 Process notes
 -------------
 
