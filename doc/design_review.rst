@@ -267,12 +267,14 @@ folder.
    * - H5
      - DRC judged a sample of 173 of the die's 864 windows.
      - moderate
-     - Two further seeds were run on the release layout. No marker was
-       found, so no fix was needed.
+     - Two further seeds were run on the GDS of r08, which equals the
+       release layout's apart from its dates. Together with r10's draw they
+       cover 342 windows. No marker was found, so no fix was needed.
      - DRC seeds 2 and 3, r10 record
    * - H6
      - CI took 24 to 25 minutes against its 20-minute aim.
      - minor
      - The function checks run beside the flow, each step prints its wall
-       time, and the early sign-off takes the flow's eight cores.
+       time, and the early sign-off takes the flow's eight cores. A dry run
+       took 14 min 55 s.
      - CI dry run, r10 record
