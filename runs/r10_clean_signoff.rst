@@ -12,7 +12,8 @@ own check (four threads). It ended with exit status 0 after 2 h 24 min 33 s
 A first attempt with ``--record --release`` stopped at once with
 ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in
 a run of your own``, so the record and the release bars are two runs: this one
-writes the record, and r11 applies the release bars to the same commit.
+writes the record, and r11 applies the release bars to the same layout. r11
+was started after r10 and had not ended at the commit of this record.
 
 Stage times
 -----------
