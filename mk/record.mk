@@ -17,7 +17,7 @@ worst-paths:
 		test -n "$$libs" || { echo "no libraries in $$script"; exit 1; }; \
 		( PATHS_LIBS="$$libs" PATHS_ODB=$(PATHS_SIGNOFF)/layout/final.odb PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef \
 		  PATHS_SDC=$(PROJECT_DIR)/constraints/cplt_$$mode.sdc PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_COUNT=10 \
-		  PATHS_OUT=$$out openroad -no_init -no_splash -threads 2 -exit $(PROJECT_DIR)/scripts/report_paths.tcl \
+		  PATHS_OUT=$$out $(OPENROAD) -no_init -no_splash -threads 2 -exit $(PROJECT_DIR)/scripts/report_paths.tcl \
 		  > $$out/run.log 2>&1 || { tail -5 $$out/run.log; echo "$$job failed"; exit 1; } ) & \
 		pids="$$pids $$!"; \
 	done; \

@@ -61,8 +61,8 @@ def table(title, checks, count):
     rows = []
     for check in sorted(checks, key=lambda check: check["slack"])[:count]:
         stages, wire, cell, limit = describe(check)
-        rows.append((check["startpoint"], check["endpoint"], f"{check['slack'] * 1e12:+.1f}", str(stages),
-                     f"{wire:.0f}", f"{cell:.0f}", limit))
+        rows.append((f"``{check['startpoint']}``", f"``{check['endpoint']}``", f"{check['slack'] * 1e12:+.1f}",
+                     str(stages), f"{wire:.0f}", f"{cell:.0f}", limit))
     header = ("start", "end", "slack (ps)", "cells", "wire (ps)", "cells (ps)", "limited by")
     print(title)
     print("~" * len(title))
@@ -71,10 +71,9 @@ def table(title, checks, count):
     print("   :header-rows: 1")
     print()
     for row in [header] + rows:
-        print(f"   * - ``{row[0]}``" if row is not header else f"   * - {row[0]}")
+        print(f"   * - {row[0]}")
         for cell_text in row[1:]:
-            quoted = f"``{cell_text}``" if row is not header and cell_text is row[1] else cell_text
-            print(f"     - {quoted}")
+            print(f"     - {cell_text}")
     print()
 
 
