@@ -131,3 +131,14 @@ each run that decided something.
      - 126,571
      - core 80,622
      - r10_clean_signoff.rst
+   * - r11
+     - 61b9cb5
+     - ``--release`` on the r10 layout, stopped unfinished (no verdict)
+     - not reached
+     - not reached
+     - not reached
+     - 0 (r10 layout)
+     - not reached
+     - 126,571
+     - core 80,622
+     - r10_clean_signoff.rst (section Release run)

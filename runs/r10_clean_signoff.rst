@@ -12,8 +12,8 @@ own check (four threads). It ended with exit status 0 after 2 h 24 min 33 s
 A first attempt with ``--record --release`` stopped at once with
 ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in
 a run of your own``, so the record and the release bars are two runs: this one
-writes the record, and r11 applies the release bars to the same layout. r11
-was started after r10 and had not ended at the commit of this record.
+writes the record, and r11 applies the release bars to the same layout
+(section Release run).
 
 Stage times
 -----------
@@ -279,6 +279,18 @@ The early sign-off used all 15 cores before and took 623 s then. It runs six
 single-threaded timing jobs and two audits, so it now takes the flow's eight.
 On a machine loaded by other runs CI can still pass 20 minutes: one trial at
 a load of about 17 took 20 min 9 s.
+
+Release run
+-----------
+
+Run r11 applies the release bars, in a run of its own because the sign-off
+command refuses ``--record`` with ``--release``. A first start as
+``make signoff SIGNOFF_ARGS="-j 3 --release"`` from another clean clone ran
+beside r10 and was stopped after its bench group (17 of 17 items passed),
+because at three cores it would not have ended in the session. A second
+start, ``signoff run signoff/cplt.toml --release -j 8`` on the r10 layout with
+its own output folder, was stopped after two minutes, before landing. r11
+has no verdict, so the release bars are not yet shown to pass.
 
 Process notes
 -------------
