@@ -289,7 +289,7 @@ command refuses ``--record`` with ``--release``. A first start as
 beside r10 and was stopped after its bench group (17 of 17 items passed),
 because at three cores it would not have ended in the session. A second
 start, ``signoff run signoff/cplt.toml --release -j 8`` on the r10 layout with
-its own output folder, was stopped after two minutes, before landing. r11
+its own output folder, was stopped after about four minutes, before landing. r11
 has no verdict, so the release bars are not yet shown to pass.
 
 Process notes

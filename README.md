@@ -59,8 +59,8 @@ constraint, flow stage or check that `make signoff` runs.
   are in `doc/integration.rst`.
 - Release bars: `signoff run signoff/cplt.toml --release` on the r10 layout
   (run r11) fails on any open item and compares the figures with
-  `runs/signoff.csv`. It was still running at this commit, so the release
-  bars are not yet shown to pass. A `make signoff` from a clean checkout
+  `runs/signoff.csv`. r11 was stopped without a verdict, so the release bars
+  are not yet shown to pass. A `make signoff` from a clean checkout
   reproduces the recorded figures: r10 rewrote `runs/signoff.csv` with the
   same 20 figures that r08 had recorded.
 - Not run or estimates: the macros' timing is typical only, so every figure
@@ -138,8 +138,8 @@ the flow.
 - The grant check turns off just before the last free tag is taken, so the
   workload's steady state, where tags trickle back, is not checked at the
   port (`tb/README.rst`, section Tag grants).
-- The release run r11 (`--release` on the r10 layout) had not finished at
-  this commit.
+- The release run r11 (`--release` on the r10 layout, about two hours at
+  `-j 8`) was stopped without a verdict and must be run again.
 - DRC judged 342 of the die's 864 windows over three seeds. The other 522
   were not checked.
 - `signoff/pending` holds no row.
