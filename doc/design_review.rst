@@ -3,8 +3,8 @@ Design review
 
 The plan was checked against the requirements by working concrete cases
 through it, and the completion protocol was then model-checked before its RTL
-was written. The table keeps each failing case, the fix that followed, and
-the run that must show the fix works.
+was written. The table lists each failing case with its fix and the test or
+run that exercises the fix.
 
 .. list-table::
    :header-rows: 1
@@ -14,10 +14,10 @@ the run that must show the fix works.
      - failing case
      - severity
      - fix, or the reason for none
-     - covered by
+     - test or run
    * - R1
-     - A completion starting at 0x24 lands on address lanes, so each beat
-       spans two lines. Two bank writes are needed in one cycle, and the
+     - A completion starting at 0x24 lands on address lanes, and each beat
+       then spans two lines. Two bank writes are needed in one cycle, and the
        second write of a line overwrites bytes already stored, because the
        macros have no write mask.
      - serious
@@ -30,7 +30,7 @@ the run that must show the fix works.
        the egress credit were known. A held completion then had its data
        only in forward registers, and was lost or passed a posted write.
      - serious
-     - Every line is written to the buffer. The forward copy is sent only if
+     - Each line is written to the buffer. The forward copy is sent only if
        the line is next, its query is clear and a credit is held, and is
        otherwise dropped and read from the buffer later.
      - pwo, latency
@@ -50,7 +50,7 @@ the run that must show the fix works.
        passed. The 16-bit count could also wrap.
      - serious
      - Each parent keeps a stamp sampled at the east edge no earlier than
-       acceptance, covering every line that a completion carries, and numbers
+       acceptance, covering all lines that a completion carries, and numbers
        compare modulo 2^16 with fewer than 2^15 writes undelivered.
      - pwo, ``make model``
    * - R5
@@ -58,17 +58,17 @@ the run that must show the fix works.
        two-entry write queue when reads always win, and ingress could not be
        stopped.
      - serious
-     - A full queue writes ahead of the read, merge reads ahead into staging,
-       the bank index mixes tag bits, and the stages after the ingress FIFO
-       stall, with credits returned only as beats leave the FIFO.
+     - A full queue writes ahead of the read, and merge reads ahead into
+       staging. The bank index mixes in tag bits. The stages after the
+       ingress FIFO stall, and credits are returned only as beats leave it.
      - bankstress, ``make model``
    * - R6
      - A late completion for a tag that the switch had timed out, or one sent
        before a core reset, matched the next sub-request on that tag and
        delivered wrong data.
      - serious
-     - The wire tag carries a 2-bit generation that advances on an error free
-       and on every core reset, held in flops that no reset clears. A
+     - The wire tag carries a 2-bit generation, held in flops that no reset
+       clears, which advances on an error free and on each core reset. A
        mismatch is dropped and counted.
      - errors, resets, ``make model``
    * - R7
@@ -82,7 +82,7 @@ the run that must show the fix works.
      - resets
    * - R8
      - With ``tap_tck`` stopped, a TAP reset taken through a synchronizer
-       never reached the TAP, and a random start could launch memory BIST
+       did not reach the TAP, and a random start could launch memory BIST
        over live macros.
      - serious
      - The TAP state machine and instruction register reset asynchronously
@@ -90,21 +90,21 @@ the run that must show the fix works.
        the ring and the block idle.
      - resets, mbist
    * - R9
-     - The macro Liberty already charges about 3 mW a clock pin at this rate,
-       so adding the stated 4 mW and 1.5 mW doubled the macro load in the IR
-       analysis.
+     - Adding the stated 4 mW and 1.5 mW to the macro Liberty, which already
+       charges about 3 mW a clock pin at this rate, doubled the macro load in
+       the IR analysis.
      - serious
-     - The stated macro power replaces the Liberty's, and sign-off reads
+     - The stated macro power replaces that of the Liberty, and sign-off reads
        copies of the macro Liberty without power groups.
      - sign-off power and ir
    * - R10
-     - The head-of-read count started at the input register, so the spare
-       cycle did not exist at the pins, and the query fields crossed the die
-       in one cycle.
+     - The head-of-read count started at the input register, which left no
+       spare cycle at the pins, and the query fields crossed the die in one
+       cycle.
      - minor
      - The budget is counted pin to pin, the rotation amount comes from the
-       header, and the context register files sit mid-die. The path ends in
-       cycle 7.
+       header, and the context register files are placed mid-die. The path
+       ends in cycle 7.
      - latency
    * - R11
      - The single-port parent table takes a splitter write and a merge read
@@ -129,7 +129,7 @@ the run that must show the fix works.
        goes to the GPU.
      - serious
      - The parent slot stays allocated and marked ended until the splitter
-       has finished with the read and every tag issued for it is free.
+       has finished with the read and all tags issued for it are free.
      - errors, ``make model``
    * - C2
      - Lines 0 and 1 are queried clear but egress is busy. A posted write is
@@ -140,18 +140,18 @@ the run that must show the fix works.
        that covers them. Later lines go into the next completion.
      - pwo, ``make model``
    * - C3
-     - A completer returns a successful completion with EP set. No unit keeps
-       the bit, merge builds a fresh header, and the GPU receives corrupt
-       data as good.
+     - A completer returns a successful completion with EP set. No unit
+       keeps the bit, merge builds a fresh header, and the GPU receives
+       corrupt data as good.
      - serious
      - Ingress marks the lines of a completion with EP as poisoned, the mark
-       travels with the forward copy, and every egress completion holding a
-       poisoned line has EP set.
+       travels with the forward copy, and each egress completion that contains
+       a poisoned line has EP set.
      - errors
    * - M1
      - A tag receives line 0 and then fails with UR. The plan both released
-       the bytes ahead of the failure and freed the failed tag at once, so
-       line 0 sat in a slot that could be reissued. Discarding line 0
+       the bytes ahead of the failure and freed the failed tag at once, which
+       left line 0 in a slot that could be reissued. Discarding line 0
        instead loses it from a completion whose query has already come back
        clear.
      - serious
@@ -165,8 +165,9 @@ the run that must show the fix works.
        write is held when its second line arrives. Keeping the newer of two
        stamps by modular compare keeps s, and the query misses the write.
      - serious
-     - The stamp is the latest sample. Samples are taken in acceptance order,
-       so no compare is needed, and a stale stamp only delays a completion.
+     - The stamp is the latest sample. Because samples are taken in
+       acceptance order, no compare is needed, and a stale stamp only delays
+       a completion.
      - pwo, ``make model``
    * - M3
      - A line's present bit was set as its write left the line register. The
@@ -199,9 +200,9 @@ the run that must show the fix works.
        specification already limits the port to fewer.
      - ``make model``
    * - M7
-     - With a full write queue writing first, one line a cycle never
-       overflows the queue, so the line register stall never prevents an
-       overflow.
+     - With a full write queue writing first, one line a cycle cannot
+       overflow the queue. The line register stall is therefore not needed to
+       prevent an overflow.
      - minor
      - None. The stall is kept as planned and costs a cycle only when a queue
        is full.
@@ -210,10 +211,9 @@ the run that must show the fix works.
 Review before hand-off
 ----------------------
 
-The signed-off block was read again as a block owner does before hand-off.
-Each finding below names the run or test that settles it. Run r10 is one
-``make signoff`` from a fresh clone of commit 61b9cb5 into an empty build
-folder.
+The signed-off block was read again before hand-off. Each finding below names
+the run or test that settles it. Run r10 is one ``make signoff`` from a fresh
+clone of commit 61b9cb5 into an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -223,38 +223,39 @@ folder.
      - failing case
      - severity
      - fix, or the reason for none
-     - covered by
+     - test or run
    * - H1
      - The SIGNOFF PASS of r08 was reached in parts. The flow, the whole
        sign-off run and the own checks ran separately, the own checks on
-       copies of the final files, and the bench changed after the run.
+       copies of the final files, and the testbench changed after the run.
      - serious
      - One ``make signoff`` with ``--record`` from a fresh clone into an
-       empty build folder runs the flow, the whole sign-off and every own
-       check.
+       empty build folder runs the flow, the whole sign-off and all own
+       checks.
      - r10
    * - H2
-     - The worst paths were nowhere in the records, so a reader could not
-       tell what limits the clock.
+     - The records did not contain the worst paths and did not show what
+       limits the clock.
      - minor
      - The r10 record lists the ten worst setup paths at SS and hold paths
-       at FF in each mode, timed again on the sign-off run's layout and
-       parasitics (``make worst-paths``), with what limits each.
+       at FF in each mode, timed again on the layout and parasitics of the
+       sign-off run (``make worst-paths``), with what limits each.
      - r10 record
    * - H3
-     - The one-cycle allocate-and-mark loop had no evidence of its own. No
-       bench check saw a missed grant, and no figure gave the loop's slack.
+     - The one-cycle allocate-and-mark loop had no separate evidence. No
+       testbench check saw a missed grant, and no figure gave the slack of
+       the loop.
      - moderate
-     - The bench checks at the port that a sub-request is granted in every
-       cycle in which one is owed, and fails on a copy of the RTL with a
-       one-cycle bubble after each grant. The loop's setup slack at SS is
-       read from the free map to the free map.
+     - The testbench checks at the port that a sub-request is granted in
+       each cycle in which one is owed, and fails on a copy of the RTL with a
+       one-cycle bubble after each grant. The setup slack of the loop at SS
+       is read from the free map to the free map.
      - r64, ``make sim-grant``, ``make sim-grant-fails``, r10 record
    * - H4
      - Memory BIST on the netlist ran only from random starts. From
        all-unknown flops the BIST status word stayed unknown.
      - moderate
-     - No RTL change. The unknown is held by the TAP's status handshake
+     - No RTL change. The unknown is held by the status handshake of the TAP
        (the request flop, its two-stage ``tap_tck`` synchronizer and the
        two-stage ``core_clk`` acknowledge synchronizer) when ``tap_tck``
        stands still through the resets. With the test clock running
@@ -265,16 +266,16 @@ folder.
        from 1.
      - ``make gatesim-bist``, ``make gatesim-bist-unknown-fails``
    * - H5
-     - DRC judged a sample of 173 of the die's 864 windows.
+     - DRC judged a sample of 173 of the 864 windows of the die.
      - moderate
      - Two further seeds were run on the GDS of r08, which equals the
        release layout's apart from its dates. Together with r10's draw they
-       cover 342 windows. No marker was found, so no fix was needed.
+       cover 342 windows. No marker was found, and no fix was needed.
      - DRC seeds 2 and 3, r10 record
    * - H6
      - CI took 24 to 25 minutes against its 20-minute aim.
      - minor
-     - The function checks run beside the flow, each step prints its wall
-       time, and the early sign-off takes the flow's eight cores. A dry run
-       took 14 min 55 s.
+     - The function checks run in parallel with the flow, each step prints
+       its wall time, and the early sign-off takes the eight cores of the
+       flow. A dry run took 14 min 55 s.
      - CI dry run, r10 record

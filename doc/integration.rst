@@ -7,16 +7,15 @@ port, and the switch carries four of them. It takes read requests from the GPU
 port and sends sub-requests to the switch at the north edge, takes completions
 from the fabric crossbar at the west edge, and returns completions to the GPU
 port at the east edge. The block is flat, in ASAP7, with 12 SRAM macros and
-its own power grid on M8 and M9. Signals use M1 to M7. The core clock runs at
-1.125 GHz, the register ring at 200 MHz and the TAP at up to 100 MHz.
+a separate power grid on M8 and M9. Signals use M1 to M7. The core clock runs
+at 1.125 GHz, the register ring at 200 MHz and the TAP at up to 100 MHz.
 
-What the block does at its ports and registers is defined in the interface
-specification (``doc/interface.rst``), and its sizes and budgets are derived
-in the plan (``doc/plan.rst``). These notes add what the chip needs to place,
-connect, time and test the block. Figures come from run r10, one ``make
-signoff`` from a clean checkout of commit 61b9cb5 that gave SIGNOFF PASS and
-passed every own check, and each one names its run. r10 rebuilt exactly the
-layout of the earlier run r08.
+The behaviour at the ports and registers is defined in the interface
+specification, and the sizes and budgets are derived in the plan. These notes
+add what the chip needs to place, connect, time and test the block. Figures
+come from run r10, and each names its run. Run r10 is one ``make signoff``
+from a clean checkout of commit 61b9cb5, which gave SIGNOFF PASS and passed
+all own checks. It rebuilt the same layout as the earlier run r08.
 
 =============================== =================================================== ===============
 figure                          value                                               run
@@ -46,14 +45,14 @@ Hand-off views
      - how it is made
    * - routed GDS
      - ``cplt.gds``
-     - The final DEF merged with the kit's standard-cell layouts
+     - The final DEF merged with the PDK standard-cell layouts
        (``flow/gds.py``).
    * - netlist
      - ``cplt.v``
      - Written by the finishing stage after fill.
    * - parasitics
      - ``cplt.spef``
-     - Extracted from the final layout with the kit's extraction rules.
+     - Extracted from the final layout with the PDK extraction rules.
    * - LEF abstract
      - ``cplt.lef``
      - Abstract of the final database, with the keep-out left open and the M8
@@ -71,15 +70,16 @@ Hand-off views
      - Read from the final DEF (``scripts/pin_order.py``). The same table
        closes these notes.
 
-The GDS holds the macros only as the abstracts read from their LEF, because
-the kit has no drawn layout for the three macro types. The GDS merge of r10
-lists ``fakeram7_128x64``, ``fakeram7_256x256`` and ``fakeregfile_128x64`` as
-its only cells without a drawn layout, so the chip's merge must supply them.
+The GDS contains the macros only as the abstracts read from their LEF,
+because the PDK has no drawn layout for the three macro types. The GDS merge
+of r10 lists ``fakeram7_128x64``, ``fakeram7_256x256`` and
+``fakeregfile_128x64`` as its only cells without a drawn layout. The chip-level
+merge must supply them.
 
 The Liberty views are made from the func constraints with their driving cell
-removed, because the model would count it into every arc, and the top drives
-the ports itself. Each view reads one corner of the kit's standard-cell
-libraries, and times are in ps and loads in fF.
+removed, because the model would count it into each arc, and the top drives
+the ports itself. Each view reads one corner of the PDK standard-cell
+libraries. Times are in ps and loads in fF.
 
 ====== ======= =========== ====================
 view   supply  temperature run
@@ -91,54 +91,52 @@ FF     0.77 V  0 C         r10 (library header)
 
 The constraint views are written by the timing tool on the final database
 with its SPEF, so that each port budget stands against its reference register
-and the file reads no other file. The reasons of the exceptions are copied
-back from ``constraints/``, and each file must read back to the same
+and the file reads no other file. The written reasons for the exceptions are
+copied from ``constraints/``, and each file must read back to the same
 constraints.
 
-The kit has one set of extraction rules, so the one SPEF serves every corner,
-and wire resistance and capacitance are the same at SS, TT and FF. The kit
-also models the macros at one typical corner only (0.7 V, 25 C), and every
-Liberty view reads those typical macro models. Every timing figure through a
-macro is therefore an estimate, in the views as in sign-off, and the
-constraints derate macro arcs by 10% each way for this reason. The port
-arcs start or end at port registers and pass through no macro, but the
-minimum periods in the views do cover macro paths. The power and IR figures
-below are estimates too, because the macros are charged the specification's
-access power in place of a model.
+Because the PDK has one set of extraction rules, one SPEF serves all
+corners, with the same wire resistance and capacitance at SS, TT and FF. The
+PDK also models the macros at a single typical corner (0.7 V, 25 C), and all
+Liberty views read those typical macro models. Timing figures through a macro
+are therefore estimates, in the views as in sign-off, and the constraints
+derate macro arcs by 10% each way for this reason. The port arcs start or end
+at port registers and pass through no macro, but the minimum periods in the
+views include macro paths.
 
-``make views-check`` checks the views against the design and fails on each
-of its planted faults. In r10 it built and passed every view listed above,
-and failed on each of its 17 planted faults.
+``make views-check`` checks the views against the design. In r10 it built and
+passed all the views listed above, and failed on each of its 17 planted
+faults.
 
 Liberty for func alone
 ----------------------
 
 We hand over Liberty for the func mode only. In func the chains stand still.
 The func constraints hold ``scan_en``, ``test_mode`` and ``scan_in`` at 0 by
-case analysis, and every ``scan_out`` is ANDed with ``scan_en``. The func
-views therefore give ``scan_in``, ``scan_en`` and ``test_mode`` a capacitance
-and no arc, and mark every ``scan_out`` as constant 0 (r10).
+case analysis, which also holds each ``scan_out`` at 0 through its
+``scan_en`` gate. The func views therefore give ``scan_in``, ``scan_en`` and
+``test_mode`` a capacitance and no arc, and mark each ``scan_out`` as
+constant 0 (r10).
 
-In shift every chain runs from ``scan_in[n]`` to ``scan_out[n]`` on one clock
-at 10 ns, and no chain passes from one clock to another. The shift
-constraints give every port 4.0 ns outside the block with a zero minimum, and
-time each scan port against all three clocks, because only the stitch decides
-which clock a chain belongs to. That leaves 5,973 ps of the period inside the
-block for the path from ``scan_in`` to the first flop and from the last flop
-through its ``scan_en`` gate to ``scan_out``. Sign-off met shift setup and
-hold at every corner (r10).
+In shift the chains run at 10 ns, and no chain passes from one clock to
+another. The shift constraints give each port 4.0 ns outside the block with a
+zero minimum, and time each scan port against all three clocks, because only
+the stitch decides which clock a chain belongs to. That leaves 5,973 ps of the
+period inside the block for the path from ``scan_in`` to the first flop and
+from the last flop through its ``scan_en`` gate to ``scan_out``. Sign-off met
+shift setup and hold at all corners (r10).
 
 The top therefore does not need a shift Liberty to time its chains. It times
-its side of each scan port to the 4.0 ns budget in ``cplt_shift.sdc``, with
-its edge placed at the block's clock arrival, which the func views carry. The
-clock trees are the same in both modes, and the clock-pin slew check reads
-the same figures in func and shift (r10). A shift Liberty would add only arcs
-from the scan ports to the first and last flops of each chain, which this
-budget already bounds.
+its side of each scan port to that budget in ``cplt_shift.sdc``, with its
+edge placed at the clock arrival of the block, which the func views carry.
+The clock trees are the same in both modes, and the clock-pin slew check
+reads the same figures in func and shift (r10). A shift Liberty would add
+only arcs from the scan ports to the first and last flops of each chain, and
+the budget already bounds these.
 
-No view times a change of ``scan_en`` or ``test_mode``, since each mode holds
-them constant. The tester or the top's test logic changes them between shift
-and capture with margin of its own.
+No view times a change of ``scan_en`` or ``test_mode``, because each mode
+holds them constant. The tester or the test logic of the top changes them
+between shift and capture with a margin of its own.
 
 Clocks
 ======
@@ -149,11 +147,11 @@ The three clocks enter at the south edge: ``core_clk`` in the middle at x =
 sinks include the 14 clock pins of the 12 macros, which are balanced with the
 registers and have no insertion offset. The ring and TAP trees are local to
 the south-west corner. The trees are built to at most 400 ps of insertion
-delay and 50 ps of skew at every corner (the plan, section Clock tree).
+delay and 50 ps of skew at each corner (the plan, section Clock tree).
 
-Arrival at the sinks, from the clock pin, as our clock check reads it on the
-routed layout with its parasitics. Insertion is the latest arrival and skew
-is the latest less the earliest.
+The table gives the arrival at the sinks from the clock pin, as our clock
+check reads it on the routed layout with its parasitics. Insertion is the
+latest arrival and skew is the latest less the earliest.
 
 ============ ====== ====== ============= =========== ========= ============================== ====
 clock        sinks  corner earliest (ps) latest (ps) skew (ps) latest sink                    run
@@ -169,9 +167,9 @@ clock        sinks  corner earliest (ps) latest (ps) skew (ps) latest sink      
 ``tap_tck``  66     FF     63.6          65.7        2.1       TAP instruction register       r10
 ============ ====== ====== ============= =========== ========= ============================== ====
 
-The Liberty views carry the clock latency, so the top's timing finds the
-block's registers without this table. The views check reads these figures at
-the first clock and data transition of each table, outputs at 5 fF:
+Because the Liberty views carry the clock latency, timing at the top finds
+the block registers without this table. The views check reads these figures
+at the first clock and data transition of each table, with outputs at 5 fF:
 
 ========================================= ======== ======== ======== ====
 figure (ps)                               SS       TT       FF       run
@@ -185,21 +183,21 @@ figure (ps)                               SS       TT       FF       run
 ``core_clk`` minimum period               835.7    692.6    657.9    r10
 ========================================= ======== ======== ======== ====
 
-The minimum period covers macro paths and is an estimate. Setup uncertainty
-is 27 ps and hold uncertainty 8 ps on every clock in both modes. ``tap_tdo``
-is launched on the falling edge of ``tap_tck``, so the duty cycle of
-``tap_tck`` enters its budget. Neither mode sets a clock-path slew limit, and
-the worst clock-pin slew of ``core_clk`` is 75.4 ps at SS (r10).
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on all clocks in both
+modes. Because ``tap_tdo`` is launched on the falling edge of ``tap_tck``, the
+duty cycle of ``tap_tck`` enters its budget. Neither mode sets a clock-path
+slew limit, and the worst clock-pin slew of ``core_clk`` is 75.4 ps at SS
+(r10).
 
 The three clocks are asynchronous to one another in both modes. The block
-declares no clock groups, and every path from one clock to another is bounded
+declares no clock groups, and each path from one clock to another is bounded
 by a maximum delay with a written reason in ``constraints/``.
 
 Resets
 ======
 
 Each reset is active low, asserted asynchronously and released through a
-two-stage synchronizer on its own clock. The minimum lengths come from the
+two-stage synchronizer on its clock. The minimum lengths come from the
 interface specification, section Resets.
 
 .. list-table::
@@ -230,9 +228,9 @@ interface specification, section Resets.
 The core and ring resets last four ``ring_clk`` cycles so that the far side
 of each handshake between them sees the reset through its synchronizer. The
 specification sets no order between the three resets, and the testbench
-applies them alone and together at these lengths. Note that the core takes no
-read after its reset until CONFIG has come from the ring node, so
-``ring_clk`` must run and ``ring_rst_n`` must be high before reads can start.
+applies them alone and together at these lengths. Because the core waits for
+CONFIG from the ring node after its reset, ``ring_clk`` must run and
+``ring_rst_n`` must be high before reads can start.
 
 TMS must be held high while ``tap_trst_n`` rises, so that the controller stays
 in Test-Logic-Reset and the BIST request stays low. The crossing analysis of
@@ -247,7 +245,7 @@ relation to its clock at the top, only its minimum length.
 Port budgets
 ============
 
-Each functional interface is registered at its own edge, with no logic
+Each functional interface is registered at its die edge, with no logic
 between pin and register. Ready and credit outputs come straight from flops,
 and ready and credit inputs go straight into flops. The budgets are the
 specification's outside delays, set in ``constraints/``.
@@ -270,26 +268,26 @@ therefore adds the block's clock latency when it places its own edge. An
 input of ``cpl_in_*`` must be at the pin within 445 ps after the mean
 arrival, and the top's path from a ``cpl_out_*`` pin to its register gets
 355 ps before the next edge. The inside column is what remains of the period
-after the 27 ps setup uncertainty.
+after the setup uncertainty.
 
-The minimum outside delay is zero on every port. The block holds its outputs
+The minimum outside delay is zero on all ports. The block holds its outputs
 until the reference edge, and its inputs must hold until that edge too. With
-8 ps of hold uncertainty, the port registers have their own target of 25 ps
-from the mean arrival (the plan, section Clock tree).
+the hold uncertainty, the port registers have a separate target of 25 ps from
+the mean arrival (the plan, section Clock tree).
 
-The block's timing drives every input from ``BUFx4_ASAP7_75t_L`` and loads
-every output with 5 fF. The Liberty views give each input its capacitance and
-each output its delay tables by load, with a maximum load of 92.16 fF on
-each output at all three corners (r10).
+Block timing drives each input from ``BUFx4_ASAP7_75t_L`` and loads each
+output with 5 fF. The Liberty views give each input its capacitance and each
+output its delay tables by load, with a maximum load of 92.16 fF on each
+output at all three corners (r10).
 
 Pins, sides and layers
 ======================
 
-Each signal pin sits on the die edge of its interface, in bus and bit order,
-and alternates between the edge's two layers. No pin lies on the keep-out's
-stretch of the south and east edges. The section Pin order below lists every
-pin with its position, and ``build/views/cplt_pins.tsv`` holds the same rows
-with both coordinates.
+Each signal pin is placed on the die edge of its interface, in bus and bit
+order, and alternates between the two layers of that edge. No pin lies on the
+stretch of the south and east edges taken by the keep-out. The section Pin
+order below lists each pin with its position, and
+``build/views/cplt_pins.tsv`` contains the same rows with both coordinates.
 
 ===== ========================================================== ===== ====== =========== ====
 edge  interfaces                                                 pins  layers pitch (um)  run
@@ -302,26 +300,26 @@ south ``core_clk``, ``core_rst_n``                               2     M5, M7 0.
 south chains 20 to 39                                            40    M5, M7 0.256       r10
 ===== ========================================================== ===== ====== =========== ====
 
-The pitch is the step from one pin to the next, so each layer holds a pin
-every two steps. The north pins stand at the west end of the edge, over the
-splitter, and the south-west group lies within the west band under the ring
-node and TAP. The scan ports of chains 20 to 39 stand between the south macro
-row and the keep-out (x = 243.8 to 253.7 um, r10), because the chains are
-numbered from west to east.
+The pitch is the step from one pin to the next, and each layer holds a pin
+every second step. The north pins are placed at the west end of the edge,
+over the splitter, and the south-west group lies within the west band under
+the ring node and TAP. The scan ports of chains 20 to 39 are placed between
+the south macro row and the keep-out (x = 243.8 to 253.7 um, r10), because
+the chains are numbered from west to east.
 
 Power connection
 ================
 
 The block takes its supply from the bump array overhead at 50 um pitch, VDD
-and VSS alternating in both directions. The array is aligned to the monitor's
+and VSS alternating in both directions. The array is aligned to the monitor
 bump at the centre of the keep-out, at (297.86, 17.50) um in block
 coordinates. Bump columns stand at x = 47.86, 97.86, 147.86, 197.86, 247.86
 and 297.86 um and rows at y = 17.50, 67.50, 117.50, 167.50 and 217.50 um.
 Counting columns and rows from the south-west bump, a bump is VDD when their
-sum is even. That gives 15 VDD and 14 VSS bumps, since the monitor's bump
+sum is even. That gives 15 VDD and 14 VSS bumps, because the monitor bump
 would have been VSS. The chip must place the block so that its array keeps
-this alignment. The IR figures below hold for this phase, and the other phase,
-which leaves VDD the 14 bumps, was not analysed.
+this alignment. The IR figures below hold for this phase. The other phase, in
+which VDD has the 14 bumps, was not analysed.
 
 =================== ==================================================================== ====
 layer               straps                                                               run
@@ -335,8 +333,8 @@ M8                  a VDD and a VSS strap every 12.5 um, 2.0 um wide, VDD centre
 =================== ==================================================================== ====
 
 The four straps of a column lie within the 16 um pad of its bump, and each
-bump must connect to the two M9 straps of its own rail. Sign-off fed each
-rail at three points along both of its straps under every pad of that rail
+bump must connect to the two M9 straps of its rail. Sign-off fed each rail
+at three points along both of its straps under each pad of that rail
 (90 VDD and 84 VSS points, r10). The LEF abstract gives both M8 and M9 straps
 as VDD and VSS pins, so the top can join the grid on either layer. It
 obstructs M1 to M7 and the implant layers over the die except the keep-out,
@@ -344,15 +342,15 @@ and puts no obstruction on M8 and M9, which carry only the straps.
 
 The 35 x 35 um keep-out at the south-east corner (x = 280.36 to 315.36 um, y
 = 0 to 35 um) holds the switch's process and temperature monitor. Inside the
-block it is a placement and routing blockage on every layer, and no strap
+block it is a placement and routing blockage on all layers, and no strap
 crosses it. The abstract leaves it open, so that the top places the monitor
-and routes to it there. The monitor's bump feeds the monitor alone and is no
-source of the block's grid.
+and routes to it there. The monitor bump feeds only the monitor and is not a
+source for the block grid.
 
-The static IR analysis of r10 held the bumps' feed points at 0.630 V and put
-the peak-workload power of the power check (78.76 mW) in the grid, about
-125 mA a rail (156 mA at 1.25 times peak). The drop below is the block's part, from the M9 feed points
-to the worst cell (``doc/ir_map.rst``):
+The static IR analysis of r10 held the bump feed points at 0.630 V and put
+the peak-workload power of the power check in the grid, about 125 mA a rail
+(156 mA at 1.25 times peak). The table gives the drop within the block, from
+the M9 feed points to the worst cell (see the Static IR drop map):
 
 ==== ============= ========== =============== ============== ======================== ====
 rail at peak (mV)  at peak    1.25 x peak     1.25 x peak    left for the top at      run
@@ -363,11 +361,12 @@ VSS  9.96          1.58       12.45           1.98           6.45               
 ==== ============= ========== =============== ============== ======================== ====
 
 The limit is 3% of the supply per rail at 1.25 times peak power, 18.90 mV.
-The drops of the block and of the supply path above its feed points add, so
-the bumps and whatever lies above M9 get the remainder in the last column if
-the chip holds the whole path to that limit. The figures are estimates
-because the macros are charged their stated access power. The IR map does
-not cover electromigration.
+Because the drops of the block and of the supply path above its feed points
+add, the bumps and whatever lies above M9 get the remainder in the last
+column if the chip holds the whole path to that limit. The power and IR
+figures are estimates, because the macros are charged the access power
+stated in the specification in place of a model. The IR map does not include
+electromigration.
 
 Scan
 ====
@@ -377,7 +376,7 @@ from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` high shifts each chain
 by one bit a cycle of its clock, and also opens the clock gates through their
 test enable. ``test_mode`` is high during shift and capture and
 holds the reset synchronizer outputs inactive. Each ``scan_out`` is ANDed
-with ``scan_en``, so it is low in func.
+with ``scan_en`` and is therefore low in func.
 
 ============ ============ ====== =============================== ====
 chains       clock        count  flops                           run
@@ -388,10 +387,10 @@ the other 38 ``core_clk`` 38     895 on 10 chains, 896 on 28     r10
 all                       40     34,153                          r10
 ============ ============ ====== =============================== ====
 
-The chains are stitched by location after the first placement, so which
-chain takes which clock, and the order of flops on a chain, belong to the
-layout and not to the interface. The stitch writes each flop's chain, clock
-and position with the layout (``4_cts.scan_chains.tsv`` in the flow
+Because the chains are stitched by location after the first placement, the
+clock of each chain and the order of flops on it belong to the layout and not
+to the interface. The stitch writes the chain, clock and position of each
+flop with the layout (``4_cts.scan_chains.tsv`` in the flow
 results). The falling-edge ``tap_tdo`` flop is the first on the TAP chain.
 Fifteen flops stay off the chains (34,168 flops against 34,153 on chains,
 r10): the stages of the core, ring and TAP reset synchronizers, the TAP state
@@ -401,14 +400,14 @@ The shift rate is 100 MHz, the 10 ns period of the shift constraints on all
 three clocks, and a load of the longest chain takes 896 cycles (8.96 us).
 The scan shift run on the final netlist shifted 1,000 bits through each of
 the 40 chains with the expected length and polarity (own checks, r10). The
-macros are not on the chains. Memory BIST covers them.
+macros are not on the chains and are tested by memory BIST.
 
 Memory BIST through the TAP
 ===========================
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. IDCODE
 (``0x1``, the reset instruction) reads ``0x1C917001``, BIST (``0x8``) selects
-a 16-bit control and status register, and every other code is BYPASS. A run
+a 16-bit control and status register, and all other codes are BYPASS. A run
 goes as follows:
 
 1. Write CONFIG with ``bist_enable`` set through the ring (``0x001A`` keeps
@@ -420,9 +419,10 @@ goes as follows:
 4. Wait at least 2,600 ``core_clk`` cycles (2.31 us at 1.125 GHz). The run
    is 2,560 accesses of March C- over all 12 macros.
 5. Capture and shift out the status word, ``{0, refused, running, done,
-   fail[11:0]}`` from bit 15 down. Each fail bit names one macro, as the
-   specification's table lists them. Update-DR sets the request from bit 0
-   of the value shifted in, so a 1 must go in there while polling.
+   fail[11:0]}`` from bit 15 down. Each fail bit names one macro, as listed
+   in the table of the specification. Because Update-DR sets the request
+   from bit 0 of the value shifted in, a 1 must be shifted into bit 0 while
+   polling.
 6. Shift a 0 into bit 0 to drop the request. The core then takes its macros
    back, and ``done``, ``fail`` and ``refused`` clear.
 
@@ -434,30 +434,30 @@ on the ring as well. The details are in the interface specification, section
 Test access port and memory BIST.
 
 The status word crosses into the ``tap_tck`` domain through a handshake that
-moves only while ``tap_tck`` runs, so the controller runs at least 16 test
-clocks (in Run-Test/Idle, for example) before each Capture-DR whose value it
-waits for, also after a reset during which ``tap_tck`` stood still.
+moves only while ``tap_tck`` runs. The controller must therefore run at least
+16 test clocks (in Run-Test/Idle, for example) before each Capture-DR whose
+value it waits for, also after a reset during which ``tap_tck`` stood still.
 
 Memory BIST passed on the final netlist with fail map ``000`` from eight
 random start states, which start each stage of the status handshake at 0 and
-at 1, and from all-unknown flops with every reset at its minimum length and
+at 1, and from all-unknown flops with each reset at its minimum length and
 ``tap_tck`` running through them (own checks, r10).
 
 Register ring
 =============
 
 The block is one node of the chip's 16-bit register ring on ``ring_clk``.
-The node delays every word by one ``ring_clk`` cycle and acts on a frame
-whose hop count has reached zero, so the ring master addresses it by its
-position in the ring. It holds four registers: ID (``0xC917``), CONFIG,
-DROPPED and STATUS. The frame format and the register fields are in the
+The node delays each word by one ``ring_clk`` cycle and acts on a frame
+whose hop count has reached zero. The ring master therefore addresses it by
+its position in the ring. It contains four registers: ID (``0xC917``),
+CONFIG, DROPPED and STATUS. The frame format and the register fields are in the
 interface specification, sections Register ring and Configuration and status
 registers.
 
-While ``ring_rst_n`` is low the node drops every word it receives and drives
-``ring_out_valid`` low, so a ring reset of this block breaks the chip's ring
-for its length. A status read may be up to 16 ``ring_clk`` cycles old, and
-reads 0 after a ring reset until the first refresh arrives.
+While ``ring_rst_n`` is low the node drops all words it receives and drives
+``ring_out_valid`` low. A ring reset of this block therefore breaks the chip
+ring for its length. A status read may be up to 16 ``ring_clk`` cycles old,
+and reads 0 after a ring reset until the first refresh arrives.
 
 What the top must provide
 =========================
@@ -469,7 +469,7 @@ What the top must provide
   clock latency from the Liberty views.
 - Resets of at least the minimum lengths, with ``core_clk`` and ``ring_clk``
   running at release and TMS high while ``tap_trst_n`` rises.
-- ``scan_en``, ``test_mode`` and every ``scan_in`` low in functional
+- ``scan_en``, ``test_mode`` and all ``scan_in`` low in functional
   operation, as the func constraints assume.
 - The partners' side of each interface as the specification states it. The
   fabric sends a beat only on a credit and a completion's beats in
@@ -477,26 +477,29 @@ What the top must provide
   counts its posted writes on ``cpl_out_pw_seq`` and answers a query in the
   next cycle. The switch owns completion timeout, since the block has no
   timers.
-- The bump array at the alignment and phase above, each bump joined to its
-  own rail's M9 straps, and the monitor and its bump in the keep-out.
+- The bump array at the alignment and phase above, each bump joined to the
+  M9 straps of its rail, and the monitor and its bump in the keep-out.
 - A supply path above the M9 feed points within what the block leaves of the
   IR limit.
 - Drawn layouts of the three macro types in the chip's GDS merge.
 - A place for the node in the register ring, and the ring master's hop
   counts for it.
+- A TAP controller that runs at least 16 test clocks before each Capture-DR
+  of the BIST status whose value it waits for.
 
 Two facts matter for gate-level simulation of the chip. The 2-bit tag
 generations are held in flops that no reset clears, and the project's
 simulations start them from random values, as power-up would. The
 synchronizers of the BIST status handshake have no reset either. From an
 all-unknown start they are cleared only if ``tap_tck`` runs through the core
-and TAP resets, so a chip-level simulation should toggle it there, or start
-from random values.
+and TAP resets. A chip-level simulation should therefore toggle it there, or
+start from random values.
 
-Sign-off leaves some checks to the chip. The DRC deck ran on 173 of the
-die's 864 windows in r10, and on 342 with two further seeds, the kit has no antenna rules, and LVS traced the GDS
-metal to the cells' pins with the macros as black boxes, because the kit has
-no LVS deck. The equivalence check compared the netlist with the RTL with
-``scan_en`` at 0 only.
+Sign-off leaves some checks to the chip. In r10 the DRC deck ran on 173 of
+the 864 windows of the die. Two further seeds, run on the r08 GDS, which
+equals r10's apart from its dates, brought this to 342. The
+PDK has no antenna rules. Because the PDK has no LVS deck, LVS traced the GDS
+metal to the cell pins with the macros as black boxes. The equivalence check
+compared the netlist with the RTL with ``scan_en`` at 0 only.
 
 .. include:: pin_order.rst

@@ -2,11 +2,12 @@ Kenyaite-CPLT interface
 =======================
 
 The completion tracker takes peer read requests from one GPU port, cuts them
-into sub-requests that the switch issues under its own tags, collects the
+into sub-requests that the switch issues under switch tags, collects the
 completions that return under those tags, and sends completions back to the
-GPU port under the original requester's tag, in address order. This note
-defines what is seen at the ports and registers, fully enough to write a
-testbench from. The plan (``doc/plan.rst``) derives the sizes and budgets.
+GPU port under the original requester tag, in address order. This note
+defines the behaviour at the ports and registers in enough detail to write a
+testbench from it. The sizes and budgets are derived in the Kenyaite-CPLT
+plan.
 
 Every functional port is synchronous to ``core_clk`` and sampled on its rising
 edge. Multi-bit fields are little-endian (bit 0 is the least significant).
@@ -30,47 +31,47 @@ Ports
 port                             dir width clock    use
 ================================ === ===== ======== ================================================
 ``core_clk``                     in  1              core clock, 1.125 GHz
-``core_rst_n``                   in  1    async     core reset, active low
-``rd_req_valid``                 in  1    core_clk read request offered
-``rd_req_ready``                 out 1    core_clk read request taken when both are high
-``rd_req_hdr``                   in  128  core_clk read request header
-``sub_req_valid``                out 1    core_clk sub-request offered
-``sub_req_ready``                in  1    core_clk sub-request taken when both are high
-``sub_req_hdr``                  out 128  core_clk sub-request header
-``cpl_in_valid``                 in  1    core_clk completion beat
-``cpl_in_sop``                   in  1    core_clk first beat of a completion
-``cpl_in_eop``                   in  1    core_clk last beat of a completion
-``cpl_in_hdr``                   in  96   core_clk completion header, valid with ``cpl_in_sop``
-``cpl_in_data``                  in  512  core_clk payload, packed from byte lane 0
-``cpl_in_credit``                out 1    core_clk one pulse returns one beat credit
-``cpl_in_active``                out 1    core_clk the ingress is out of reset
-``cpl_out_valid``                out 1    core_clk egress completion beat
-``cpl_out_sop``                  out 1    core_clk first beat of a completion
-``cpl_out_eop``                  out 1    core_clk last beat of a completion
-``cpl_out_hdr``                  out 96   core_clk egress header, valid with ``cpl_out_sop``
-``cpl_out_data``                 out 512  core_clk payload, address-aligned
-``cpl_out_credit``               in  1    core_clk one pulse grants one beat credit
-``cpl_out_active``               out 1    core_clk the egress is out of reset
-``cpl_out_pw_seq``               in  16   core_clk newest posted-write sequence number
-``cpl_out_pw_query_valid``       out 1    core_clk posted-write query
-``cpl_out_pw_query_rid``         out 16   core_clk requester ID of the query
-``cpl_out_pw_query_seq``         out 16   core_clk stamp of the query
-``cpl_out_pw_query_busy``        in  1    core_clk answer, one cycle after the query
+``core_rst_n``                   in  1     async    core reset, active low
+``rd_req_valid``                 in  1     core_clk read request offered
+``rd_req_ready``                 out 1     core_clk read request taken when both are high
+``rd_req_hdr``                   in  128   core_clk read request header
+``sub_req_valid``                out 1     core_clk sub-request offered
+``sub_req_ready``                in  1     core_clk sub-request taken when both are high
+``sub_req_hdr``                  out 128   core_clk sub-request header
+``cpl_in_valid``                 in  1     core_clk completion beat
+``cpl_in_sop``                   in  1     core_clk first beat of a completion
+``cpl_in_eop``                   in  1     core_clk last beat of a completion
+``cpl_in_hdr``                   in  96    core_clk completion header, valid with ``cpl_in_sop``
+``cpl_in_data``                  in  512   core_clk payload, packed from byte lane 0
+``cpl_in_credit``                out 1     core_clk one pulse returns one beat credit
+``cpl_in_active``                out 1     core_clk the ingress is out of reset
+``cpl_out_valid``                out 1     core_clk egress completion beat
+``cpl_out_sop``                  out 1     core_clk first beat of a completion
+``cpl_out_eop``                  out 1     core_clk last beat of a completion
+``cpl_out_hdr``                  out 96    core_clk egress header, valid with ``cpl_out_sop``
+``cpl_out_data``                 out 512   core_clk payload, address-aligned
+``cpl_out_credit``               in  1     core_clk one pulse grants one beat credit
+``cpl_out_active``               out 1     core_clk the egress is out of reset
+``cpl_out_pw_seq``               in  16    core_clk newest posted-write sequence number
+``cpl_out_pw_query_valid``       out 1     core_clk posted-write query
+``cpl_out_pw_query_rid``         out 16    core_clk requester ID of the query
+``cpl_out_pw_query_seq``         out 16    core_clk stamp of the query
+``cpl_out_pw_query_busy``        in  1     core_clk answer, one cycle after the query
 ``ring_clk``                     in  1              register ring clock, 200 MHz
-``ring_rst_n``                   in  1    async     ring reset, active low
-``ring_in_valid``                in  1    ring_clk  ring word in
-``ring_in_data``                 in  16   ring_clk
-``ring_out_valid``               out 1    ring_clk  ring word out
-``ring_out_data``                out 16   ring_clk
+``ring_rst_n``                   in  1     async    ring reset, active low
+``ring_in_valid``                in  1     ring_clk ring word in
+``ring_in_data``                 in  16    ring_clk
+``ring_out_valid``               out 1     ring_clk ring word out
+``ring_out_data``                out 16    ring_clk
 ``tap_tck``                      in  1              test clock, 100 MHz at most
-``tap_trst_n``                   in  1    async     TAP reset, active low
-``tap_tms``                      in  1    tap_tck   sampled on the rising edge
-``tap_tdi``                      in  1    tap_tck   sampled on the rising edge
-``tap_tdo``                      out 1    tap_tck   changes on the falling edge
+``tap_trst_n``                   in  1     async    TAP reset, active low
+``tap_tms``                      in  1     tap_tck  sampled on the rising edge
+``tap_tdi``                      in  1     tap_tck  sampled on the rising edge
+``tap_tdo``                      out 1     tap_tck  changes on the falling edge
 ``scan_en``                      in  1              scan shift enable
 ``test_mode``                    in  1              holds the reset synchronizers inactive
-``scan_in``                      in  40   any       chain inputs
-``scan_out``                     out 40   any       chain outputs, 0 while ``scan_en`` is low
+``scan_in``                      in  40    any      chain inputs
+``scan_out``                     out 40    any      chain outputs, 0 while ``scan_en`` is low
 ================================ === ===== ======== ================================================
 
 ``tap_tdo`` is driven low when no data register or instruction register is
@@ -80,7 +81,7 @@ tri-state outputs).
 Read request header
 -------------------
 
-Reads are whole dwords: the address is dword-aligned and the byte enables of
+Reads are whole dwords. The address is dword-aligned, and the byte enables of
 the original request are not carried. The GPU port trims partial dwords.
 
 =========== ======= ===========================================================
@@ -131,9 +132,10 @@ bits        field      meaning
 =========== ========== ===========================================================
 
 At ingress the block uses ``length`` bits 6:0 (a completion carries at most
-64 dwords), ``status``, ``ep``, ``lower_addr`` bits 5:2 and ``tag``. ``byte_count`` is not checked. The lower address must be the
-address of the next byte due for that tag, as PCIe requires; the block rotates
-the payload by it and does not check it.
+64 dwords), ``status``, ``ep``, ``lower_addr`` bits 5:2 and ``tag``, and does
+not check ``byte_count``. The lower address must be the address of the next
+byte due for that tag, as PCIe requires. The block rotates the payload by it
+and does not check it.
 
 Read requests and sub-requests
 ------------------------------
@@ -142,7 +144,7 @@ A read is taken when ``rd_req_valid`` and ``rd_req_ready`` are both high.
 ``rd_req_ready`` is low while the core is in reset, until the core has
 received its configuration from the ring after a reset, while no parent slot
 is free, and while memory BIST owns the macros. It may also be low for
-internal reasons at any time. ``rd_req_ready`` never depends on
+internal reasons at any time. ``rd_req_ready`` does not depend on
 ``rd_req_valid`` in the same cycle.
 
 Each read takes a parent slot and is cut into sub-requests in address order.
@@ -152,11 +154,11 @@ address after the read's last byte, each piece ends at::
     piece_end = min(end, next_4k(start), floor64(start + MRRS))
 
 where ``next_4k(a)`` is the next multiple of 4096 above ``a`` and
-``floor64(a)`` rounds down to a multiple of 64. So every cut lies on a 64-byte
-line boundary, a piece never crosses 4 KB, never exceeds MRRS and touches at
-most four lines. A read of at most MRRS bytes is cut only where it would touch
-five lines (MRRS 256 and a start off a 64-byte boundary). That is a deviation
-from PCIe practice, which would not cut it, and costs one more tag.
+``floor64(a)`` rounds down to a multiple of 64. Every cut therefore lies on a
+64-byte line boundary, and a piece does not cross 4 KB, does not exceed MRRS
+and touches at most four lines. A read of at most MRRS bytes is cut only where
+it would touch five lines (MRRS 256 and a start off a 64-byte boundary). This
+deviates from PCIe practice, which would not cut it, and costs one more tag.
 
 Each piece takes one free tag and goes out as one sub-request with that tag's
 wire tag. Sub-requests of one read leave in address order. Sub-requests of
@@ -209,27 +211,29 @@ Completion egress
 
 The GPU port grants beat credits with ``cpl_out_credit`` after it sees
 ``cpl_out_active`` high, and starts from zero whenever ``cpl_out_active`` is
-low. The port never holds more than 32 credits granted beyond the beats it has
-received. The block sends a completion only when it holds a credit for every beat of
-it, and sends its beats in consecutive cycles: ``cpl_out_valid`` is high from
-``cpl_out_sop`` to ``cpl_out_eop`` without a gap.
+low. The port holds at most 32 credits granted beyond the beats it has
+received. The block sends a completion only when it holds a credit for each
+of its beats, and sends the beats in consecutive cycles (``cpl_out_valid`` is
+high from ``cpl_out_sop`` to ``cpl_out_eop`` without a gap).
 
 Data is address-aligned. The first payload byte at address ``a`` is in byte
 lane ``a[5:0]`` of the first beat, and each later beat carries the next 64-byte
 line. Lanes outside the payload are don't-care.
 
-Each parent read is released in address order as completions that obey:
+Each parent read is released in address order as completions that obey these
+rules:
 
 - a completion starts where the previous one of the same read ended (the
-  first at the read's start);
-- it ends on a 64-byte boundary or at the read's end;
-- it never crosses a boundary that is a multiple of MPS, so it never exceeds
-  MPS;
-- ``byte_count`` is the number of bytes of the read from the completion's
-  start to the read's end (4096 as 0), ``lower_addr`` is bits 6:0 of its
-  start, ``length`` its payload in dwords;
-- ``tag``, ``rid``, ``attr`` and ``tc`` are the parent read's, ``status`` is
-  SC and ``ep`` is set exactly when any of its lines is poisoned.
+  first at the start of the read)
+- it ends on a 64-byte boundary or at the end of the read
+- it does not cross a boundary that is a multiple of MPS, and therefore does
+  not exceed MPS
+- ``byte_count`` is the number of bytes of the read from the start of the
+  completion to the end of the read (4096 as 0), ``lower_addr`` is bits 6:0 of
+  its start, and ``length`` its payload in dwords
+- ``tag``, ``rid``, ``attr`` and ``tc`` are those of the parent read,
+  ``status`` is SC, and ``ep`` is set if any of its lines is poisoned and
+  clear otherwise
 
 Where a completion ends within these rules depends on which lines have arrived,
 and the testbench must accept any such cut. Completions of different parent
@@ -238,33 +242,34 @@ reads may interleave in any order.
 Posted-write order
 ------------------
 
-``cpl_out_pw_seq`` is the GPU port's count of posted writes it has accepted
-for this path. When it accepts a write it gives the write the next number and
-shows that number on ``cpl_out_pw_seq`` from the next cycle on. Numbers compare
-modulo 2^16: ``a`` is at or below ``b`` when ``(b - a) mod 2^16 < 2^15``. The
-port never holds 2^15 or more undelivered writes.
+``cpl_out_pw_seq`` is the count of posted writes that the GPU port has
+accepted for this path. When the port accepts a write, it gives the write the
+next number and shows that number on ``cpl_out_pw_seq`` from the next cycle
+on. Numbers compare modulo 2^16, and ``a`` is at or below ``b`` when
+``(b - a) mod 2^16 < 2^15``. The port holds fewer than 2^15 undelivered
+writes.
 
 Each parent keeps as its stamp the latest ``cpl_out_pw_seq`` sample, taken for
 each completion that it receives no earlier than the cycle in which that
-completion's first beat was accepted. Samples are taken in acceptance order, so
-no comparison between them is made. (Keeping the newest by modular compare
-would be wrong once a parent waits 2^15 or more writes for a slow tag.)
+completion's first beat was accepted. Samples are taken in acceptance order,
+so no comparison between them is made. Keeping the newest sample by modular
+compare would be wrong once a parent waits 2^15 or more writes for a slow
+tag.
 
 Before a completion whose parent has relaxed ordering clear is released, the
-block raises ``cpl_out_pw_query_valid`` for one cycle with the parent's
-requester ID and a stamp that covers every line that the completion will
-carry. The lines of the completion are fixed in that cycle: a line whose
+block raises ``cpl_out_pw_query_valid`` for one cycle with the requester ID of
+the parent and a stamp that covers every line that the completion will carry.
+The lines of the completion are fixed in that cycle, and a line whose
 completion arrives later goes into a later completion. In the next cycle the
-port answers on ``cpl_out_pw_query_busy``: high when the oldest undelivered
-write to that requester has a number at or below the stamp. The block releases
-the completion only after a low answer, and queries again later after a high
-one. With relaxed ordering set, no query is made.
+port answers on ``cpl_out_pw_query_busy``, which is high when the oldest
+undelivered write to that requester has a number at or below the stamp. The
+block releases the completion only after a low answer, and queries again
+later after a high one. With relaxed ordering set, no query is made.
 
-The property that the testbench checks: when the first beat of an egress
-completion with relaxed ordering clear is on the pins, every posted write to
-its requester that the port accepted in a cycle before the acceptance of the
-first beat of any ingress completion whose data it carries has been
-delivered.
+The testbench checks that, when the first beat of an egress completion with
+relaxed ordering clear is on the pins, every posted write to its requester
+that the port accepted in a cycle before the acceptance of the first beat of
+any ingress completion whose data it carries has been delivered.
 
 Errors and late completions
 ---------------------------
@@ -273,27 +278,29 @@ A completion with an error status makes its tag fail. Bytes of the parent read
 ahead of the failed sub-request are released as usual. Data that the failed tag
 received before the error and that has not been released yet is discarded. The
 error completion starts at the first byte of the failed sub-request that has
-not been released: at the sub-request's first byte when the release has not
-reached it, or at the release address when lines of it had already left before
-the error arrived. Lines already fixed in a completion whose posted-write query
-was answered clear (or, with relaxed ordering, already committed to egress)
-when the error arrives still leave, and the error completion follows them. There the block sends one error completion: one beat with
-``cpl_out_sop`` and ``cpl_out_eop``, ``length`` 0, ``status`` the received
-status, ``byte_count`` the bytes of the read not yet released, ``lower_addr``
-bits 6:0 of the first of them, ``ep`` clear, data don't-care. The error
-completion takes one credit and no posted-write query. The parent read has then
-ended: no further completion is sent for it, and data still arriving for its
-tags is dropped without counting.
+not been released. This is the first byte of the sub-request when the release
+has not reached it, or the release address when lines of it had already left
+before the error arrived. Lines already fixed in a completion whose
+posted-write query was answered clear (or, with relaxed ordering, already
+committed to egress) when the error arrives still leave, and the error
+completion follows them.
 
-A failed tag is freed at once, and its generation advances, so a later
-completion for the old wire tag is dropped and counted. A tag of an ended
+The block sends one error completion, a single beat with ``cpl_out_sop`` and
+``cpl_out_eop``, ``length`` 0, ``status`` the received status, ``byte_count``
+the bytes of the read not yet released, ``lower_addr`` bits 6:0 of the first
+of them, ``ep`` clear and data don't-care. It takes one credit and no
+posted-write query. The parent read has then ended. No further completion is
+sent for it, and data still arriving for its tags is dropped without counting.
+
+A failed tag is freed at once and its generation advances. A later completion
+for the old wire tag is therefore dropped and counted. A tag of an ended
 parent is freed when no byte is due for it any more (or when it fails too),
 and its generation does not advance then, because no later completion can be
-due for it. Where several tags of one read fail, the earliest failed sub-request
-decides where the error completion starts, and its status is sent.
-The parent slot is freed only when the splitter has issued the last piece of
-the read and every tag that was issued for the read is free, so a late
-completion of an old tag never lands in a new read on the same slot.
+due for it. Where several tags of one read fail, the earliest failed
+sub-request decides where the error completion starts, and its status is
+sent. The parent slot is freed only when the splitter has issued the last
+piece of the read and every tag that was issued for the read is free, so that
+a late completion of an old tag cannot land in a new read on the same slot.
 
 Completion timeout is the switch's. It ends a lost sub-request by sending an
 error completion for its tag through the west port. The block has no timers.
@@ -302,12 +309,12 @@ Tag generation
 --------------
 
 Each slot has a 2-bit generation, sent as wire tag bits 19:18. It advances by
-one when the slot is freed after an error, and every slot's generation
-advances by one at the end of each core reset. The generation flops are not
-cleared by any reset, so a completion from before a timeout or a reset never
-matches a new sub-request on the same slot, unless four or more core resets
-or error frees of that slot happen while it is in flight. Their start value
-after power-up is arbitrary, and shows as unknown in a four-state simulation.
+one when the slot is freed after an error, and the generations of all slots
+advance by one at the end of each core reset. No reset clears the generation
+flops. A completion from before a timeout or a reset therefore does not match
+a new sub-request on the same slot, unless four or more core resets or error
+frees of that slot happen while it is in flight. The start value of the flops
+after power-up is arbitrary and shows as unknown in a four-state simulation.
 
 Where requests meet on one resource
 -----------------------------------
@@ -335,11 +342,11 @@ read request while BIST runs                       ``rd_req_ready`` stays low
 Configuration and status registers
 ----------------------------------
 
-The registers live on ``ring_clk``. The core keeps a copy of CONFIG, sent to
-it by a request and acknowledge handshake after every CONFIG write and after
-every core reset. Status reaches the ring the same way, refreshed without
-request, so a status read may be up to 16 ``ring_clk`` cycles old. After a ring
-reset DROPPED and STATUS read 0 until the first refresh arrives.
+The registers are clocked by ``ring_clk``. The core keeps a copy of CONFIG,
+sent to it by a request and acknowledge handshake after each CONFIG write and
+each core reset. Status reaches the ring the same way, refreshed without
+request, so a status read may be up to 16 ``ring_clk`` cycles old. After a
+ring reset DROPPED and STATUS read 0 until the first refresh arrives.
 
 ======= =========== ====== ======== ====================================================
 address name        access reset    fields
@@ -354,15 +361,15 @@ address name        access reset    fields
 other   --          RO     0        reads 0, writes ignored
 ======= =========== ====== ======== ====================================================
 
-A ring reset returns the ring's registers to their reset values. The core keeps
-its copy of CONFIG until the next CONFIG write.
+After a ring reset the core keeps its copy of CONFIG until the next CONFIG
+write.
 
 Register ring
 -------------
 
-The ring carries 16-bit words on ``ring_clk``. A frame is two words in
-consecutive cycles with ``ring_in_valid`` high: a header word, then a data
-word. Frames may follow each other without a gap.
+The ring carries 16-bit words on ``ring_clk``. A frame is a header word
+followed by a data word, in consecutive cycles with ``ring_in_valid`` high.
+Frames may follow each other without a gap.
 
 ========= ======= ====================================================
 bits      field   meaning
@@ -372,13 +379,13 @@ bits      field   meaning
 7:0       addr    register address
 ========= ======= ====================================================
 
-The node delays every word by exactly one ``ring_clk`` cycle. A frame with
-``cmd`` 1 or 2 and ``hop`` 0 is for this node: the node performs the access and
-sends the frame on with ``cmd`` 3, ``hop`` 0, the same address, and as data the
-register's value after the access. A frame with ``cmd`` 1 or 2 and a non-zero
-``hop`` is sent on with ``hop`` less one. Frames with ``cmd`` 0 or 3 are sent
-on unchanged. While ``ring_rst_n`` is low, ``ring_out_valid`` is low and input
-words are lost.
+The node delays each word by one ``ring_clk`` cycle. A frame with ``cmd`` 1 or
+2 and ``hop`` 0 is for this node. The node performs the access and sends the
+frame on with ``cmd`` 3, ``hop`` 0 and the same address, carrying as data the
+value of the register after the access. A frame with ``cmd`` 1 or 2 and a
+non-zero ``hop`` is sent on with ``hop`` less one. Frames with ``cmd`` 0 or 3
+are sent on unchanged. While ``ring_rst_n`` is low, ``ring_out_valid`` is low
+and input words are lost.
 
 Test access port and memory BIST
 --------------------------------
@@ -403,19 +410,20 @@ up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over every word of all
 12 macros at the core clock, and sets done with a fail bit for each macro
 that read a wrong word. A run is 2,560 accesses (the 128-word macros take part
 in the lower half of each sweep), and done is set at most 2,600 ``core_clk``
-cycles after the request rises. If the request rises while BIST may not start, refused
-is set and nothing runs. When the request falls, a run in progress stops and the
-core takes its macros back; done, fail and refused clear. A TAP reset, or the
-TAP entering Test-Logic-Reset, clears the request. Until the request falls the
-macros belong to BIST, also after done, and ``rd_req_ready`` stays low.
+cycles after the request rises. If the request rises while BIST may not
+start, refused is set and nothing runs. When the request falls, a run in
+progress stops, the core takes its macros back, and done, fail and refused
+clear. A TAP reset, or the TAP entering Test-Logic-Reset, clears the request.
+The macros belong to BIST until the request falls, also after done, and
+``rd_req_ready`` stays low until then.
 
 The status crosses from ``core_clk`` to ``tap_tck`` through a free-running
 handshake that moves only while ``tap_tck`` runs. A change of the status
-reaches the capture register after up to one and a half handshake round
-trips, about nine running ``tap_tck`` cycles, so a controller runs at least
-16 cycles (in Run-Test/Idle, for example) between a
-change it waits for and the Capture-DR that reads it. This also holds after
-any reset during which ``tap_tck`` stood still.
+reaches the capture register after up to one and a half handshake round trips
+(about nine running ``tap_tck`` cycles). A controller must therefore run at
+least 16 cycles (in Run-Test/Idle, for example) between a change it waits for
+and the Capture-DR that reads it, also after any reset during which
+``tap_tck`` stood still.
 
 === ================================ === ================================
 bit macro                            bit macro
@@ -428,15 +436,16 @@ bit macro                            bit macro
 5   bank 2, bits 511:256             11  context, tags 128 and up
 === ================================ === ================================
 
-A BIST run overwrites the macros, so the buffer, context and parent table hold
-nothing of use afterwards. The core is idle then, so nothing is lost.
+A BIST run overwrites the macros, and the buffer, context and parent table
+hold nothing of use afterwards. Nothing is lost, because the core is idle
+then.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock, which must be running. ``test_mode`` holds the
-synchronizers' outputs inactive.
+synchronizer on the clock of its domain, which must be running. ``test_mode``
+holds the synchronizers' outputs inactive.
 
 =============== ================= ============================================================
 reset           minimum low time  what a reset of this domain alone does
@@ -456,25 +465,19 @@ reset           minimum low time  what a reset of this domain alone does
                                   back
 =============== ================= ============================================================
 
-The minimum lengths cover the slowest clock that each handshake involves: four
-``ring_clk`` cycles for the core and ring resets, so that the other side of the
-configuration and status handshakes sees the reset through its two-stage
-synchronizer, and one ``tap_tck`` period for the TAP.
-
-A domain leaves reset on the second rising edge of its own clock after its
-reset pin rises, when the synchronizer releases. The first access may come in
-the next cycle: the ring node takes a word sampled on the third rising edge of
+A domain leaves reset on the second rising edge of its clock after its reset
+pin rises, when the synchronizer releases. The first access may come in the
+next cycle. The ring node takes a word sampled on the third rising edge of
 ``ring_clk`` after ``ring_rst_n`` rises, and a read request waits for
-``rd_req_ready``. The TAP state machine leaves reset as soon as ``tap_trst_n``
-rises, so TMS is sampled from the first ``tap_tck`` edge.
+``rd_req_ready``. The TAP state machine leaves reset as soon as
+``tap_trst_n`` rises, so TMS is sampled from the first ``tap_tck`` edge.
 
 Scan
 ----
 
-``scan_en`` high shifts every chain by one bit per clock edge of the chain's
-own clock. Chains are stitched after placement, so the order of flops on a
-chain is not part of this interface. ``scan_out`` is held low while
-``scan_en`` is low. ``test_mode`` is high during shift and capture. The flops
-off the chains are the reset synchronizers', the TAP's state machine and
-instruction register, and the BIST request flop, which ``tap_trst_n`` clears
-asynchronously.
+``scan_en`` high shifts each chain by one bit per clock edge of the clock of
+that chain. Chains are stitched after placement, so the order of flops on a
+chain is not part of this interface. ``test_mode`` is high during shift and
+capture. The flops off the chains are those of the reset synchronizers, the
+TAP state machine and instruction register, and the BIST request flop, which
+``tap_trst_n`` clears asynchronously.

@@ -3,14 +3,14 @@ Kenyaite-CPLT plan
 
 Kenyaite-CPLT is the peer-read completion tracker of one x16 GPU port of the
 switch. It takes peer read requests from the GPU port, cuts them into
-sub-requests that the switch issues under its own tags, collects the
+sub-requests that the switch issues under switch tags, collects the
 completions that return under those tags in a 64 KB reassembly buffer, and
-sends completions back to the GPU under the original requester's tag, in
+sends completions back to the GPU under the original requester tag, in
 address order and behind earlier posted writes. The block is one flat level
-(``cplt``) in ASAP7 at 1.125 GHz with its own power grid, about 103,000
-synthesized cells at 192 tags and 12 SRAM macros. What is seen at the ports and registers is defined in the
-interface specification (Kenyaite-CPLT interface), which this plan cites by
-section and does not repeat.
+(``cplt``) in ASAP7 at 1.125 GHz with a block-level power grid and 12 SRAM
+macros. The behaviour at the ports and registers is defined in the interface
+specification (Kenyaite-CPLT interface), which this plan cites by section and
+does not repeat.
 
 Units
 -----
@@ -53,28 +53,25 @@ Splitting, buffer and alignment
 -------------------------------
 
 The piece rule is given in the interface specification, section Read
-requests and sub-requests. Every cut lies on a 64-byte line boundary, so each
-line belongs to exactly one sub-request and a piece touches at most four lines.
-A read of at most MRRS bytes is cut only where it would touch a fifth line
-(MRRS 256 with a start off a line boundary), because a 256-byte slot cannot
-hold five partial lines.
+requests and sub-requests. Because every cut lies on a 64-byte line boundary,
+each line belongs to one sub-request, and a piece touches at most four lines.
 
 Slot ``t`` holds the data of tag ``t`` as four lines, line ``l = addr[7:6]``.
-Line ``l`` of slot ``t`` is stored in bank ``(l + t[1:0] + t[3:2]) mod 4`` at row
-``t``, so that single-line completions of consecutive tags spread over all four
-banks. The two macros of a bank (bits 255:0 and 511:256) are written together
-and have no write mask, so every write is a whole line. Bytes of a line outside
-its sub-request are don't-care.
+Line ``l`` of slot ``t`` is stored in bank ``(l + t[1:0] + t[3:2]) mod 4`` at
+row ``t``, so that single-line completions of consecutive tags spread over all
+four banks. The two macros of a bank (bits 255:0 and 511:256) have no write
+mask and are written together, one whole line at a time. Bytes of a line
+outside its sub-request are don't-care.
 
-Fabric data arrive packed from lane 0, so a beat of an unaligned completion
-straddles two lines. Ingress rotates each beat by dwords (by ``lower_addr`` bits
-5:2) and merges it with the residue of the previous beat. It emits one whole
-address-aligned line a cycle and flushes the last partial line after
-``cpl_in_eop``. Completers split only on 64-byte boundaries, so no line is
-shared between two completions. The egress bus is address-aligned as well and
-needs no rotator.
+Because fabric data arrive packed from lane 0, a beat of an unaligned
+completion straddles two lines. Ingress rotates each beat by dwords (by
+``lower_addr`` bits 5:2) and merges it with the residue of the previous beat.
+It emits one whole address-aligned line a cycle and flushes the last partial
+line after ``cpl_in_eop``. No line is shared between two completions, because
+completers split only on 64-byte boundaries. The egress bus is address-aligned
+as well and needs no rotator.
 
-Every line is written to its bank (write-through), and a copy goes forward to
+Each line is written to its bank (write-through), and a copy goes forward to
 merge. The copy is speculative. Merge sends it only when the line is the
 parent's next, the posted-write answer is clear and an egress credit is held.
 Otherwise the copy is dropped and the line is read from the bank later.
@@ -82,10 +79,10 @@ Otherwise the copy is dropped and the line is read from the bank later.
 The macros are single-port. A bank write waits in the bank's two-entry write
 queue while a read uses the bank, and a full queue takes the bank ahead of the
 read. A read of a line still in a queue is served from the queue. Merge reads
-one or two lines ahead into a staging buffer, so egress never waits inside a
-packet. When a queue is full the ingress stages behind the FIFO stall. The FIFO
-holds every credited beat and a credit returns only when its beat leaves the
-FIFO, so no beat is lost.
+one or two lines ahead into a staging buffer to keep egress from waiting
+inside a packet. When a queue is full, the ingress stages behind the FIFO
+stall. No beat is lost, because the FIFO holds every credited beat and a
+credit returns only when its beat leaves the FIFO.
 
 Sizes and margins
 -----------------
@@ -101,10 +98,11 @@ RTL freeze.
 The count by unit comes from a second synthesis of the same RTL, constraints
 and settings, in which each unit and macro wrapper keeps its ports (run r09,
 ``make synth-hier``). Clock gates and synchronizers count in the unit that
-holds them. Flops are the cells with a flip-flop in their Liberty, so the 995
-clock gates count as other cells. The macro wrappers hold the BIST multiplexers
-and read compare of the 12 macros. The top glue is the core and ring reset
-synchronizers and the tie cells of the 40 scan outputs.
+contains them. The 995 clock gates count as other cells, because only cells
+with a flip-flop in their Liberty count as flops. The macro wrappers contain
+the BIST multiplexers and read compare of the 12 macros. The top glue contains
+the core and ring reset synchronizers and the tie cells of the 40 scan
+outputs.
 
 .. Generated by make synth-hier (scripts/units_table.py) from the hierarchical synthesis.
 
@@ -127,16 +125,16 @@ total          104,120 34,176          17,603     12
 ============== ======= ====== =============== ======
 
 The hierarchical total is 700 cells (0.7%), 8 flops and 178 um2 (1.0%) above
-the flat netlist. Logic is not merged or restructured across a kept port, so
-each unit is mapped on its own. Eight bits of the ingress line and stream
-metadata stay because they drive the forward copy's port to merge, where the
-flat run removes them as unread. The rows are therefore each unit's share, and
-they match the flat count only to within that 0.7%.
+the flat netlist. Each unit is mapped separately, because logic is not merged
+or restructured across a kept port. Eight bits of the ingress line and stream
+metadata stay, because they drive the port of the forward copy to merge. The
+flat run removes them as unread. The rows therefore give the share of each
+unit and match the flat count only to within that 0.7%.
 
 The tag pool and the parent table take 53% of the cells. Their per-entry state
-sits in flops with several write sources and read ports, at 3.2 to 3.7 cells a
-stored bit, the flop included. NUM_TAGS moves mainly the tag pool, which comes
-to about 137 cells and 37 flops a tag, so the range 192 to 256 spans about
+is held in flops with several write sources and read ports, at 3.2 to 3.7
+cells a stored bit, the flop included. NUM_TAGS mainly changes the tag pool,
+at about 137 cells and 37 flops a tag. Over the range 192 to 256 that is about
 8,700 cells (an estimate from the tag pool alone).
 
 The first estimate was 20,000 scan flops and 28,000 other cells. The scan flop
@@ -175,10 +173,10 @@ macro                  count size (um)      um2 each   um2
 total                  12                              23,628.1
 ====================== ===== ============== ========== ==========
 
-Every macro has its signal and clock pins on its west edge (in R0) on M4, and
-blocks M1 to M4 over its whole area. The kit models the macros at one typical
-corner (218 ps access, 50 ps setup at 0.7 V and 25 C), so every timing figure
-through a macro is an estimate.
+Each macro has its signal and clock pins on M4 at its west edge (in R0) and
+blocks M1 to M4 over its whole area. The PDK models the macros at one typical
+corner (218 ps access, 50 ps setup at 0.7 V and 25 C), so timing figures
+through a macro are estimates.
 
 Outline
 ~~~~~~~
@@ -216,8 +214,8 @@ die             315.360      263.520      83,103.7
 =============== ============ ============ ============
 
 Starting utilization is 54.0% at the floorplan (19,915 um2 of cells with
-their scan flops and 23,628 um2 of macros), as the own utilization check reads
-it on run r07.
+their scan flops and 23,628 um2 of macros), as reported by our utilization
+check on run r07.
 
 Macro rows, channels and the central band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,9 +236,9 @@ The band height comes from horizontal tracks. East of the first channel the
 band carries the write bus with the forward copy (about 546 nets), the read bus
 of the first bank column (516) and control (about 200), 1,260 nets in all. M4
 and M6 give 1/0.048 + 1/0.064 = 36.5 tracks per um, 2,144 tracks over 58.80 um,
-so the band uses 59% of its raw horizontal tracks. The read data of the two
-banks of a column are muxed at the band, and one 512-bit bus continues east,
-so the band never carries four read buses.
+and the band uses 59% of these raw horizontal tracks. The read data of the two
+banks of a column are muxed at the band, and one 512-bit bus continues east.
+The band therefore does not carry four read buses.
 
 Pins
 ~~~~
@@ -264,15 +262,19 @@ south clock, reset, ring, TAP, scan     125   M5, M7   0.480 M5, 0.512 M7       
 Pins alternate between the two layers, which halves the density on each. On
 M4 alone at six tracks the east pins would fill 191 of the 192 um stretch. The
 north pins sit over the west band above the splitter. On the south edge the
-ring, TAP, ``scan_en``, ``test_mode`` and the scan ports of 16 chains (75 pins,
-19 um) are in the west band, ``core_clk`` and ``core_rst_n`` in the middle
-over the backs of the bank pairs, and the scan ports of the other 16 chains
-(32 pins, 8 um of the 23 um) between the south macro row and the keep-out.
+ring, TAP, ``scan_en``, ``test_mode`` and the scan ports of chains 0 to 19
+(83 pins) are in the west band, ``core_clk`` and ``core_rst_n`` in the middle
+over the backs of the bank pairs, and the scan ports of chains 20 to 39 (40
+pins) between the south macro row and the keep-out.
 
-The keep-out, the 35 x 35 um square at the south-east die corner, is a
-placement and routing blockage on every layer that no power strap crosses. It
-takes 35 um from the east and south edges, where no pin lies, and the bump over
-it feeds only the monitor.
+The pitches and spans in the table were planned on the first-estimate outline
+with 32 chains. The pitches of the built layout are listed in the integration
+notes, section Pins.
+
+The keep-out is the 35 x 35 um square at the south-east die corner. It is a
+placement and routing blockage on every layer, and no power strap crosses it.
+It takes 35 um from the east and south edges, where no pin lies, and the bump
+over it feeds only the monitor.
 
 Clocks and resets
 -----------------
@@ -289,14 +291,14 @@ Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock in both
 modes. ``tap_tdo`` is launched on the falling edge of ``tap_tck``.
 
 Each reset is asserted asynchronously and released through a two-stage
-``cplt_reset_sync`` on its own clock, which must be running. Core flops behind
-the synchronizer use synchronous reset, because the kit has no scan flop with
-an asynchronous reset. The synchronized core reset is an ordinary timed path
-at 888.8 ps, buffered as a tree to every core flop. ``test_mode`` holds the
-synchronizer outputs inactive. ``tap_trst_n`` resets the TAP state machine and
-instruction register directly (DFFASRHQNx1), so the TAP resets with ``tap_tck``
-stopped. Each reset input reaches its synchronizer within one period of its
-clock, a maximum-delay constraint with a written reason.
+``cplt_reset_sync`` on the clock of its domain, which must be running. Core
+flops behind the synchronizer use synchronous reset, because the PDK has no
+scan flop with an asynchronous reset. The synchronized core reset is an
+ordinary timed path at 888.8 ps, buffered as a tree to every core flop.
+``tap_trst_n`` resets the TAP state machine and instruction register directly
+(DFFASRHQNx1), so the TAP resets with ``tap_tck`` stopped. Each reset input
+must reach its synchronizer within one period of its clock, which is set as a
+maximum-delay constraint with a written reason.
 
 The minimum reset lengths in the interface specification, section Resets,
 follow from the slowest clock that each handshake involves. The core and ring
@@ -316,11 +318,11 @@ TAP to core, BIST request     level through a two-stage ``cplt_sync``
 core to TAP, BIST status      free-running request and acknowledge, data held by the core
 ============================= ===========================================================
 
-Every path from one clock to another is bounded by a maximum delay of one core
-period with clock latency ignored, and has no hold check, so held data settle
-before the synchronized request samples them. We declare no clock groups, so a
-crossing that nobody planned shows up as a timing failure. The functional
-ports are all synchronous to ``core_clk``.
+Each path from one clock to another is bounded by a maximum delay of one core
+period, with clock latency ignored and no hold check. Held data therefore
+settle before the synchronized request samples them. No clock groups are
+declared, so that an unplanned crossing shows up as a timing failure. The
+functional ports are all synchronous to ``core_clk``.
 
 Clock tree
 ~~~~~~~~~~
@@ -329,17 +331,19 @@ The ``core_clk`` pin sits in the middle of the south edge, over the backs of
 the bank pairs. The trunk runs 84 um north on M5 to M7 over the macros to the
 root buffer at the centre of the central band. The 14 macro clock pins (one
 on each SRAM, ``rclk`` and ``wclk`` on each register file) are sinks of the same
-tree and are balanced with the registers, with no insertion offset. A macro
-clock pin is 25 fF, about 50 flop clock pins, so each gets its own buffer.
+tree and are balanced with the registers, with no insertion offset. Each macro
+clock pin has a separate buffer, because at 25 fF it loads the tree like about
+50 flop clock pins.
 
 Our clock check holds each of the three trees to a global skew of at most
-50 ps and an insertion delay of at most 400 ps at every corner, and port
-registers within 25 ps of the mean arrival. The ring and TAP trees are local to the south-west.
+50 ps and an insertion delay of at most 400 ps at every corner. Port registers
+are held within 25 ps of the mean arrival, because of the zero minimum outside
+delay and the 8 ps hold uncertainty at the ports. The ring and TAP trees are
+local to the south-west.
 
 Registers with an enable are clock gated through ``cplt_clock_gate``: the FIFO
 entries, the write queue entries, the staging lines, the per-tag and
-per-parent state in groups of 16, and the macro port registers. ``scan_en``
-drives each gate's test enable, so every gated flop shifts.
+per-parent state in groups of 16, and the macro port registers.
 
 Port budgets
 ------------
@@ -367,12 +371,11 @@ ring outputs                           south 5,000    2,000    2,973    2,879
 every port in shift                    all   10,000   4,000    5,973    5,879
 ====================================== ===== ======== ======== ======== ========
 
-Every interface is registered at its own edge with no logic between pin and
-register, in a column beside its pins (the north one in the splitter). Ready
-and credit outputs come straight from flops, and ready and credit inputs go
-straight into flops, so the sub-request output ends in a skid buffer. With a
-zero minimum outside delay and 8 ps hold uncertainty, the port registers need
-their own 25 ps skew target.
+Each interface is registered at its edge, in a column beside its pins (the
+north one in the splitter), with no logic between pin and register. Ready and
+credit outputs come straight from flops, and ready and credit inputs go
+straight into flops, which is why the sub-request output ends in a skid
+buffer.
 
 Head-of-read pipeline
 ---------------------
@@ -398,10 +401,10 @@ cycle west band                                 central band               east 
 7                                                                          ``cpl_out_valid`` and first beat on the pins
 ===== ========================================= ========================== ==============================================
 
-The first placement put the context read data and the per-tag lookup in one
-cycle with the classification, 350 ps over the period (run r02), so a
-register stage was added in cycle 2 and the query moved from cycle 3 to 4.
-The bench measures seven cycles (run r03).
+In the first placement (run r02) the context read data, the per-tag lookup and
+the classification shared one cycle and missed the period by 350 ps. A
+register stage was therefore added in cycle 2, and the query moved from cycle
+3 to 4. The testbench measures seven cycles (run r03).
 
 Cycle 8 is the spare. The query in cycle 4 is made for every arriving
 completion whose parent has relaxed ordering clear, before the head check
@@ -424,7 +427,7 @@ cycle a priority encoder picks the lowest free tag, and the next map clears
 that bit when the splitter allocates and ORs in the tags freed by merge. The
 encoder is two levels of 16: an OR of each group of 16 bits, a priority over
 the 16 group bits, and inside each group a priority over its bits, combined
-into a one-hot grant. The allocate enable comes from a splitter flop and never
+into a one-hot grant. The allocate enable comes from a splitter flop, not
 from ``sub_req_ready`` in the same cycle. Frees arrive as a registered mask, and
 the binary index of the grant is encoded off the loop.
 
@@ -492,21 +495,18 @@ NUM_TAGS beats in flight full rate while  rate at R = 1,000
 256      1,024           1,004            100%
 ======== =============== ================ ==================
 
-NUM_TAGS is a multiple of 16 between 192 and 256, so the encoder groups stay
-whole. It is set after the first synthesis to the value whose cell count comes
-nearest 48,000, and the macros do not change with it. The first synthesis at
-NUM_TAGS 256 counted 132,548 cells with 35,680 flops (run r01 in the run
-table), far above every value in the range, so NUM_TAGS is 192, the value
-nearest 48,000. The measured throughput times 256 / NUM_TAGS must stay at or
-above the specification's 99%.
+NUM_TAGS is a multiple of 16 between 192 and 256, which keeps the encoder
+groups whole. It is set after the first synthesis to the value whose cell
+count comes nearest 48,000, and the macros do not change with it. The first
+synthesis at NUM_TAGS 256 counted 132,564 cells with 35,693 flops (run r01 in
+the run table). The counts for all values in the range are far above 48,000,
+and NUM_TAGS is therefore 192, the value nearest 48,000. The measured
+throughput times 256 / NUM_TAGS must stay at or above the specification's 99%.
 
-The first estimate of 20,000 flops and 28,000 other cells was low by a
-factor of about 2.7 at 256 tags (r01). At 192 tags the tag pool (26,229
-cells, 7,186 flops) and the parent table (28,846 cells, 8,967 flops) hold
-most of it (run r09, section Cells), because their per-entry
-state sits in flops with several write sources and read ports, each costing
-about three cells per stored bit. The core outline grows with the cell area
-at the same 54% starting utilization.
+The first estimate (section Cells) was low by a factor of about 2.7 at 256
+tags (r01). At 192 tags most of the excess is in the tag pool and the parent
+table (run r09, section Cells). The core outline grows with the cell area at
+the same 54% starting utilization.
 
 Floorplan
 ---------
@@ -514,20 +514,25 @@ Floorplan
 ========================= =============== ============== ===========
 object                    x (um)          y (um)         orientation
 ========================= =============== ============== ===========
-bank 0 lo, bank 0 hi      36.00, 93.25    142.80         MY, R0
-bank 1 lo, bank 1 hi      126.50, 183.75  142.80         MY, R0
-bank 2 lo, bank 2 hi      36.00, 93.25    0.00           MY, R0
-bank 3 lo, bank 3 hi      126.50, 183.75  0.00           MY, R0
-context 0, context 1      38.00, 56.36    97.20          MY, R0
-parent lo, parent hi      219.16          203.04, 181.44 MY
+bank 0 lo, bank 0 hi      35.96, 93.21    175.20         MY, R0
+bank 1 lo, bank 1 hi      126.46, 183.71  175.20         MY, R0
+bank 2 lo, bank 2 hi      35.96, 93.21    0.00           MY, R0
+bank 3 lo, bank 3 hi      126.46, 183.71  0.00           MY, R0
+context 0, context 1      37.96, 56.32    112.32         MY, R0
+parent lo, parent hi      219.08          235.44, 211.68 MY
 ========================= =============== ============== ===========
 
-Coordinates are lower-left corners relative to the core, snapped to the site
-and row grid by the floorplan script, which finds each macro by its instance
-name. Banks 0 and 1 are flush with the north edge, banks 2 and 3 with the south
+Coordinates are lower-left corners relative to the core, read from the final
+DEF of run r10. The floorplan script snaps them to the site and row grid and
+finds each macro by its instance name. Banks 0 and 1 are flush with the north edge, banks 2 and 3 with the south
 edge. In each bank the lo macro (MY) faces east and the hi macro (R0) faces
 west onto the bank's 24 um channel. The two pairs stand back to back with no
-rows between them. The south row ends 23 um west of the keep-out.
+rows between them. The south row ends 61 um west of the keep-out.
+
+The track counts in this section and in section Macro rows, channels and the
+central band were made on the first-estimate outline, where the central band
+was 58.80 um tall and the east band 56 um wide. On the fixed outline the bands
+are 91.20 um and 94.08 um, and the counts leave more room than stated.
 
 The context register files sit at the west end of the central band, facing
 each other across a 10 um channel that holds their port registers and the ties
@@ -546,9 +551,9 @@ The units take these regions:
   node and TAP at the south end
 - bank channels: write queues and read registers, and the read mux of each
   column where the channel meets the band
-- central band (x 36 to 217, y 84 to 142.8 um): context register files, tag
+- central band (x 36 to 217, y 84 to 175.2 um): context register files, tag
   pool, forward repeater register, MBIST
-- east band (x 217 to 273 um): merge, parent table, staging, query register,
+- east band (x 217 to 311 um): merge, parent table, staging, query register,
   egress port registers
 
 Signals are routed on M1 to M7, with the router starting at M2. M8 and M9 carry
@@ -561,34 +566,33 @@ Power grid and IR
 The supply comes from the bump array overhead at 50 um pitch, VDD and VSS
 alternating in both directions. We assume that one bump sits at the centre of
 the keep-out, which on the fixed die puts columns at x = 47.86, 97.86,
-147.86, 197.86, 247.86 and 297.86 um and rows at y = 17.5, 67.5, 117.5, 167.5 and 217.5 um. Of
-the 30 sites 29 are sources. Counting columns and rows from the south-west, a
-site is VDD when their sum is even, so the monitor's bump would have been VSS
-and VSS has 14 sources against 15. The budget uses 14 for both rails, because
-the chip may place the array in the other phase. Integration must keep this
-alignment.
+147.86, 197.86, 247.86 and 297.86 um and rows at y = 17.5, 67.5, 117.5,
+167.5 and 217.5 um. Of the 30 sites 29 are sources. Counting columns and rows
+from the south-west, a site is VDD when their sum is even. The bump of the
+monitor would therefore have been VSS, and VSS has 14 sources against 15. The
+budget uses 14 for both rails, because the chip may place the array in the
+other phase. Integration must keep this alignment.
 
 - M9 straps run under each bump column, two VDD straps west of the column
   and two VSS straps east of it, each picking up the bumps of its rail. The
-  kit's rules allow M9 at most 2 um wide, so each strap is 2 um with 2.2 um
-  between straps, and the four stay within the 16 um pad.
+  PDK rules allow M9 at most 2 um wide. Each strap is therefore 2 um with
+  2.2 um between straps, and the four stay within the 16 um pad.
 - M8 straps run under each bump row in the same way, and between the rows.
 - A lower mesh of M7, M6 and M5 straps reaches the M2 and M1 follow-pins on
-  every row.
+  each row.
 - Over the macros, M5 straps drop to the macros' M4 supply pins.
-- Every strap stops at the keep-out.
 
 The IR run places a source at every M9 node under the pad footprint of each
 bump of the rail, and none at the monitor's bump. Strap widths and pitches are
 set in the grid script and checked by that run at the stated macro power.
 
-For IR each ``fakeram7_256x256`` counts at 4 mW and each small macro at 1.5 mW,
-in place of their Liberty. The kit's macro Liberty charges 1.345 pJ on each
-clock edge, 2.69 pJ a cycle or 3.0 mW a clock pin at 1.125 GHz. Sign-off
-therefore reads run-time copies of it without power groups, made by the flow
-outside the repository. Peak power is the sustained workload at the slow
-corner. Note that at full rate one bank is written and one read each cycle, so
-eight large macros at 4 mW is a conservative figure.
+For IR the macros count at the figures in the table below, in place of their
+Liberty. The macro Liberty of the PDK charges 1.345 pJ on each clock edge,
+2.69 pJ a cycle or 3.0 mW a clock pin at 1.125 GHz. Sign-off therefore reads
+run-time copies of it without power groups, made by the flow outside the
+repository. Peak power is the sustained workload at the slow corner. Note
+that at full rate one bank is written and one read each cycle, which makes
+eight large macros at 4 mW a conservative figure.
 
 ========================================= ========= =========
 item                                      low (mW)  high (mW)
@@ -601,13 +605,14 @@ peak                                      98        158
 1.25 x peak                               123       198
 ========================================= ========= =========
 
-Over 273.02 x 226.80 um (0.0619 mm2) the peak is 1.6 to 2.6 W/mm2, about 2 W/mm2
-at the middle of the logic estimate. The limit is 3% of 0.63 V at 1.25 times
-peak, 18.9 mV. Static drop is linear in current, so at peak the drop must stay
-within 18.9 / 1.25 = 15.1 mV per rail, the specification's 2.4%. The peak
-current is 98 / 0.63 = 156 mA to 158 / 0.63 = 251 mA, so each of 14 bumps of a
-rail carries 11 to 18 mA (14 to 22 mA at 1.25 times peak). Inside the array
-the farthest point from a bump of one rail is a bump of the other, 50 um away.
+Over the first-estimate core of 273.02 x 226.80 um (0.0619 mm2) the peak is 1.6
+to 2.6 W/mm2, about 2 W/mm2 at the middle of the logic estimate. The fixed core
+(0.0806 mm2) brings this to 1.2 to 2.0 W/mm2. The limit is 3% of 0.63 V at 1.25
+times peak, 18.9 mV. At peak the drop must therefore stay within 18.9 / 1.25 =
+15.1 mV per rail, the specification's 2.4%. The peak current is 98 / 0.63 = 156
+mA to 158 / 0.63 = 251 mA, or 11 to 18 mA on each of the 14 bumps of a rail (14
+to 22 mA at 1.25 times peak). Inside the array the farthest point from a bump
+of one rail is a bump of the other, 50 um away.
 
 ======================================== ==========
 part of the path (estimate)              mV at peak
@@ -622,21 +627,22 @@ total, against 15.1 mV                   15
 Test
 ----
 
-The block has full scan in 40 chains that never mix clock domains. The ring
-and TAP have one chain each and the core 38. The first synthesis counted
-35,680 flops at 256 tags, which 30 core chains of at most 1,000 flops could
-not hold, so the chain count was raised from the planned 32 to 40. Chains
-are stitched by location after the first global placement, none ends on a
-synchronizer's first stage, and the falling-edge ``tap_tdo`` flop is first on
+The block has full scan in 40 chains, none of which mixes clock domains. The
+ring and TAP have one chain each and the core 38. The chain count was raised
+from the planned 32 to 40, because the first synthesis counted 35,693 flops at
+256 tags, more than 30 core chains of at most 1,000 flops can hold. Chains are
+stitched by location after the first global placement, and none ends on the
+first stage of a synchronizer. The falling-edge ``tap_tdo`` flop is first on
 its chain, because a falling-edge flop behind a rising-edge one would lose the
-bit captured ahead of it. Chains in the east half use the south-east scan pins.
+bit captured ahead of it. Chains in the east half use the south-east scan
+pins.
 
-Each ``scan_out`` is ANDed with ``scan_en``, so it is low in ``func``.
+Each ``scan_out`` is ANDed with ``scan_en`` and is therefore low in ``func``.
 ``test_mode`` holds the reset synchronizer outputs inactive in shift and
-capture. Every clock gate takes ``scan_en`` on its test enable. Only the 14
-flops with an asynchronous reset stay off the chains: the two stages of each
-of the core, ring and TAP reset synchronizers, and the four state flops and
-four instruction register flops of the TAP.
+capture. Each clock gate takes ``scan_en`` on its test enable, so that gated
+flops shift too. Only the 14 flops with an asynchronous reset stay off the
+chains: the two stages of each of the core, ring and TAP reset synchronizers,
+and the four state flops and four instruction register flops of the TAP.
 
 Memory BIST runs March C- (10 operations a word, about 2,600 cycles with the
 128-word macros alongside the 256-word ones) on all 12 macros at the core clock
@@ -647,7 +653,7 @@ Verification
 ------------
 
 The testbench checks against a reference model written from the interface
-specification. Every run checks data byte by byte and the ordering rules, and
+specification. Each run checks data byte by byte and the ordering rules, and
 asserts that a completion's beats arrive in consecutive cycles and that no
 write queue overflows.
 
@@ -686,8 +692,8 @@ test.
 The sign-off command runs the testbench on the RTL and the netlists with
 coverage and mutants, equivalence, crossings, timing in both modes at both
 corners with 5% OCV, port budgets, electrical rules, placement and routing,
-the power grid and static IR, DRC and LVS. The block is flat, so no timing
-across a hierarchy is needed. Our own scripts cover the rest:
+the power grid and static IR, DRC and LVS. No timing across a hierarchy is
+needed, because the block is flat. Our scripts check the rest:
 
 - a scan shift simulation that shifts a pattern through every chain
 - a short four-state simulation in which no control output is unknown after
@@ -702,8 +708,10 @@ Deviations and decisions
 ------------------------
 
 The five-line cut
-   A read of at most MRRS bytes is cut where it would touch a fifth line,
-   which PCIe would not do. It costs one tag on such reads.
+   A read of at most MRRS bytes is cut where it would touch a fifth line
+   (MRRS 256 with a start off a line boundary), because a 256-byte slot cannot
+   hold five partial lines. PCIe would not cut such a read, and the cut costs
+   one tag.
 
 Dword-granular reads
    Addresses are dword-aligned and the byte enables of the original request
@@ -717,17 +725,17 @@ Per-beat credits
 
 Generations not reset
    The 2-bit generation of each slot is held in flops that no reset clears, so
-   a completion from before a timeout or a core reset never matches a new
-   sub-request. They are unknown at power-up. A four-state simulation would
-   carry that into the tag match and the drop counter, so the testbench
-   deposits a random value in each generation flop at time zero, as power-up
-   would.
+   that a completion from before a timeout or a core reset does not match a new
+   sub-request. The flops are unknown at power-up, and a four-state simulation
+   would carry the unknown into the tag match and the drop counter. The
+   testbench therefore deposits a random value in each generation flop at time
+   zero, as power-up would.
 
 Parent slot kept until its tags are free
    After an error completion ends a parent read, its slot stays allocated and
    marked as ended until the splitter has issued the last piece and every tag
    issued for the read is free. A late completion of an old tag then finds the
-   ended parent and is dropped, and never lands in a new read on that slot.
+   ended parent and is dropped instead of landing in a new read on that slot.
 
 Lines fixed at the query
    An egress completion's lines are fixed in the cycle its posted-write query

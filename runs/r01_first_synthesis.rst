@@ -12,26 +12,26 @@ corner libraries, func constraints) gave::
 
 A second synthesis with the hierarchy kept counted the cells by unit:
 
-=================== ======= =======
-unit                cells   flops
-=================== ======= =======
-tag pool            40,494  9,481
-parent table        36,734  8,967
-ingress             14,003  6,135
-merge               11,802  4,963
-buffer              11,626  4,694
-splitter            1,993   730
-control and wrappers 4,600  ~330
-=================== ======= =======
+==================== ======= =======
+unit                 cells   flops
+==================== ======= =======
+tag pool             40,494  9,481
+parent table         36,734  8,967
+ingress              14,003  6,135
+merge                11,802  4,963
+buffer               11,626  4,694
+splitter             1,993   730
+control and wrappers 4,600   ~330
+==================== ======= =======
 
 Diagnosis
 ---------
 
-- The plan's 48,000 cells assumed about 20,000 flops. The tag pool and parent
-  table keep their per-entry state in flops with several write sources and
-  read ports, about three cells per stored bit, so they alone are 77,000
-  cells.
-- 35,680 flops do not fit 30 core scan chains of at most 1,000 flops.
+- The 48,000 cells of the plan assumed about 20,000 flops. The tag pool and
+  parent table keep their per-entry state in flops with several write sources
+  and read ports, at about three cells per stored bit. These two units alone
+  are 77,000 cells.
+- 35,693 flops do not fit 30 core scan chains of at most 1,000 flops.
 - The worst path is the 128-way lowest-free pick over the parent free map in
   one cycle.
 

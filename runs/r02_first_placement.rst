@@ -5,7 +5,7 @@ The RTL of the working tree after commit 789d09a (NUM_TAGS 256, 32 scan
 chains) went through synthesis, floorplan, grid and global placement. The
 stitch stopped, because 35,680 flops need 36 core chains of at most 1,000 and
 there were 30. To read the timing, chains were allowed 1,200 flops in this run
-only, so its placement is not a valid result.
+only, and its placement is therefore not a valid result.
 
 ====================== ==================
 figure                 value
@@ -35,7 +35,7 @@ slack ps  ends   depth start and end                                            
 Fixes that followed (commit ca21884): a registered context word and per-tag
 lookup in a new ingress stage in cycle 2, which moved the head-of-read latency
 from 6 to 7 cycles; two-level lowest-free searches in the parent table and in
-merge's pending pick; a registered MPS decode. The scan chains went to 40 and
-NUM_TAGS to 192 (run r01).
+the pending pick of merge; a registered MPS decode. The scan chains went to 40
+and NUM_TAGS to 192 (run r01).
 
 Not run: clock tree, routing, sign-off timing.

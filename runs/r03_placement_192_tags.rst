@@ -37,7 +37,7 @@ Report lines::
 
 Against r02 the placed core_clk WNS went from -359 ps to +46 ps, after the
 RTL changes listed there, and the cell count fell from 132,548 to 103,420
-with 192 tags. The issue's bar (WNS no worse than -44 ps) is met.
+with 192 tags. The bar set for this run (WNS no worse than -44 ps) is met.
 
 Function checks on the same RTL: bench 17 of 17 items, coverage 99.5% of lines
 and 98.6% of branches, mutants 2 of 2 items with six survivors (a TAP reset
@@ -45,10 +45,10 @@ synchronizer stage stuck at 1, a tag-pool sweep compare, two on the parent
 ended flag, merge's free-only send, and the BIST fail map outside a run).
 
 The CI run exceeds its 20-minute aim, mostly in the early sign-off run (12
-minutes at this size); with coverage and mutants it took 21 min 45 s on a quieter machine.
+minutes at this size).
 
 A second clean-clone run of ``.ci/run`` on commit 08a5b7c, with coverage and
-mutants in the function checks, passed in 21 min 45 s: bench 17 of 17 items,
-coverage 3 of 3, mutants 2 of 2 (survivors 92, 107 and 109 left after the
-bench's new error bursts and TAP reset check), equivalence, early sign-off
-and the floorplan check as above.
+mutants in the function checks, passed in 21 min 45 s on a quieter machine:
+bench 17 of 17 items, coverage 3 of 3, mutants 2 of 2 (survivors 92, 107 and
+109 left after the new error bursts and TAP reset check of the testbench),
+equivalence, early sign-off and the floorplan check as above.

@@ -3,7 +3,7 @@ r04: clock trees, routing and a first whole sign-off run
 
 The flow took the RTL of ca21884 from synthesis to a routed, filled and
 streamed layout, with the post-route repair hook of commit 100d5ab. Figures
-from the flow's own extraction and timing (slow corner for setup, fast for
+from the extraction and timing of the flow (slow corner for setup, fast for
 hold, 5% OCV, 27 ps and 8 ps uncertainty):
 
 ============================ ========== ========== ========== ==========
@@ -27,8 +27,8 @@ Before the hook the final stage read -18.6 ps on one endpoint::
 
 Half a nanosecond of that path is wire from a north-row macro to its read
 register, which the placer put far from the channel. Repair on extracted
-parasitics closed it. Keeping each bank's read register in its channel by a
-region is the cause-level fix and is not done yet.
+parasitics closed it. The cause-level fix, a region that keeps the read
+register of each bank in its channel, is not done yet.
 
 The core_clk tree has 383 to 407 ps of insertion delay and about 24 ps of
 skew, and about 6,200 hold buffers, most on shift paths, after the chains
@@ -71,23 +71,23 @@ is therefore a record of what passes, not a sign-off. Its lines:
     PASS  power        4 of 4 items passed
     PASS  macros       15 of 15 items passed
 
-Setup and hold in ``func`` pass at SS, TT and FF; the worst func hold slack
-at FF is +8.4 ps. The 95 unread inputs are the header fields that the
-interface ignores; they were listed under ``[[allow]]`` with that reason,
-and a ``--only structure`` run then passed 7 of 7 items.
+Setup and hold in ``func`` pass at SS, TT and FF, and the worst func hold
+slack at FF is +8.4 ps. The 95 unread inputs are the header fields that the
+interface ignores. They were listed under ``[[allow]]`` with that reason, and
+a ``--only structure`` run then passed 7 of 7 items.
 
 The run was stopped by its 70-minute limit before gatesim, mutants, routing,
 ir, drc, clocks, sdc, constrained, exceptions, goals, faults and record
-reported, so it wrote no report.json and gave no verdict. Those checks are not
-run on this layout. The next run must start from a layout that nothing
+reported, so it wrote no report.json and gave no verdict. Those checks were
+not run on this layout. The next run must start from a layout that nothing
 rewrites while it runs, with ``patience`` raised for this size.
 
 Causes and next fixes:
 
 - Shift hold from ``scan_in``: the flow repairs hold with the func
-  constraints, where ``scan_in`` is held by case analysis, so the first flop of
-  each chain is never repaired in shift. Buffering the scan inputs and
-  repairing hold under the shift SDC as well addresses both this and the port
-  buffer item.
-- The two hold buffers over the slew and capacitance limits drive long wires;
-  ``repair_design`` after the hold repair should size them.
+  constraints, where ``scan_in`` is held by case analysis, and the first flop
+  of each chain is therefore not repaired in shift. Buffering the scan inputs
+  and repairing hold under the shift SDC as well addresses both this and the
+  port buffer item.
+- The two hold buffers over the slew and capacitance limits drive long wires.
+  Running ``repair_design`` after the hold repair should size them.

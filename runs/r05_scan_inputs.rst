@@ -2,9 +2,9 @@ r05: chain inputs timed in layout
 =================================
 
 Run r04 left 38 shift-mode hold misses, all from a ``scan_in`` port into the
-first flop of a chain, and 35 scan inputs without a port buffer. The func
-constraints hold ``scan_in`` low by case analysis, and the layout stages read
-them, so the first flop of each chain was never timed there and
+first flop of a chain, and 35 scan inputs without a port buffer. Because the
+func constraints, which the layout stages read, hold ``scan_in`` low by case
+analysis, the first flop of each chain was not timed in layout and
 ``buffer_ports`` left the ports alone. The layout stages now lift that case
 analysis and give the chain inputs a zero input delay against each of the
 three clocks, so that hold repair sees them. The outline was fixed at the
@@ -35,6 +35,7 @@ Sign-off lines::
             fail pending/hold/shift/*: nothing fails under the pending row cplt:slack:hold/shift/*: remove the row
     figures: period_ns=0.8888 setup_slack_ns=0.041597 hold_slack_ns=0.007901
 
-Both failures are pending rows that no longer had a miss under them; the rows
-were removed. The own clock check then showed the ``core_clk`` tree at
-420.8 ps of insertion at SS, over the plan's 400 ps, which r06 takes up.
+Both failures are pending rows with no miss left under them, and the rows
+were removed. The clock check of ``make layout-checks`` then showed the
+``core_clk`` tree at 420.8 ps of insertion at SS, over the 400 ps of the plan.
+Run r06 takes this up.

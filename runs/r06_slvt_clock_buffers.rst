@@ -4,16 +4,16 @@ r06 and r07: clock tree in SLVT, macros level with the registers
 The ``core_clk`` tree of r05 reached 420.8 ps at the slow corner, with about
 300 ps of it in LVT buffer delay. Run r06 built the trees from SLVT buffers
 (BUFx12 and a BUFx24 root), with nothing else changed. Insertion fell to
-346.2 ps, but global skew rose to 73.1 ps. The earliest sinks were the
-register files' write clocks: the flow hung each macro clock pin one tree
+346.2 ps, but global skew rose to 73.1 ps. The earliest sinks were the write
+clocks of the register files. The flow hung each macro clock pin one tree
 level above its nearest leaf buffer, which in SLVT put the macros about 70 ps
-ahead of the latest registers. The plan balances the macros with the
-registers and gives them no insertion offset, so run r07 hangs each macro
-buffer on the same net as its nearest leaf buffer.
+ahead of the latest registers. Because the plan balances the macros with the
+registers and gives them no insertion offset, run r07 hangs each macro buffer
+on the same net as its nearest leaf buffer.
 
 Both runs started from the placement of r05 (same netlist and floorplan) and
-used 8 threads. Figures from the flow's reports (SS setup, FF hold) and from
-the own clock check (``make layout-checks``):
+used 8 threads. Figures from the flow reports (SS setup, FF hold) and from
+the clock check of ``make layout-checks``:
 
 ===================================== ============ ============ ============
 figure                                r05          r06          r07

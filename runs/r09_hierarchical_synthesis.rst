@@ -1,12 +1,13 @@
 r09: synthesis with the units kept, cells by unit at 192 tags
 ==============================================================
 
-The plan's size estimate still rested on the architecture count at 256 tags
-and on r01's split by module, which predate the RTL changes that followed r01.
-To correct it we synthesized the RTL of ca21884 (NUM_TAGS 192), with the target of commit 4a160cd,
-with ``make synth-hier``, which runs the flat synthesis script unchanged
-except that each of the ten units and the three macro wrappers keeps its ports
-and is built in place with the timing of the whole block. Clock gates,
+The size estimate of the plan still rested on the architecture count at 256
+tags and on the split by module of r01, both older than the RTL changes that
+followed r01. To correct it we synthesized the RTL of ca21884 (NUM_TAGS 192)
+with ``make synth-hier`` as defined in commit 4a160cd. The target runs the
+flat synthesis script unchanged, except that each of the ten units and the
+three macro wrappers keeps its ports and is built in place with the timing of
+the whole block. Clock gates,
 synchronizers and the status snapshot are flattened into the unit that holds
 them. ``scripts/units_table.py`` turns the cell count by module into the table
 in the plan (Sizes and margins, Cells). The run used four threads and took
@@ -29,9 +30,9 @@ and flat::
     worst slack -136.1876
     total negative slack -4224.7477
 
-Both counts include the 12 macros (23,253 um2). Slacks are by ideal clocks,
-before any repair. By the synthesis' own layout estimate both netlists meet
-the 889 ps clock with 10 ps to spare.
+Both counts include the 12 macros (23,253 um2). Slacks are with ideal clocks,
+before any repair. By the layout estimate of synthesis, both netlists meet the
+889 ps clock with 10 ps to spare.
 
 ============================= ============== ==============
 figure                        flat           hierarchical
@@ -69,8 +70,8 @@ Diagnosis
 
 - The 700 extra cells (0.7%) come from the kept ports, across which nothing
   is merged or restructured. The register records of the two runs differ in
-  eight bits only: bits 63 to 66 of the ingress line and stream metadata stay
-  because they drive the forward copy's port to merge, and the flat run
+  eight bits only. Bits 63 to 66 of the ingress line and stream metadata stay
+  because they drive the port of the forward copy to merge, and the flat run
   removes them as unread.
 - The tag pool and the parent table hold 53% of the cells, at 3.2 to 3.7
   cells a stored bit. Against r01 at 256 tags the tag pool fell from 40,494

@@ -1,19 +1,19 @@
 r10: one make signoff from a clean checkout
 ===========================================
 
-The sign-off of r08 had been reached in parts, so the block was built and
+Because the sign-off of r08 had been reached in parts, the block was built and
 judged again by one command. Commit 61b9cb5 was cloned afresh, ``build/`` was
 made a link to an empty folder under /var/cache, and
 ``make signoff SIGNOFF_ARGS="-j 6 --record"`` ran the flow from synthesis to
-GDS (eight threads, the flow's setting), the whole sign-off run and then every
-own check (four threads). It ended with exit status 0 after 2 h 24 min 33 s
+GDS (eight threads, the flow setting), the whole sign-off run and then the own
+checks (four threads). It ended with exit status 0 after 2 h 24 min 33 s
 (12:51:53 to 15:16:26 UTC on 2026-12-24).
 
 A first attempt with ``--record --release`` stopped at once with
 ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in
-a run of your own``, so the record and the release bars are two runs: this one
-writes the record, and r11 applies the release bars to the same layout
-(section Release run).
+a run of your own``. The record and the release bars are therefore two runs.
+This one writes the record, and r11 applies the release bars to the same
+layout (section Release run).
 
 Stage times
 -----------
@@ -72,7 +72,7 @@ repository on the same limits file.
 Figures
 -------
 
-The flow gave exactly the layout of r08. The final DEF has the same MD5
+The flow reproduced the layout of r08. The final DEF has the same MD5
 (82f80e086f996d2dba472fa7ad49bb75), and the GDS streams are equal record by
 record once the creation dates of the library and its structures are left
 out. ``--record`` wrote the same 20 figures to runs/signoff.csv as r08 did.
@@ -95,7 +95,7 @@ sustained throughput at 192  76.04%       76.04%
 Own checks
 ----------
 
-Every own check passed in the same command:
+All own checks passed in the same command:
 
 - floorplan and scan check, and its planted faults;
 - layout checks (SLVT share 6.1%, starting utilization 54.0%, insertion and
@@ -114,10 +114,10 @@ Every own check passed in the same command:
 Worst paths
 -----------
 
-The paths were timed again on the sign-off run's own layout, parasitics and
-libraries with the mode's constraints (``make worst-paths``). The worst
-slacks equal the sign-off figures. "cells" counts the instances between start
-and end, and the last column names what sets each path's length.
+The paths were timed again on the layout, parasitics and libraries of the
+sign-off run, with the constraints of each mode (``make worst-paths``). The
+worst slacks equal the sign-off figures. "cells" counts the instances between
+start and end, and the last column names what sets the length of each path.
 
 Ten worst setup paths, func at SS:
 
@@ -188,28 +188,29 @@ start                                  end                                    sl
 ====================================== ====================================== ========== ===== ===========
 
 Setup at SS is set by the read-request port. ``rd_req_valid`` arrives with
-the north edge's 400 ps input budget and fans out through the splitter's
-header register enable (11 cells), so all ten paths share that start. The
-next group, 77 to 87 ps, is inside the block: the splitter's issue register
-into the context macros' write data, and merge's pick logic into its pending
-map at 20 to 24 cells. Hold at FF is set by port inputs straight into
-registers, where only the input budget's minimum delay holds the data. One
-scan hop inside ingress (``residue[409]`` to ``residue[414]``) has no cell
-between the flops and rests on clock skew. Shift has 672 ps of setup at its
-worst, from ``scan_in[7]`` into the TAP's output flop. The allocate-and-mark
-loop has 216.7 ps of setup at SS over 14 cells, so it is not near the limit.
+the 400 ps input budget of the north edge and fans out through the header
+register enable of the splitter (11 cells), and all ten paths share that
+start. The next group, 77 to 87 ps, lies inside the block. It runs from the
+issue register of the splitter into the write data of the context macros, and
+from the pick logic of merge into its pending map at 20 to 24 cells. Hold at
+FF is set by port inputs straight into registers, where only the minimum
+delay of the input budget holds the data. One scan hop inside ingress
+(``residue[409]`` to ``residue[414]``) has no cell between the flops and
+rests on clock skew. The worst shift setup path runs from ``scan_in[7]`` into
+the output flop of the TAP. The allocate-and-mark loop is not near the limit.
 
 If margin were needed, we would first register ``rd_req_valid`` once more at
-the north edge, or move the splitter's header register next to the pins, since
-that port budget sets the top ten paths. Merge's pick logic comes next.
+the north edge, or move the header register of the splitter next to the pins,
+because that port budget sets the top ten paths. The pick logic of merge
+comes next.
 
 DRC seeds
 ---------
 
-The sign-off deck judges 173 of the die's 864 windows a run. Two further
-seeds ran with ``signoff run signoff/cplt.toml --only drc --seed N`` on the
-r08 layout, whose GDS equals that of r10 apart from its dates, side by side
-from 11:00 to 12:09 UTC:
+The sign-off deck judges 173 of the 864 windows of the die in each run. Two
+further seeds ran side by side from 11:00 to 12:09 UTC with
+``signoff run signoff/cplt.toml --only drc --seed N`` on the r08 layout, whose
+GDS equals that of r10 apart from its dates:
 
 ======= ========= ============== ====================== ======
 seed    windows   time           markers (stock rules)  result
@@ -220,47 +221,49 @@ default 173       in r10         not judged             pass
 ======= ========= ============== ====================== ======
 
 The three draws share 65 to 73 windows pairwise and cover 342 distinct
-windows of 864 (40%), counted from the window files' extents. No marker
+windows of 864 (40%), counted from the extents of the window files. No marker
 outside the stock rules was found, so nothing was changed in the flow. The
 other 522 windows were not checked.
 
 Memory BIST from unknowns
 -------------------------
 
-From all-unknown flops the netlist's BIST status word stayed unknown. The
-loop that keeps the unknown is the TAP's status handshake, ``u_status_snapshot``
-in ``u_tap``: the request flop on ``core_clk``, its two-stage synchronizer on
-``tap_tck`` and the two-stage acknowledge synchronizer back on ``core_clk``.
-The bench left ``tap_tck`` still during the first reset, so the ``tap_tck``
-stages were never loaded, and once the core left reset the request's next
-value was computed from unknowns for good. In silicon each stage holds 0 or
-1, and the free-running handshake settles from any state within a round trip
-of running test clocks. A word loaded after a reset is the source's current
-status, because the held word is only taken when a new transfer starts. So
-this is the simulator's pessimism, not a design fault, and the RTL did not
-change. The interface specification now states that the controller runs 16
-test clocks before a Capture-DR whose value it waits for.
+From all-unknown flops, the BIST status word of the netlist stayed unknown.
+The loop that keeps the unknown is the status handshake of the TAP,
+``u_status_snapshot`` in ``u_tap``: the request flop on ``core_clk``, its
+two-stage synchronizer on ``tap_tck`` and the two-stage acknowledge
+synchronizer back on ``core_clk``. The testbench left ``tap_tck`` stopped
+during the first reset. The ``tap_tck`` stages were therefore not loaded, and
+once the core left reset the next value of the request was computed from
+unknowns for good. In silicon each stage holds 0 or 1, and the free-running
+handshake settles from any state within a round trip of running test clocks. A
+word loaded after a reset is the current status of the source, because the
+held word is only taken when a new transfer starts. This is therefore
+pessimism of the simulator, not a design fault, and the RTL did not change.
+The interface specification now states that the controller runs 16 test clocks
+before a Capture-DR whose value it waits for.
 
 The start states that ran on the r10 netlist:
 
 - all flops unknown, every reset at its minimum length (core and ring 20 ns,
   TAP 10 ns) with ``tap_tck`` running through them: passes (``+min_resets
   +no_reads``, without reads because the tag generations have no reset);
-- all flops unknown with ``tap_tck`` still through the resets: fails with
+- all flops unknown with ``tap_tck`` stopped through the resets: fails with
   ``BIST without bist_enable: status Xxxx``, as it must
   (``gatesim-bist-unknown-fails``);
-- eight random starts with the whole mbist run, reads included: all pass.
-  The probe prints the start value of each stage of the loop and of the
-  MBIST's request synchronizer, and each of the 8 probed stages started at 0
-  in some run and at 1 in another. A single start fails that check.
+- eight random starts with the whole mbist run, reads included: all pass. The
+  probe prints the start value of each stage of the loop and of the request
+  synchronizer of the MBIST, and each of the 8 probed stages started at 0 in
+  some run and at 1 in another. A single start fails that check.
 
 CI time
 -------
 
-CI ran the function checks one after the other with the flow, 24 min 3 s on
-commit 1a98a69. It now runs two branches side by side, and each step prints
-its wall time. A dry run of ``.ci/run`` from a clean clone of commit 344bab5
-with an empty HOME took 14 min 55 s, with little else on the machine:
+CI used to run the function checks and the flow one after the other, which
+took 24 min 3 s on commit 1a98a69. It now runs two branches side by side, and
+each step prints its wall time. A dry run of ``.ci/run`` from a clean clone of
+commit 344bab5 with an empty HOME took 14 min 55 s, with little else on the
+machine:
 
 =================== ============================================= ========
 branch              step                                          time
@@ -275,29 +278,28 @@ flow                floorplan check and its faults                16 s
 both                whole ``make ci``                             888 s
 =================== ============================================= ========
 
-The early sign-off used all 15 cores before and took 623 s then. It runs six
-single-threaded timing jobs and two audits, so it now takes the flow's eight.
-On a machine loaded by other runs CI can still pass 20 minutes: one trial at
-a load of about 17 took 20 min 9 s.
+The early sign-off used to take all 15 cores and 623 s. Because it runs six
+single-threaded timing jobs and two audits, it now takes the eight cores of
+the flow. On a machine loaded by other runs CI can still exceed 20 minutes,
+and one trial at a load of about 17 took 20 min 9 s.
 
 Release run
 -----------
 
-Run r11 applies the release bars, in a run of its own because the sign-off
-command refuses ``--record`` with ``--release``. A first start as
-``make signoff SIGNOFF_ARGS="-j 3 --release"`` from another clean clone ran
-beside r10 and was stopped after its bench group (17 of 17 items passed),
-because at three cores it would not have ended in the session. A second
-start, ``signoff run signoff/cplt.toml --release -j 8`` on the r10 layout with
-its own output folder, was stopped after about four minutes, before landing. r11
-has no verdict, so the release bars are not yet shown to pass.
+A first start of r11 as ``make signoff SIGNOFF_ARGS="-j 3 --release"`` from
+another clean clone ran beside r10 and was stopped after its bench group (17
+of 17 items passed), because at three cores it would not have ended in the
+time available. A second start,
+``signoff run signoff/cplt.toml --release -j 8`` on the r10 layout with a
+separate output folder, was stopped after about four minutes, before landing.
+r11 has no verdict, and the release bars are not yet shown to pass.
 
 Process notes
 -------------
 
 - A trial run of the CI target in the working repository emptied the r08
   sign-off folder, because the sign-off command writes under ``./build``
-  whatever ``BUILD_DIR`` says. CI's own calls now name ``--out`` under the
-  build folder. r08's console log and record survive.
+  whatever ``BUILD_DIR`` says. The calls in CI now name ``--out`` under the
+  build folder. The console log and record of r08 survive.
 - Nothing else ran in the r10 build folder. r11 and the path reports ran in
-  folders of their own.
+  separate folders.
