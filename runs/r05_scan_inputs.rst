@@ -8,7 +8,8 @@ analysis, the first flop of each chain was not timed in layout and
 ``buffer_ports`` left the ports alone. The layout stages now lift that case
 analysis and give the chain inputs a zero input delay against each of the
 three clocks, so that hold repair sees them. The outline was fixed at the
-same time at the core of r04 (311.040 x 259.200 um).
+same time at 311.040 x 259.200 um, where the utilization rule had given r04
+311.472 x 259.200 um.
 
 The flow ran on c6a6fb1 with these two changes in the working tree, which
 landed in 4c0456a together with the clock changes of r06 and r07. Sign-off
@@ -20,7 +21,7 @@ figure                                  r04              r05
 shift hold, SS (sign-off)               -62 ps, 38 ends  met, +25.1 ps
 func setup, worst corner (sign-off)     met              +41.6 ps
 func hold, worst corner (sign-off)      +8.4 ps          +7.9 ps
-slew and capacitance items (sign-off)   2 pins over      met
+slew and capacitance items (sign-off)   5 and 2 over     met
 scan inputs without port buffer         35               0
 cells (flow, final)                     126,642          127,653
 core_clk insertion, SS (own check)      406.5 ps         420.8 ps
