@@ -268,10 +268,11 @@ clone of commit 61b9cb5 into an empty build folder.
    * - H5
      - DRC judged a sample of 173 of the 864 windows of the die.
      - moderate
-     - Two further seeds were run on the GDS of r08, which equals the
-       release layout's apart from its dates. Together with r10's draw they
-       cover 342 windows. No marker was found, and no fix was needed.
-     - DRC seeds 2 and 3, r10 record
+     - Six further seeds were run, 2 and 3 on the GDS of r08 and 4 to 7 on
+       that of r10, which are equal apart from their dates. Together with the
+       default draw they cover 451 windows. No marker was found, and no fix
+       was needed.
+     - DRC seeds 2 and 3, r10 record; seeds 4 to 7, r11 record
    * - H6
      - CI took 24 to 25 minutes against its 20-minute aim.
      - minor

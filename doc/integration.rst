@@ -15,7 +15,10 @@ specification, and the sizes and budgets are derived in the plan. These notes
 add what the chip needs to place, connect, time and test the block. Figures
 come from run r10, and each names its run. Run r10 is one ``make signoff``
 from a clean checkout of commit 61b9cb5, which gave SIGNOFF PASS and passed
-all own checks. It rebuilt the same layout as the earlier run r08.
+all own checks. It rebuilt the same layout as the earlier run r08. The release
+run r11, one ``make signoff`` with the release bars from a clean checkout of
+the release commit b64d089, rebuilt that layout again and gave the same
+figures with nothing open.
 
 =============================== =================================================== ===============
 figure                          value                                               run
@@ -495,10 +498,10 @@ all-unknown start they are cleared only if ``tap_tck`` runs through the core
 and TAP resets. A chip-level simulation should therefore toggle it there, or
 start from random values.
 
-Sign-off leaves some checks to the chip. In r10 the DRC deck ran on 173 of
-the 864 windows of the die. Two further seeds, run on the r08 GDS, which
-equals r10's apart from its dates, brought this to 342. The
-PDK has no antenna rules. Because the PDK has no LVS deck, LVS traced the GDS
+Sign-off leaves some checks to the chip. In r10 and r11 the DRC deck ran on
+173 of the 864 windows of the die. Six further seeds on the same GDS brought
+this to 451 windows, and the other 413 were not checked. The PDK has no
+antenna rules. Because the PDK has no LVS deck, LVS traced the GDS
 metal to the cell pins with the macros as black boxes. The equivalence check
 compared the netlist with the RTL with ``scan_en`` at 0 only.
 

@@ -132,13 +132,13 @@ each run that decided something.
      - core 80,622
      - r10_clean_signoff.rst
    * - r11
-     - 61b9cb5
-     - ``--release`` on the r10 layout, stopped unfinished (no verdict)
-     - not reached
-     - not reached
-     - not reached
-     - 0 (r10 layout)
-     - not reached
+     - b64d089
+     - one ``make signoff`` with ``--release`` from a clean checkout: SIGNOFF PASS, nothing open, every own check passed
+     - +67.9 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - sign-off drc passed (default draw); seeds 4 to 7 on the r10 GDS passed
      - 126,571
      - core 80,622
-     - r10_clean_signoff.rst (section Release run)
+     - r11_release.rst

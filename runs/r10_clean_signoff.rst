@@ -292,7 +292,8 @@ of 17 items passed), because at three cores it would not have ended in the
 time available. A second start,
 ``signoff run signoff/cplt.toml --release -j 8`` on the r10 layout with a
 separate output folder, was stopped after about four minutes, before landing.
-r11 has no verdict, and the release bars are not yet shown to pass.
+r11 was then run whole from a clean checkout of b64d089 and passed (run r11's
+record).
 
 Process notes
 -------------

@@ -11,16 +11,18 @@ with 12 SRAM macros and its own power grid.
 
 ## Targets and results
 
-Every figure comes from run r10: one `make signoff` from a fresh clone of
-commit 61b9cb5 into an empty build folder, which gave SIGNOFF PASS and passed
-every own check (`runs/r10_clean_signoff.rst`, `runs/signoff.csv`). Own checks
-are the project's scripts for what the sign-off command does not measure.
+Every figure comes from the release run r11: one
+`make signoff SIGNOFF_ARGS="-j 8 --release"` from a fresh clone of commit
+b64d089 into an empty build folder. It gave SIGNOFF PASS with nothing open and
+passed every own check (`runs/r11_release.rst`). Its figures equal those that
+run r10 wrote to `runs/signoff.csv`. Own checks are the project's scripts for
+what the sign-off command does not measure.
 
-| target | limit | measured in r10 |
+| target | limit | measured in r11 |
 |---|---|---|
 | func setup and hold, SS, TT and FF | slack >= 0 | met at every corner; setup +67.9 ps at SS, hold +8.7 ps (sign-off slack, 42 of 42 items) |
 | shift mode, all clocks at 10 ns | met | met at every corner (sign-off slack) |
-| one-cycle tag allocate-and-mark loop | one tag a cycle | free map to free map +216.7 ps at SS (r10's sign-off layout and parasitics, `make worst-paths`); 1,024 back-to-back grants with no bubble in the r64 run, and the bench fails on a planted one-cycle bubble (`make sim-grant`, `make sim-grant-fails`) |
+| one-cycle tag allocate-and-mark loop | one tag a cycle | free map to free map +216.7 ps at SS (`make worst-paths` on r10's sign-off layout and parasitics, which r11 rebuilt unchanged); 1,024 back-to-back grants with no bubble in the r64 run, and the bench fails on a planted one-cycle bubble (`make sim-grant`, `make sim-grant-fails`) |
 | slew, capacitance, port buffers | sign-off limits | met (electrical, 13 of 13 items) |
 | core_clk insertion delay, every corner | <= 400 ps | 337.6 ps SS, 265.3 ps TT, 227.3 ps FF (own check) |
 | clock skew, each tree, every corner | <= 50 ps | core_clk 40.0 ps SS, ring_clk 1.1 ps, tap_tck 0.4 ps (own check) |
@@ -28,7 +30,7 @@ are the project's scripts for what the sign-off command does not measure.
 | die area | <= 83,104 um2 | 83,104 um2 (315.360 x 263.520 um, sign-off goal) |
 | starting utilization | 54% | 54.0% (own check) |
 | SLVT share of cells | <= 28% | 6.1% (own check) |
-| DRC | no marker beyond the stock rules | passed on 173 of 864 windows; 342 distinct windows with seeds 2 and 3, run on the r08 GDS, which equals r10's |
+| DRC | no marker beyond the stock rules | passed on 173 of 864 windows; 451 distinct windows with six more seeds on the same GDS (r10 and r11 records) |
 | routing | no router violation, no overflow | 0 and 0; sign-off routing 6 of 6 items |
 | scan shift through every chain, final netlist | every chain shifts | 40 of 40 chains (own check) |
 | memory BIST on the final netlist | passes | from eight random starts and from all-unknown flops (own check) |
@@ -43,26 +45,21 @@ are the project's scripts for what the sign-off command does not measure.
 
 ## Release 1.0
 
-Release 1.0 is commit 61b9cb5. Its `make signoff` from a clean checkout gave
-SIGNOFF PASS with every own check passing (run r10, 2 h 25 min, sign-off on six
-cores).
-Later commits add the run records, the worst-path report and its make
-target, the IR map and pin order of r10 and the documents, and change no RTL,
-constraint, flow stage or check that `make signoff` runs.
+Release 1.0 is commit b64d089. Its `make signoff` with the release bars, from
+a clean checkout into an empty build folder, gave SIGNOFF PASS with nothing
+open, and every own check passed (run r11, 2 h 44 min, sign-off on eight
+cores). The sign-off command refuses to write the record in a release run, so
+run r10 (commit 61b9cb5, the same layout) wrote `runs/signoff.csv`, and r11's
+record check found all 20 figures equal to it. Commits after b64d089 change
+only documents and run records.
 
 - Signed off: the RTL, the routed layout and its GDS, at the locked limits
   of `signoff/cplt.limits.toml`, with nothing in `signoff/pending`.
 - Views: `make views` builds the routed GDS, netlist, SPEF (one set of
   extraction rules serves every corner), LEF abstract, func Liberty at SS, TT
-  and FF, a standalone SDC for each mode and the pin order into
-  `build/views/`, and `make views-check` checks them. The integration notes
-  are in `doc/integration.rst`.
-- Release bars: `signoff run signoff/cplt.toml --release` on the r10 layout
-  (run r11) fails on any open item and compares the figures with
-  `runs/signoff.csv`. r11 was stopped without a verdict, so the release bars
-  are not yet shown to pass. A `make signoff` from a clean checkout
-  reproduces the recorded figures: r10 rewrote `runs/signoff.csv` with the
-  same 20 figures that r08 had recorded.
+  and FF (each written with one corner loaded), a standalone SDC for each mode
+  and the pin order into `build/views/`, and `make views-check` checks them.
+  The integration notes are in `doc/integration.rst`.
 - Not run or estimates: the macros' timing is typical only, so every figure
   through a macro is an estimate, and so are the power and IR figures, which
   take the macros' power from the plan. DRC judges samples of the die's
@@ -138,8 +135,6 @@ the flow.
 - The grant check turns off just before the last free tag is taken, so the
   workload's steady state, where tags trickle back, is not checked at the
   port (`tb/README.rst`, section Tag grants).
-- The release run r11 (`--release` on the r10 layout, about two hours at
-  `-j 8`) was stopped without a verdict and must be run again.
-- DRC judged 342 of the die's 864 windows over three seeds. The other 522
+- DRC judged 451 of the die's 864 windows over seven seeds. The other 413
   were not checked.
 - `signoff/pending` holds no row.
