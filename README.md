@@ -117,9 +117,9 @@ a link to a cache folder.
 The sign-off command is the project's sign-off, and only its SIGNOFF PASS
 signs the block off. The whole sign-off run took 2 h 1 min on six cores in
 r10, most of it in the timing, the DRC windows and the mutants, so CI runs
-the function checks and the early sign-off only. CI took 14 min 55 s from a clean
-clone with an empty HOME (commit 344bab5), with the function checks beside
-the flow.
+the function checks and the early sign-off only. CI took 16 min 22 s from a
+clean clone with an empty HOME (commit de4396d), with the function checks
+beside the flow.
 
 ## Open items
 
