@@ -640,9 +640,10 @@ pins.
 Each ``scan_out`` is ANDed with ``scan_en`` and is therefore low in ``func``.
 ``test_mode`` holds the reset synchronizer outputs inactive in shift and
 capture. Each clock gate takes ``scan_en`` on its test enable, so that gated
-flops shift too. Only the 14 flops with an asynchronous reset stay off the
+flops shift too. Only the 15 flops with an asynchronous reset stay off the
 chains: the two stages of each of the core, ring and TAP reset synchronizers,
-and the four state flops and four instruction register flops of the TAP.
+the four state flops and four instruction register flops of the TAP, and the
+BIST request flop.
 
 Memory BIST runs March C- (10 operations a word, about 2,600 cycles with the
 128-word macros alongside the 256-word ones) on all 12 macros at the core clock
