@@ -14,11 +14,11 @@ gatesim_inputs = @for input in $(1); do test -f $$input || { echo "$$input is mi
 gatesim_pass = tail -n 1 $(1) | grep -qx 'BENCH PASS' || { tail -20 $(1); exit 1; }
 
 # CELL MODELS
-# The kit's models carry the RVT suffix, and each file repeats the same primitives. The run-time copy renames the
-# cells for the LVT and SLVT libraries of the netlist and keeps the first copy of each primitive.
+# The kit's models carry the RVT suffix, and each file repeats the same primitives. The run-time copy keeps the RVT
+# cells, adds renamed ones for the LVT and SLVT libraries of the netlist, and keeps the first copy of each primitive.
 $(GATESIM_CELLS): $(GATESIM_CELL_MODELS)
 	@mkdir -p $(@D)
-	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $^; done \
+	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $^; done \
 		| awk '/^primitive /{skip = ($$2 in seen); seen[$$2] = 1} !skip {print} /^endprimitive/ {skip = 0}' > $@.new
 	mv $@.new $@
 
