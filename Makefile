@@ -32,6 +32,6 @@ signoff: final macro-libs
 
 OWN_CHECKS = check-floorplan check-floorplan-fails layout-checks layout-checks-fail sim-xcheck sim-xcheck-fails \
 	sim-grant sim-grant-fails gatesim-shift gatesim-shift-fails gatesim-bist gatesim-bist-unknown-fails \
-	views-check views-check-fails ir-map ir-map-fails
+	views-check views-check-fails ir-map ir-map-fails eco-fixes-fails
 
 own-checks: $(OWN_CHECKS)

@@ -22,8 +22,9 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
-    -balance_levels {*}$::env(CTS_ARGS)
+# Each list is one argument: the builder picks from it by load.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -tree_buf $::env(CTS_TREE_BUFFER) \
+    -sink_clustering_buffer $::env(CTS_SINK_BUFFERS) -sink_clustering_enable -balance_levels {*}$::env(CTS_ARGS)
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {

@@ -1,5 +1,12 @@
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(FLOW_RESULTS)/5_route.odb
+# The ECO stage may have swapped cells to RVT.
+foreach lib $::env(RVT_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(RVT_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(FLOW_RESULTS)/5_eco.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 set_propagated_clock [all_clocks]
@@ -15,7 +22,10 @@ write_def $::env(FLOW_RESULTS)/6_final.def
 write_verilog $::env(FLOW_RESULTS)/6_final.v
 
 # PARASITICS
-# The kit has one set of extraction rules, read into each corner.
+# The kit has one set of extraction rules, read into each corner. The cut resistances are set as in the ECO stage.
+foreach {layer ohms} $::env(ECO_CUT_OHMS) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(FLOW_RESULTS)/6_final.spef
 foreach corner {slow fast} {

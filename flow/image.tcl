@@ -1,5 +1,5 @@
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+foreach lef [concat $::env(SC_LEFS) $::env(RVT_LEF) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
 read_def $::env(IMAGE_DEF)

@@ -34,6 +34,14 @@ corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
 		$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
 export SLOW_LIBS := $(call corner_libs,SS)
 export FAST_LIBS := $(call corner_libs,FF)
+# RVT cells come in only by the ECO stage's threshold swap on the routed database, so the stages before it neither
+# read nor offer them. The stages from the ECO on, the views and the layout checks read them too.
+rvt_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib \
+	$(foreach group,INVBUF_RVT_$(1)_nldm_220122 SIMPLE_RVT_$(1)_nldm_211120 AO_RVT_$(1)_nldm_211120 OA_RVT_$(1)_nldm_211120,\
+		$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+export RVT_SLOW_LIBS := $(call rvt_libs,SS)
+export RVT_FAST_LIBS := $(call rvt_libs,FF)
+export RVT_LEF := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 
 # The platform bars the fractional-drive cells for congestion. DFFHQx4 and DFFLQx4 have no scan twin.
 export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -104,9 +112,17 @@ export SCAN_AND_CELL ?= AND2x2_ASAP7_75t_L
 export SETUP_MARGIN ?= 0
 
 # CLOCK TREE
-# SLVT clock buffers keep the core_clk insertion delay under 400 ps at the slow corner (420.8 ps in LVT, run r05).
-export CTS_BUFFERS ?= BUFx12_ASAP7_75t_SL
-export CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
+# The tree is SLVT throughout, which keeps the core_clk insertion delay under 400 ps at the slow corner (420.8 ps with
+# an all-LVT tree, run r05) and keeps the branches in step from corner to corner. The trunk is BUFx12; the buffers
+# that drive the registers and the roots behind the clock gates are sized by the tree builder to their load from the
+# list, so that only a root with a large load, as at a clock port, takes the BUFx24. An LVT tree below the trunk
+# spared more leakage but moved the registers at the ports apart from corner to corner (run r12). The plan's section
+# on the clock tree's buffers and the threshold plan gives the figures.
+CTS_SIZED_BUFFERS = $(foreach size,4 6f 8 12 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export CTS_ROOT_BUFFER ?= $(CTS_SIZED_BUFFERS)
+export CTS_BUFFERS ?= $(CTS_SIZED_BUFFERS)
+export CTS_TREE_BUFFER ?= BUFx12_ASAP7_75t_SL
+export CTS_SINK_BUFFERS ?= $(CTS_SIZED_BUFFERS)
 export CTS_MACRO_BUFFER ?= BUFx12_ASAP7_75t_SL
 export MACRO_CLOCK_PINS ?= clk wclk rclk
 export MACRO_CLOCK_LEAD_LEVELS ?= 0
@@ -116,12 +132,27 @@ export HOLD_MARGIN ?= 5
 export HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_BUFFER_PERCENT ?= 40
 
+# ECO
+# Setup slack that a swap must leave at the slow corner, and hold slack at the fast one, in ps; the plan derives both.
+export ECO_SETUP_MARGIN ?= 65
+export ECO_HOLD_MARGIN ?= 10
+# An end that was under its margin before the ECO may lose at most this much, in ps.
+export ECO_TOLERANCE ?= 0.5
+# Rounds of the swap: cells whose setup slack exceeds the margin by each step, in ps, are swapped together.
+export ECO_STEPS ?= 300 150 80 40 20
+# Cut resistances in ohms: V1 to V8 as the kit's RC file gives them (in kilohm there), V9 as V8. Extraction reads
+# them from the technology, whose LEF leaves them out.
+export ECO_CUT_OHMS ?= V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+# A table of cells and the masters they take, for a later timing fix of the same outline and pins; none in this
+# release.
+export ECO_FIXES ?=
+
 # ROUTING
 export SIGNAL_LAYERS ?= M2-M7
 export CLOCK_LAYERS ?= M4-M7
 export ROUTE_ITERATIONS ?= 64
 export ROUTE_PASSES ?= 3
 # Each threshold's implant needs fillers of its own.
-export FILL_CELLS ?= $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+export FILL_CELLS ?= $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
 	DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules

@@ -6,7 +6,7 @@ content_key = @mkdir -p $(@D); \
 	{ sha256sum $(1) | cut -d ' ' -f 1; $(foreach setting,$(2),echo '$(setting)=$($(setting))';) } | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-.PHONY: FORCE floorplan pdn gpl place cts route final
+.PHONY: FORCE floorplan pdn gpl place cts route eco final
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -77,7 +77,7 @@ $(FLOW_RESULTS)/3_place.odb: $(KEYS)/3_place.key
 place: $(FLOW_RESULTS)/3_place.odb
 
 # CLOCK TREE
-CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_MACRO_BUFFER MACRO_CLOCK_PINS MACRO_CLOCK_LEAD_LEVELS CTS_WIRE_LAYER CTS_MAX_SKEW CTS_ARGS HOLD_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT SETUP_MARGIN
+CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_TREE_BUFFER CTS_SINK_BUFFERS CTS_MACRO_BUFFER MACRO_CLOCK_PINS MACRO_CLOCK_LEAD_LEVELS CTS_WIRE_LAYER CTS_MAX_SKEW CTS_ARGS HOLD_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT SETUP_MARGIN
 
 $(KEYS)/4_cts.key: $(FLOW_RESULTS)/3_place.odb FORCE
 	$(call content_key,$< $(SHARED_FILES) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/scan_reorder.tcl,$(SHARED_SETTINGS) $(CTS_SETTINGS))
@@ -98,26 +98,56 @@ $(FLOW_RESULTS)/5_route.odb: $(KEYS)/5_route.key
 
 route: $(FLOW_RESULTS)/5_route.odb
 
+# ECO
+# Cells with timing to spare move to a higher threshold on the routed database, in sessions of one corner and mode
+# each (flow/eco.tcl). The routing stays; the stage writes the database, DEF, netlist, SPEF and GDS.
+ECO_DIR = $(FLOW_RESULTS)/eco
+ECO_SDC_SHIFT = $(PROJECT_DIR)/constraints/cplt_shift.sdc
+ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_TOLERANCE ECO_STEPS ECO_CUT_OHMS ECO_FIXES RCX_RULES RVT_SLOW_LIBS \
+	RVT_FAST_LIBS RVT_LEF
+
+# eco_step: step, corner, its libraries, mode, mode's constraints, check (max or min), log name
+eco_step = cd $(FLOW_RESULTS) && ECO_DIR=$(ECO_DIR) ECO_START_DB=$(FLOW_RESULTS)/5_route.odb ECO_STEP=$(1) ECO_CORNER=$(2) ECO_CORNER_LIBS="$(3)" ECO_MODE=$(4) ECO_SDC=$(5) \
+	ECO_CHECK=$(6) $(PNR) -log $(ECO_DIR)/$(7).log $(FLOW_DIR)/eco.tcl > /dev/null \
+	|| { tail -20 $(ECO_DIR)/$(7).log; exit 1; }; \
+	$(call pnr_log_check,$(ECO_DIR)/$(7).log) || exit 1; \
+	grep -E '^ECO:|^worst slack' $(ECO_DIR)/$(7).log
+
+$(KEYS)/5_eco.key: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call content_key,$< $(SHARED_FILES) $(FLOW_DIR)/eco.tcl $(ECO_SDC_SHIFT) $(ECO_FIXES),$(SHARED_SETTINGS) $(ECO_SETTINGS))
+
+$(FLOW_RESULTS)/5_eco.odb: $(KEYS)/5_eco.key
+	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	$(call eco_step,extract,slow,$(SLOW_LIBS) $(RVT_SLOW_LIBS),func,$(SDC_FUNC),max,1_extract)
+	$(call eco_step,choose,slow,$(SLOW_LIBS) $(RVT_SLOW_LIBS),func,$(SDC_FUNC),max,2_choose_func_slow)
+	$(call eco_step,check,slow,$(SLOW_LIBS) $(RVT_SLOW_LIBS),shift,$(ECO_SDC_SHIFT),max,3_check_shift_slow)
+	$(call eco_step,check,fast,$(FAST_LIBS) $(RVT_FAST_LIBS),func,$(SDC_FUNC),min,4_check_func_fast)
+	$(call eco_step,check,fast,$(FAST_LIBS) $(RVT_FAST_LIBS),shift,$(ECO_SDC_SHIFT),min,5_check_shift_fast)
+	$(call eco_step,write,slow,$(SLOW_LIBS) $(RVT_SLOW_LIBS),func,$(SDC_FUNC),max,6_write)
+
+eco: $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/5_eco.gds
+
 # FINISH
-$(KEYS)/6_final.key: $(FLOW_RESULTS)/5_route.odb FORCE
-	$(call content_key,$< $(SHARED_FILES) $(FLOW_DIR)/finish.tcl,$(SHARED_SETTINGS) FILL_CELLS RCX_RULES)
+$(KEYS)/6_final.key: $(FLOW_RESULTS)/5_eco.odb FORCE
+	$(call content_key,$< $(SHARED_FILES) $(FLOW_DIR)/finish.tcl,$(SHARED_SETTINGS) FILL_CELLS RCX_RULES ECO_CUT_OHMS RVT_SLOW_LIBS RVT_FAST_LIBS)
 
 $(FLOW_RESULTS)/6_final.odb: $(KEYS)/6_final.key
 	$(call run_stage,6_final,finish.tcl)
 
 # GDS AND PICTURE
 # The cell layouts are merged with the platform's layer map. The SRAM views are abstracts without layout.
-GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-$(KEYS)/6_final.gds.key: $(FLOW_RESULTS)/6_final.odb FORCE
-	$(call content_key,$(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/gds.py,GDS_FILES KLAYOUT_TECH TECH_LEF SC_LEFS MACRO_LEFS)
+$(KEYS)/%.gds.key: $(FLOW_RESULTS)/%.odb FORCE
+	$(call content_key,$(FLOW_RESULTS)/$*.def $(FLOW_DIR)/gds.py,GDS_FILES KLAYOUT_TECH TECH_LEF SC_LEFS RVT_LEF MACRO_LEFS)
 
-$(FLOW_RESULTS)/6_final.gds: $(KEYS)/6_final.gds.key
-	$(KLAYOUT) -zz -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
-		-rd def_file=$(FLOW_RESULTS)/6_final.def -rd gds_files="$(GDS_FILES)" -rd abstract_only="fakeram fakeregfile" \
-		-rd out_file=$@ -r $(FLOW_DIR)/gds.py > $(FLOW_RESULTS)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_RESULTS)/logs/6_gds.log; exit 1; }
-	@grep "^GDS:" $(FLOW_RESULTS)/logs/6_gds.log
+$(FLOW_RESULTS)/%.gds: $(KEYS)/%.gds.key
+	$(KLAYOUT) -zz -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(RVT_LEF) $(MACRO_LEFS)" \
+		-rd def_file=$(FLOW_RESULTS)/$*.def -rd gds_files="$(GDS_FILES)" -rd abstract_only="fakeram fakeregfile" \
+		-rd out_file=$@ -r $(FLOW_DIR)/gds.py > $(FLOW_RESULTS)/logs/$*_gds.log 2>&1 || { tail -20 $(FLOW_RESULTS)/logs/$*_gds.log; exit 1; }
+	@grep "^GDS:" $(FLOW_RESULTS)/logs/$*_gds.log
 
 $(FLOW_RESULTS)/6_final.png: $(KEYS)/6_final.gds.key
 	cd $(FLOW_RESULTS) && IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \

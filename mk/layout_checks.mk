@@ -7,9 +7,10 @@ LAYOUT_START_DB ?= $(FLOW_RESULTS)/1_floorplan.odb
 LAYOUT_CORNERS = slow typical fast
 LAYOUT_MODES = func shift
 
-corner_libs_slow = $(SLOW_LIBS)
-corner_libs_typical = $(call corner_libs,TT)
-corner_libs_fast = $(FAST_LIBS)
+# The ECO stage leaves RVT cells in the layout, so each corner reads their libraries too.
+corner_libs_slow = $(SLOW_LIBS) $(RVT_SLOW_LIBS)
+corner_libs_typical = $(call corner_libs,TT) $(call rvt_libs,TT)
+corner_libs_fast = $(FAST_LIBS) $(RVT_FAST_LIBS)
 mode_sdc_func = $(SDC_FUNC)
 mode_sdc_shift = $(PROJECT_DIR)/constraints/cplt_shift.sdc
 
@@ -96,3 +97,17 @@ layout-checks-fail:
 		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_clock_slew.tcl,core_clk_pin_slew_func_slow_ps)
 	@rm -f $(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb
 	@echo "each layout check failed on its bad input"
+
+# ECO FIX TABLE
+# The ECO stage must refuse a fix that changes a cell's outline or pins, on the routed database.
+.PHONY: eco-fixes-fails
+
+eco-fixes-fails: $(FLOW_RESULTS)/5_route.odb
+	@mkdir -p $(LAYOUT_CHECKS_DIR)
+	@if cd $(FLOW_RESULTS) && ECO_STEP=fixes ECO_DIR=$(LAYOUT_CHECKS_DIR) ECO_START_DB=$(FLOW_RESULTS)/5_route.odb \
+		ECO_CORNER_LIBS="$(SLOW_LIBS) $(RVT_SLOW_LIBS)" ECO_FIXES=$(PROJECT_DIR)/tests/cases/eco_fix_outline.tsv \
+		$(PNR_CHECK) $(FLOW_DIR)/eco.tcl > $(LAYOUT_CHECKS_DIR)/eco_fixes.log 2>&1; then \
+		tail -5 $(LAYOUT_CHECKS_DIR)/eco_fixes.log; echo "the ECO stage took a fix that changes the outline"; exit 1; \
+	fi
+	@grep -F 'changes its outline or pins' $(LAYOUT_CHECKS_DIR)/eco_fixes.log \
+		|| { tail -5 $(LAYOUT_CHECKS_DIR)/eco_fixes.log; echo "the ECO stage failed for another reason"; exit 1; }

@@ -1,7 +1,7 @@
 # WORST PATHS
 # The worst setup and hold paths of each mode, timed again on the sign-off run's layout, parasitics and libraries,
 # for the run record.
-PATHS_RUN ?= r10
+PATHS_RUN ?= r14
 PATHS_SIGNOFF ?= $(BUILD_DIR)/signoff/cplt
 PATHS_DIR = $(BUILD_DIR)/paths
 PATHS_JOBS = func/SS func/FF shift/SS shift/FF
@@ -38,3 +38,14 @@ doc-pictures:
 	cd $(FLOW_RESULTS) && IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(PROJECT_DIR)/doc/layout_small.png \
 		IMAGE_RESOLUTION=0.7 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_DIR)/image.tcl \
 		> $(BUILD_DIR)/layout_small.log 2>&1 || { tail -20 $(BUILD_DIR)/layout_small.log; exit 1; }
+
+# POWER BY GROUP
+# The sign-off power table summed by group of cells (scripts/power_table.py), for the run record.
+POWER_SIGNOFF ?= $(BUILD_DIR)/signoff/cplt
+POWER_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+.PHONY: power-table
+
+power-table:
+	python3 $(PROJECT_DIR)/scripts/power_table.py --instances $(POWER_SIGNOFF)/power/instances.tsv \
+		--netlist $(POWER_NETLIST) --synth $(SYNTH_NETLIST) --limits $(PROJECT_DIR)/signoff/cplt.limits.toml \
+		--title "power by group of cells, from $(POWER_SIGNOFF)/power/instances.tsv"

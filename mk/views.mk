@@ -7,7 +7,7 @@ VIEWS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_POWER_LAYERS ?= M8 M9
 VIEWS_MODES ?= func shift
-VIEWS_RUN ?= r10
+VIEWS_RUN ?= r14
 
 # The finishing stage writes these beside its database.
 $(filter $(FLOW_RESULTS)/%,$(VIEWS_DEF) $(VIEWS_NETLIST) $(VIEWS_SPEF)): $(FLOW_RESULTS)/6_final.odb ;
@@ -15,7 +15,9 @@ $(filter $(FLOW_RESULTS)/%,$(VIEWS_DEF) $(VIEWS_NETLIST) $(VIEWS_SPEF)): $(FLOW_
 # The typical view is written where the kit has the typical libraries.
 TYPICAL_LIBS := $(call corner_libs,TT)
 VIEWS_CORNERS = ss $(if $(filter-out $(wildcard $(TYPICAL_LIBS)),$(TYPICAL_LIBS)),,tt) ff
-corner_view_libs = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(if $(filter tt,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS))) $(MACRO_LIBS)
+# The ECO stage leaves RVT cells in the layout, so each corner reads their libraries too.
+corner_view_libs = $(if $(filter ss,$(1)),$(SLOW_LIBS) $(RVT_SLOW_LIBS),$(if $(filter tt,$(1)),$(TYPICAL_LIBS) $(call rvt_libs,TT),\
+	$(FAST_LIBS) $(RVT_FAST_LIBS))) $(MACRO_LIBS)
 
 VIEWS_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(VIEWS_DIR)/$(DESIGN).v \

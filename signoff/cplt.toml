@@ -21,6 +21,15 @@ sdc = ["constraints/cplt_func.sdc"]
 name = "shift"
 sdc = ["constraints/cplt_shift.sdc"]
 
+# ECO
+# The ECO stage swaps cells to a higher threshold on the routed database and changes nothing else; the fill that the
+# last stage adds goes on free sites. The final layout is held to the routed database before the ECO.
+[frozen]
+start = "build/flow/5_route.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "the threshold swap keeps every cell's size, place and pins, so the wires and vias stay as routed"
+
 # MACROS
 # The kit has one view of each macro. The copies in build/macro_lib are those views without their power groups, so
 # that the power check charges each macro the specification's access power in their place.
