@@ -135,17 +135,16 @@ export HOLD_BUFFER_PERCENT ?= 40
 # ECO
 # Setup slack that a swap must leave at the slow corner, and hold slack at the fast one, in ps; the plan derives both.
 export ECO_SETUP_MARGIN ?= 65
-export ECO_HOLD_MARGIN ?= 10
+export ECO_HOLD_MARGIN ?= 12
 # An end that was under its margin before the ECO may lose at most this much, in ps.
 export ECO_TOLERANCE ?= 0.5
 # Rounds of the swap: cells whose setup slack exceeds the margin by each step, in ps, are swapped together.
-export ECO_STEPS ?= 300 150 80 40 20
+export ECO_STEPS ?= 300 150 80 40 20 10 0
 # Cut resistances in ohms: V1 to V8 as the kit's RC file gives them (in kilohm there), V9 as V8. Extraction reads
 # them from the technology, whose LEF leaves them out.
 export ECO_CUT_OHMS ?= V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
-# A table of cells and the masters they take, for a later timing fix of the same outline and pins; none in this
-# release.
-export ECO_FIXES ?=
+# A table of cells and the masters they take, for a timing fix of the same outline and pins.
+export ECO_FIXES ?= $(FLOW_DIR)/eco_fixes.tsv
 
 # ROUTING
 export SIGNAL_LAYERS ?= M2-M7
