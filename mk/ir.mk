@@ -1,5 +1,5 @@
 # IR MAP
-IR_RUN ?= r14
+IR_RUN ?= r15
 IR_DIR ?= $(BUILD_DIR)/signoff/cplt/ir
 IR_POWER_DIR ?= $(abspath $(IR_DIR)/../power)
 IR_DEF ?= $(FLOW_RESULTS)/6_final.def

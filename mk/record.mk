@@ -1,7 +1,7 @@
 # WORST PATHS
 # The worst setup and hold paths of each mode, timed again on the sign-off run's layout, parasitics and libraries,
 # for the run record.
-PATHS_RUN ?= r14
+PATHS_RUN ?= r15
 PATHS_SIGNOFF ?= $(BUILD_DIR)/signoff/cplt
 PATHS_DIR = $(BUILD_DIR)/paths
 PATHS_JOBS = func/SS func/FF shift/SS shift/FF

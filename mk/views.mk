@@ -7,7 +7,7 @@ VIEWS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_POWER_LAYERS ?= M8 M9
 VIEWS_MODES ?= func shift
-VIEWS_RUN ?= r14
+VIEWS_RUN ?= r15
 
 # The finishing stage writes these beside its database.
 $(filter $(FLOW_RESULTS)/%,$(VIEWS_DEF) $(VIEWS_NETLIST) $(VIEWS_SPEF)): $(FLOW_RESULTS)/6_final.odb ;
