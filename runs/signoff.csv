@@ -13,7 +13,7 @@ cplt,exceptions,33
 cplt,hold_slack_ns,0.008697
 cplt,max_delays_ns,15.8888
 cplt,period_ns,0.8888
-cplt,power_mw,78.7613
+cplt,power_mw,73.9657
 cplt,setup_slack_ns,0.067859
 cplt,synth_cells,103420
 cplt,throughput_scaled_pct,101.387
