@@ -280,3 +280,42 @@ clone of commit 61b9cb5 into an empty build folder.
        its wall time, and the early sign-off takes the eight cores of the
        flow. A dry run took 14 min 55 s.
      - CI dry run, r10 record
+   * - P1
+     - The tree builder put the root cell on every tree net it started on,
+       so each of the 995 clock gates drove a BUFx24 SLVT root for about 34
+       flops. Those roots leaked 0.98 mW at SS, more than the synthesized
+       logic (sign-off power table of r11).
+     - moderate
+     - The builder picks roots, trunk and leaves from a list of sizes by
+       load. In the kept tree 734 of the 995 roots behind the gates are
+       BUFx4 and 7 are BUFx24.
+     - r12 record
+   * - P2
+     - The tree used one cell, BUFx12 SLVT, from root to leaf: about a
+       quarter of the block's logic power.
+     - moderate
+     - Sizes by load, as in P1, in SLVT. A tree with LVT roots and leaves
+       under an SLVT trunk leaked 0.40 mW less but scaled differently from
+       corner to corner in its gated and free branches. The layout stages
+       then padded input paths for hold, and setup at SS fell to +42.7 ps at
+       sign-off. The tree therefore stays SLVT, and the threshold swap of
+       P3 makes up the leakage.
+     - r12 record
+   * - P3
+     - The logic was LVT with 6.1% SLVT, while RVT cells of the same outline
+       leak about six times less at SS and 100 C.
+     - moderate
+     - The ECO stage swaps cells with setup slack over the plan's margin to a
+       higher threshold on the routed database: LVT to RVT, SLVT to LVT and
+       on. Flops are included; the clock tree and the clock gates are not.
+       Sign-off's ``[frozen]`` check holds the result to the routed database.
+     - r13 record, release runs
+   * - P4
+     - The flow had no ECO stage on the routed database.
+     - moderate
+     - ``make eco`` (``flow/eco.tcl``) runs after routing, one corner and mode
+       a session, and writes database, DEF, netlist, SPEF and GDS. Its fix
+       table carries the one timing fix of release 1.1 (six hold buffers to
+       SLVT), and it refuses a fix that changes a cell's outline
+       (``make eco-fixes-fails``).
+     - r13 record, release runs

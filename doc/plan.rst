@@ -345,6 +345,84 @@ Registers with an enable are clock gated through ``cplt_clock_gate``: the FIFO
 entries, the write queue entries, the staging lines, the per-tag and
 per-parent state in groups of 16, and the macro port registers.
 
+Clock tree buffers and the threshold plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 recovers power without a change to the RTL, in two steps: the
+clock tree's buffers, and a threshold swap on the routed database.
+
+Up to release 1.0 the tree was built of one cell, BUFx12 SLVT, with a BUFx24
+SLVT root on every net that the tree builder starts a tree on. That is each
+clock port and each of the 995 clock gates, whose branches hold about 34 flops
+on average. In the sign-off power table of r11 those 995 roots leak 0.98 mW at
+SS, more than the synthesized logic. The tree builder now picks each root,
+each buffer that drives registers and each branch buffer from BUFx4, BUFx6f,
+BUFx8, BUFx12, BUFx16f and BUFx24, by load. The trunk stays BUFx12. In r12, 734 of the
+roots behind the gates came out as BUFx4 and 7 as BUFx24, and the port roots as
+BUFx6f and BUFx16f.
+
+The tree stays SLVT. Run r12 also built a tree with LVT roots and leaves
+under the SLVT trunk. Its leakage at SS was 0.27 mW against 0.67 mW for the
+SLVT tree (default activity, flow estimate), and its insertion delay was
+357.8 ps at SS. But a branch behind a clock gate (an LVT gate and an LVT root)
+and a free branch (an SLVT buffer and an LVT leaf) do not scale alike from
+corner to corner. A register at the ports lay early against the mean at SS
+and late at FF. The layout stages time both corners in one session against
+one reference register, so they padded the input paths for hold. Setup at SS
+then fell to 38.1 ps in the ECO stage's reading, against 48.8 ps for the
+SLVT tree and 53.2 ps for the 1.0 layout. An all-LVT tree already reached
+395 ps at placement, with the limit at 400 ps (r05 measured 420.8 ps on the
+routed layout). The tree's SLVT leakage is made up by the threshold swap.
+
+Synthesis and layout use LVT cells, with SLVT where timing repair needs them.
+RVT cells come in only by the ECO stage on the routed database (``make eco``,
+``flow/eco.tcl``). The kit draws the RVT, LVT and SLVT variants of a cell with
+the same outline and pins, so a swap changes only the base layers. Sign-off's
+``[frozen]`` check holds the final layout to the routed database before the
+ECO, every routing and via layer included. The stage swaps LVT cells to RVT
+and SLVT cells to LVT, and those on to RVT where slack remains. Flops are
+swapped too. The clock tree, the clock gates, and the XOR, XNOR and half-adder
+cells keep their threshold. The kit's fast RVT library times those three cells
+with other arcs than its other libraries.
+
+The stage times one corner and mode a session, on parasitics that it extracts
+with the kit's cut resistances. It picks swaps at SS in ``func`` in rounds:
+each round swaps together the cells whose setup slack exceeds the margin by
+300, 150, 80, 40, 20, 10 and then 0 ps. A path that then breaks the rule gives its
+swaps back: first this round's swaps on the path, then any on it, then the
+cells beside it (loads of its nets, and drivers of its cells' inputs two
+levels back, since the timer takes the slowest edge over a cell's inputs).
+The stage then checks setup at SS in ``shift`` and hold at FF in both modes,
+and takes back each swap that breaks one of them. The rule is the same for
+each check. An end at or over its margin before the ECO stays at or over it,
+and an end under it may lose at most 0.5 ps.
+
+The margins follow from the bars kept for release 1.1: setup slack of at least
++60 ps at SS and hold slack of at least +8 ps at FF, both in ``func`` and read
+by sign-off. On the r11 layout, the ECO stage's reading of setup at SS was
+1.5 to 3.8 ps below sign-off's on each of the five ``core_clk`` ends in
+sign-off's path report. A setup margin of 60 ps in the stage's reading would
+therefore hold at sign-off. The stage takes 65 ps, which leaves 5 ps for a later
+fix. Its reading of hold at FF was 2.6 to 3.8 ps above sign-off's on the five
+worst ``core_clk`` ends. The hold margin is therefore 8 + 3.8, rounded up to
+12 ps. A slower cell only adds to hold, so the hold checks take back a swap
+only where a register's hold time or clock load moved.
+
+A timing fix goes into the same stage. It is a table of cells and the masters
+they take, ``flow/eco_fixes.tsv`` (``ECO_FIXES``, instance and master a line).
+The stage refuses a fix that changes a cell's outline or pins
+(``make eco-fixes-fails`` tries one). The fixes stand before the swaps are
+picked, are timed by every check and are written with the swaps, so
+``[frozen]`` still holds. Release 1.1 has one such fix. The layout stages had
+put three hold buffers on each of two input paths, ``rd_req_valid`` to
+``request_hdr[116]`` and ``[122]`` of the splitter, beyond their need. Those ends
+then had 48.2 and 52.8 ps of hold at FF in the ECO stage's reading, and 51.7 and
+52.2 ps of setup at SS at sign-off, under the bar of 60 ps. The six buffers move
+from LVT to SLVT (run r13). A fix that adds or moves cells needs routing
+again. Such a fix adds the incremental global and detailed routing of the
+touched nets to the write step, and lists those nets under the ``except`` of
+``[frozen]``, with its reason.
+
 Port budgets
 ------------
 

@@ -115,7 +115,7 @@ export SETUP_MARGIN ?= 0
 # The tree is SLVT throughout, which keeps the core_clk insertion delay under 400 ps at the slow corner (420.8 ps with
 # an all-LVT tree, run r05) and keeps the branches in step from corner to corner. The trunk is BUFx12; the buffers
 # that drive the registers and the roots behind the clock gates are sized by the tree builder to their load from the
-# list, so that only a root with a large load, as at a clock port, takes the BUFx24. An LVT tree below the trunk
+# list (in r12, 734 of the 995 roots behind the clock gates took a BUFx4 and 7 a BUFx24). An LVT tree below the trunk
 # spared more leakage but moved the registers at the ports apart from corner to corner (run r12). The plan's section
 # on the clock tree's buffers and the threshold plan gives the figures.
 CTS_SIZED_BUFFERS = $(foreach size,4 6f 8 12 16f 24,BUFx$(size)_ASAP7_75t_SL)
