@@ -307,7 +307,7 @@ clone of commit 61b9cb5 into an empty build folder.
      - moderate
      - The ECO stage swaps cells with setup slack over the plan's margin to a
        higher threshold on the routed database: LVT to RVT, SLVT to LVT and
-       on. Flops are included; the clock tree and the clock gates are not.
+       on. Flops are included, but not the clock tree or the clock gates.
        Sign-off's ``[frozen]`` check holds the result to the routed database.
      - r13 record, release runs
    * - P4

@@ -20,7 +20,7 @@ the flow's report). The chosen settings were committed in a1f514c.
 
 Tree figures are the builder's own (CTS-0901 for ``core_clk``, at placement).
 Clock power is the Clock group of ``report_power`` at SS with the flow's
-default activity on the tree stage's database, with placement parasitics; it
+default activity on the tree stage's database, with placement parasitics. It
 compares variants and is no sign-off figure.
 
 ======================= ================================ ======= =============== ====== ============ ============
@@ -39,7 +39,7 @@ H (kept)                SLVT sizes, BUFx12 SL trunk      2,452   307.1 - 333.1  
 
 Sizes are BUFx4, BUFx6f, BUFx8, BUFx12, BUFx16f and BUFx24. B and D already
 reach 395 to 397 ps at placement, against the limit of 400 ps on the routed
-layout; r05 measured 420.8 ps for an all-LVT tree. A and E skew by 30 ps or
+layout, and r05 measured 420.8 ps for an all-LVT tree. A and E skew by 30 ps or
 more before routing. Routed, A measured 347.3 ps of insertion and 45.2 ps of
 skew at SS (own clock script on the stage's parasitics), too close to 50 ps.
 
@@ -100,5 +100,5 @@ Not run or not kept
 - The variants A to F were not routed except A and F. Their power is the
   flow's estimate at placement, with default activity.
 - The sign-off power check did not run on G or H. Their power figures are the
-  flow's estimate; r13 and the release runs give the sign-off figures.
+  flow's estimate. Run r13 and the release run give the sign-off figures.
 - The ``clocks`` and ``electrical`` groups did not finish on G or H.

@@ -36,7 +36,7 @@ stage's own reading::
     ECO: 93986 cells swapped to a higher threshold
 
 The worst setup end after the swap (54.76 ps) is one of the 22 that were under
-the margin before it; the rule lets those lose at most 0.5 ps. The whole stage
+the margin before it, and the rule lets those lose at most 0.5 ps. The whole stage
 took about four minutes.
 
 =============================== ===========
@@ -89,7 +89,7 @@ end. Setup at SS (+61.8 ps) and hold at FF (+8.03 ps) keep the bars of the
 release, setup by 1.8 ps and hold by 0.03 ps.
 
 Then ``--record --only power`` (eight jobs, out folder /var/cache/so-c3)
-renewed the power figure in ``runs/signoff.csv``; the other 19 figures stayed
+renewed the power figure in ``runs/signoff.csv``. The other 19 figures stayed
 those of r10, and r13's readings lay within 2% of each (setup and hold
 within 2% of the period, 17.8 ps)::
 
@@ -120,9 +120,18 @@ sum of the table                       3.664     77.83            1.487     73.0
 sign-off power figure                            78.76                      73.97
 ============================== ======= ========= ======== ======= ========= ========
 
-Leakage by threshold after the ECO: flops 0.133 mW LVT and 0.104 mW RVT;
-logic 0.193 LVT, 0.067 RVT, 0.151 SLVT; repair and hold buffers 0.043 LVT,
-0.027 RVT, 0.107 SLVT; the clock tree's 0.635 mW is SLVT. The groups follow
+The leakage after the ECO splits by threshold as follows.
+
+=============================== ========= ========= =========
+group                           LVT (mW)  RVT (mW)  SLVT (mW)
+=============================== ========= ========= =========
+flops                           0.133     0.104     0
+logic from synthesis            0.193     0.067     0.151
+repair and hold buffers         0.043     0.027     0.107
+clock tree (buffers and roots)  0         0         0.635
+=============================== ========= ========= =========
+
+The groups follow
 the script's rules: a clock buffer is one reached from a clock port or a clock
 gate's output through buffers, and a repair buffer is a buffer, inverter or
 delay cell outside the tree whose name the synthesized netlist lacks. The
@@ -133,6 +142,6 @@ Not run
 -------
 
 - DRC, LVS, routing, IR, the bench and the other function groups did not run
-  in r13; the release run r15 ran them on the same layout.
+  in r13. The release run r15 ran them on the same layout.
 - The 11,419 flops of r11 that take at least 0.3 uW each were not looked at
-  again; more clock gating there needs an RTL change.
+  again. More clock gating there needs an RTL change.
