@@ -43,6 +43,28 @@ layout, and r05 measured 420.8 ps for an all-LVT tree. A and E skew by 30 ps or
 more before routing. Routed, A measured 347.3 ps of insertion and 45.2 ps of
 skew at SS (own clock script on the stage's parasitics), too close to 50 ps.
 
+Trees at global route
+---------------------
+
+Before detailed routing, the own clock script read H and the 1.0 tree on the
+global-route database (``5_grt.odb``) one corner a session, with the flow's
+wire estimate for global routes in place of extracted parasitics (the
+platform's RC values, clock nets at M5's).
+
+=============== ====================== ======================
+corner          1.0 (r11), insertion   H, insertion and skew
+                and skew (ps)          (ps)
+=============== ====================== ======================
+SS              360.9, 53.7            357.2, 37.7
+TT              283.6, 47.0            277.6, 32.5
+FF              242.6, 44.3            235.9, 32.5
+=============== ====================== ======================
+
+The estimate reads the 1.0 tree 13.7 ps worse in skew at SS than its routed
+layout did (40.0 ps), so it judges trees against each other, not against the
+limit. Routed, H measured 331.0, 255.5 and 215.4 ps of insertion and 36.6,
+29.4 and 28.5 ps of skew (own check, r15).
+
 G against H
 -----------
 
