@@ -13,25 +13,28 @@ at 1.125 GHz, the register ring at 200 MHz and the TAP at up to 100 MHz.
 The behaviour at the ports and registers is defined in the interface
 specification, and the sizes and budgets are derived in the plan. These notes
 add what the chip needs to place, connect, time and test the block. Figures
-come from run r10, and each names its run. Run r10 is one ``make signoff``
-from a clean checkout of commit 61b9cb5, which gave SIGNOFF PASS and passed
-all own checks. It rebuilt the same layout as the earlier run r08. The release
-run r11, one ``make signoff`` with the release bars from a clean checkout of
-the release commit b64d089, rebuilt that layout again and gave the same
-figures with nothing open.
+come from run r15 unless a row names another run. Run r15 is one
+``make signoff`` with the release bars from a clean checkout of commit fa9b0dc, the
+release 1.1 layout. Release 1.1 keeps the RTL, floorplan, pins and power grid
+of release 1.0 (b64d089, runs r10 and r11). Its clock tree has buffers sized
+by load, and an ECO stage on the routed database has moved 93,986 cells, flops
+among them, to a higher threshold (the plan, section Clock tree buffers and
+the threshold plan). The netlist therefore holds RVT, LVT and SLVT cells, and
+timing at the top reads the kit's RVT libraries too. Figures that the layout
+change leaves alone keep their r10 source.
 
 =============================== =================================================== ===============
 figure                          value                                               run
 =============================== =================================================== ===============
 die                             315.360 x 263.520 um                                fixed outline
 core                            311.040 x 259.200 um                                fixed outline
-standard cells, routed          126,571, without fillers, decaps and taps           r10
-flops                           34,168                                              r10
+standard cells, routed          125,709, without fillers, decaps and taps           r15
+flops                           34,168, of which 28,475 RVT                         r15
 macros                          8 ``fakeram7_256x256``, 2 ``fakeram7_128x64`` and 2
                                 ``fakeregfile_128x64``
 signal pins                     1,661                                               r10
-func setup and hold slack       +67.9 ps and +8.7 ps (sign-off)                     r10
-peak-workload power, SS         78.76 mW (sign-off power check, estimate)           r10
+func setup and hold slack       +61.8 ps and +8.0 ps (sign-off)                     r15
+peak-workload power, SS         73.97 mW (sign-off power check, estimate)           r15
 =============================== =================================================== ===============
 
 Hand-off views
@@ -107,9 +110,11 @@ derate macro arcs by 10% each way for this reason. The port arcs start or end
 at port registers and pass through no macro, but the minimum periods in the
 views include macro paths.
 
-``make views-check`` checks the views against the design. In r10 it built and
-passed all the views listed above, and failed on each of its 17 planted
-faults.
+The views are written from the layout after the ECO stage and its fill, and
+each corner's Liberty is timed with the kit's RVT libraries of that corner
+beside the LVT and SLVT ones. ``make views-check`` checks the views against the
+design. In r15 it built and passed all the views listed above, and failed on
+each of its 17 planted faults.
 
 Liberty for func alone
 ----------------------
@@ -127,7 +132,7 @@ zero minimum, and time each scan port against all three clocks, because only
 the stitch decides which clock a chain belongs to. That leaves 5,973 ps of the
 period inside the block for the path from ``scan_in`` to the first flop and
 from the last flop through its ``scan_en`` gate to ``scan_out``. Sign-off met
-shift setup and hold at all corners (r10).
+shift setup and hold at all corners (r15).
 
 The top therefore does not need a shift Liberty to time its chains. It times
 its side of each scan port to that budget in ``cplt_shift.sdc``, with its
@@ -146,8 +151,8 @@ Clocks
 
 The three clocks enter at the south edge: ``core_clk`` in the middle at x =
 128.5 um on M5, ``ring_clk`` at x = 9.6 um on M5 and ``tap_tck`` at x =
-29.3 um on M7 (r10). ``core_clk`` drives one tree over the whole die. Its
-sinks include the 14 clock pins of the 12 macros, which are balanced with the
+29.3 um on M7 (r10, unchanged since). ``core_clk`` drives one tree over the
+whole die. Its sinks include the 14 clock pins of the 12 macros, which are balanced with the
 registers and have no insertion offset. The ring and TAP trees are local to
 the south-west corner. The trees are built to at most 400 ps of insertion
 delay and 50 ps of skew at each corner (the plan, section Clock tree).
@@ -156,19 +161,19 @@ The table gives the arrival at the sinks from the clock pin, as our clock
 check reads it on the routed layout with its parasitics. Insertion is the
 latest arrival and skew is the latest less the earliest.
 
-============ ====== ====== ============= =========== ========= ============================== ====
-clock        sinks  corner earliest (ps) latest (ps) skew (ps) latest sink                    run
-============ ====== ====== ============= =========== ========= ============================== ====
-``core_clk`` 34,054 SS     297.6         337.6       40.0      bank 3 macro, bits 511:256     r10
-``core_clk`` 34,054 TT     229.3         265.3       35.9      bank 3 macro, bits 511:256     r10
-``core_clk`` 34,054 FF     192.4         227.3       34.8      bank 3 macro, bits 511:256     r10
-``ring_clk`` 62     SS     58.2          59.3        1.1       ring output register           r10
-``ring_clk`` 62     TT     44.8          45.8        1.1       ring output register           r10
-``ring_clk`` 62     FF     37.2          38.4        1.1       ring output register           r10
-``tap_tck``  66     SS     101.8         102.2       0.4       TAP status register            r10
-``tap_tck``  66     TT     76.8          78.6        1.8       TAP instruction register       r10
-``tap_tck``  66     FF     63.6          65.7        2.1       TAP instruction register       r10
-============ ====== ====== ============= =========== ========= ============================== ====
+============ ====== ====== ============= =========== ========= =============================== ====
+clock        sinks  corner earliest (ps) latest (ps) skew (ps) latest sink                     run
+============ ====== ====== ============= =========== ========= =============================== ====
+``core_clk`` 34,054 SS     294.3         331.0       36.6      buffer read data register       r15
+``core_clk`` 34,054 TT     226.2         255.5       29.4      bank 1 macro, bits 255:0        r15
+``core_clk`` 34,054 FF     186.9         215.4       28.5      bank 1 macro, bits 255:0        r15
+``ring_clk`` 62     SS     49.6          50.9        1.4       ring status register            r15
+``ring_clk`` 62     TT     37.7          39.2        1.4       ring status register            r15
+``ring_clk`` 62     FF     31.4          32.9        1.5       CONFIG acknowledge synchronizer r15
+``tap_tck``  66     SS     91.5          92.4        0.9       TAP status register             r15
+``tap_tck``  66     TT     69.1          70.3        1.2       TAP status register             r15
+``tap_tck``  66     FF     57.3          58.5        1.2       TAP status register             r15
+============ ====== ====== ============= =========== ========= =============================== ====
 
 Because the Liberty views carry the clock latency, timing at the top finds
 the block registers without this table. The views check reads these figures
@@ -177,20 +182,20 @@ at the first clock and data transition of each table, with outputs at 5 fF:
 ========================================= ======== ======== ======== ====
 figure (ps)                               SS       TT       FF       run
 ========================================= ======== ======== ======== ====
-``core_clk`` latency, min                 264.3    209.1    178.5    r10
-``core_clk`` latency, max                 338.8    269.1    231.9    r10
-``cpl_out_valid`` clock to output, min    572.4    425.1    341.6    r10
-``cpl_out_valid`` clock to output, max    637.0    479.3    389.7    r10
-``cpl_in_valid`` setup                    13.1     -2.4     -10.3    r10
-``cpl_in_valid`` hold                     212.6    170.5    152.7    r10
-``core_clk`` minimum period               835.7    692.6    657.9    r10
+``core_clk`` latency, min                 265.4    208.2    174.7    r15
+``core_clk`` latency, max                 333.4    259.1    219.4    r15
+``cpl_out_valid`` clock to output, min    609.4    454.6    354.4    r15
+``cpl_out_valid`` clock to output, max    672.2    479.8    385.6    r15
+``cpl_in_valid`` setup                    17.3     2.2      -5.5     r15
+``cpl_in_valid`` hold                     198.7    161.6    143.8    r15
+``core_clk`` minimum period               834.1    699.1    653.8    r15
 ========================================= ======== ======== ======== ====
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on all clocks in both
 modes. Because ``tap_tdo`` is launched on the falling edge of ``tap_tck``, the
 duty cycle of ``tap_tck`` enters its budget. Neither mode sets a clock-path
-slew limit, and the worst clock-pin slew of ``core_clk`` is 75.4 ps at SS
-(r10).
+slew limit, and the worst clock-pin slew of ``core_clk`` is 74.4 ps at SS
+(r15).
 
 The three clocks are asynchronous to one another in both modes. The block
 declares no clock groups, and each path from one clock to another is bounded
@@ -350,17 +355,17 @@ crosses it. The abstract leaves it open, so that the top places the monitor
 and routes to it there. The monitor bump feeds only the monitor and is not a
 source for the block grid.
 
-The static IR analysis of r10 held the bump feed points at 0.630 V and put
-the peak-workload power of the power check in the grid, about 125 mA a rail
-(156 mA at 1.25 times peak). The table gives the drop within the block, from
+The static IR analysis of r15 held the bump feed points at 0.630 V and put
+the peak-workload power of the power check in the grid, about 117 mA a rail
+(147 mA at 1.25 times peak). The table gives the drop within the block, from
 the M9 feed points to the worst cell (see the Static IR drop map):
 
 ==== ============= ========== =============== ============== ======================== ====
 rail at peak (mV)  at peak    1.25 x peak     1.25 x peak    left for the top at      run
                    (%)        (mV)            (%)            1.25 x peak (mV)
 ==== ============= ========== =============== ============== ======================== ====
-VDD  9.77          1.55       12.22           1.94           6.68                     r10
-VSS  9.96          1.58       12.45           1.98           6.45                     r10
+VDD  9.82          1.56       12.28           1.95           6.62                     r15
+VSS  9.62          1.53       12.03           1.91           6.87                     r15
 ==== ============= ========== =============== ============== ======================== ====
 
 The limit is 3% of the supply per rail at 1.25 times peak power, 18.90 mV.

@@ -142,3 +142,47 @@ each run that decided something.
      - 126,571
      - core 80,622
      - r11_release.rst
+   * - r12
+     - working tree of 983060c, settings on the command line; kept in a1f514c
+     - clock tree variants; two routed with ECO and final stage, sign-off slack and frozen
+     - +42.7 (G) and +51.7 (H, kept) (sign-off)
+     - 0
+     - +8.3 (G) and +8.0 (H) (sign-off)
+     - 0
+     - 0 router violations
+     - 125,709 (H)
+     - core 80,622
+     - r12_clock_tree.rst
+   * - r13
+     - 3b2e80b (ECO stage and fix table), on r12 H's routed database
+     - ECO stage and final stage; sign-off slack, power, placement, frozen, electrical; ``--record --only power`` wrote the record
+     - +61.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0 router violations
+     - 125,709
+     - core 80,622
+     - r13_eco.rst
+   * - r14
+     - 3b2e80b
+     - one ``make signoff`` with ``--record`` from a clean checkout: flow rebuilt r13's layout; sign-off stopped for lack of memory after 819 s
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 125,709
+     - core 80,622
+     - r14_record_stopped.rst
+   * - r15
+     - fa9b0dc
+     - one ``make signoff`` with ``--release`` from a clean checkout: SIGNOFF PASS, nothing open, every own check passed
+     - +61.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - sign-off drc passed (default draw)
+     - 125,709
+     - core 80,622
+     - r15_release.rst

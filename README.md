@@ -7,30 +7,34 @@ under those tags in a 64 KB buffer, and sends them back to the GPU in address
 order, behind earlier posted writes. It is one flat ASAP7 block at 1.125 GHz
 with 12 SRAM macros and its own power grid.
 
-![Routed layout of run r10](doc/layout_small.png)
+![Routed layout of run r15](doc/layout_small.png)
 
 ## Targets and results
 
-Every figure comes from the release run r11: one
-`make signoff SIGNOFF_ARGS="-j 8 --release"` from a fresh clone of commit
-b64d089 into an empty build folder. It gave SIGNOFF PASS with nothing open and
-passed every own check (`runs/r11_release.rst`). Its figures equal those that
-run r10 wrote to `runs/signoff.csv`. Own checks are the project's scripts for
-what the sign-off command does not measure.
+Every figure comes from the release run r15 unless the row says otherwise:
+one `make signoff SIGNOFF_ARGS="-j 8 --release"` from a fresh clone of
+commit fa9b0dc into an empty build folder. It gave
+SIGNOFF PASS with nothing open (29 passed) and passed every own check
+(`runs/r15_release.rst`, 2 h 29 min). Own checks are the project's scripts for what the
+sign-off command does not measure.
 
-| target | limit | measured in r11 |
+| target | limit | measured in r15 |
 |---|---|---|
-| func setup and hold, SS, TT and FF | slack >= 0 | met at every corner; setup +67.9 ps at SS, hold +8.7 ps (sign-off slack, 42 of 42 items) |
+| func setup and hold, SS, TT and FF | slack >= 0 | met at every corner; setup +61.8 ps at SS, hold +8.0 ps at FF (sign-off slack, 42 of 42 items) |
+| setup and hold kept for release 1.1 | setup >= +60 ps at SS, hold >= +8 ps at FF, in func | +61.8 ps and +8.03 ps (1.0: +67.9 ps and +8.7 ps) |
+| power at the peak workload, SS, sign-off | <= 75 mW (release 1.1 aim) | 73.97 mW (1.0: 78.76 mW) |
+| leakage at SS, sign-off power table | <= 1.8 mW (release 1.1 aim) | 1.49 mW (1.0: 3.66 mW), `make power-table` |
 | shift mode, all clocks at 10 ns | met | met at every corner (sign-off slack) |
-| one-cycle tag allocate-and-mark loop | one tag a cycle | free map to free map +216.7 ps at SS (`make worst-paths` on r10's sign-off layout and parasitics, which r11 rebuilt unchanged); 1,024 back-to-back grants with no bubble in the r64 run, and the bench fails on a planted one-cycle bubble (`make sim-grant`, `make sim-grant-fails`) |
+| one-cycle tag allocate-and-mark loop | one tag a cycle | 1,024 back-to-back grants with no bubble in the r64 run, and the bench fails on a planted one-cycle bubble (`make sim-grant`, `make sim-grant-fails`); the loop's slack at SS was last read on r10's layout (+216.7 ps, `make worst-paths`) |
 | slew, capacitance, port buffers | sign-off limits | met (electrical, 13 of 13 items) |
-| core_clk insertion delay, every corner | <= 400 ps | 337.6 ps SS, 265.3 ps TT, 227.3 ps FF (own check) |
-| clock skew, each tree, every corner | <= 50 ps | core_clk 40.0 ps SS, ring_clk 1.1 ps, tap_tck 0.4 ps (own check) |
-| static IR drop at peak power | <= 2.4% (3% at 1.25 times) | VDD 1.55%, VSS 1.58%; at 1.25 times 1.94% and 1.98% (sign-off ir, `doc/ir_map.rst`) |
+| core_clk insertion delay, every corner | <= 400 ps | 331.0 ps SS, 255.5 ps TT, 215.4 ps FF (own check) |
+| clock skew, each tree, every corner | <= 50 ps | core_clk 36.6 ps SS, ring_clk 1.4 ps, tap_tck 0.9 ps (own check) |
+| static IR drop at peak power | <= 2.4% (3% at 1.25 times, not above 1.0's 1.94% and 1.98%) | VDD 1.56%, VSS 1.53%; at 1.25 times 1.95% (12.28 mV) and 1.91% (12.03 mV) (sign-off ir, `doc/ir_map.rst`). VDD at 1.25 times is 0.06 mV over 1.0's 12.22 mV, a listed miss of the kept figure |
+| the ECO changes only the base layers | `[frozen]` | logic, placement, pins, pin order, outline, ports and clock tree kept, M1 to M9 and V1 to V9 unchanged (sign-off frozen, 25 of 25 items) |
 | die area | <= 83,104 um2 | 83,104 um2 (315.360 x 263.520 um, sign-off goal) |
 | starting utilization | 54% | 54.0% (own check) |
-| SLVT share of cells | <= 28% | 6.1% (own check) |
-| DRC | no marker beyond the stock rules | passed on 173 of 864 windows; 451 distinct windows with six more seeds on the same GDS (r10 and r11 records) |
+| SLVT share of cells | <= 28% | 4.4% (own check) |
+| DRC | no marker beyond the stock rules | passed on the default draw of 173 of the 864 windows (sign-off drc). The other seeds of 1.0 ran on 1.0's GDS, not on this one |
 | routing | no router violation, no overflow | 0 and 0; sign-off routing 6 of 6 items |
 | scan shift through every chain, final netlist | every chain shifts | 40 of 40 chains (own check) |
 | memory BIST on the final netlist | passes | from eight random starts and from all-unknown flops (own check) |
@@ -38,20 +42,67 @@ what the sign-off command does not measure.
 | head-of-read latency, pin to pin | <= 8 cycles | 7 (bench) |
 | sustained throughput, scaled to 256 tags | >= 99% | 101.4% (76.04% at 192 tags, bench) |
 | tag count | 192 to 256 | 192 |
-| cells | about 96,000 planned, at most 1.5 times | 103,420 synthesized, 126,571 routed |
-| power at the peak workload, SS | estimate | 78.8 mW |
+| cells | about 96,000 planned, at most 1.5 times | 103,420 synthesized, 125,709 routed |
 | RTL coverage | 90% lines and branches | 99.5% lines, 98.6% branches (sign-off coverage) |
 | mutants caught | 85% of all, 70% of control | 100% (30 of 30), 90% (18 of 20) (sign-off mutants) |
 
+## Release 1.1
+
+Release 1.1 is commit fa9b0dc. It recovers power without a change to the
+RTL, the testbench, the floorplan or the pins, and adds the ECO stage that the
+flow lacked (`doc/plan.rst`, section Clock tree buffers and the threshold
+plan; `doc/design_review.rst`, rows P1 to P4).
+
+- The clock tree's roots, leaves and branch buffers are sized by load from a
+  list of SLVT buffers. The 995 roots behind the clock gates were all BUFx24
+  SLVT in 1.0. Now 734 of them are BUFx4 and 7 are BUFx24 (run r12). A tree
+  with LVT roots and leaves leaked 0.40 mW less, but its gated and free
+  branches scaled differently from corner to corner, and setup fell to
+  +42.7 ps, so the tree stays SLVT.
+- `make eco` runs after routing on the routed database (`flow/eco.tcl`). It
+  times one corner and mode a session on parasitics it extracts. It swaps
+  cells whose setup slack at SS stays above 65 ps to a higher threshold:
+  LVT to RVT, SLVT to LVT and on, flops included, never the clock tree or
+  the clock gates. It takes back each swap that breaks setup in shift or
+  hold at FF in either mode. It also applies the fix table
+  `flow/eco_fixes.tsv`, which moves six hold buffers on two splitter input
+  paths to SLVT. It writes the database, DEF, netlist, SPEF and GDS, and the
+  last stage and the views follow it. In r13 it swapped 93,986 cells.
+- Sign-off holds the final layout to the routed database before the ECO
+  with `[frozen]`. The ECO changes no wire, via, place or pin.
+- Power by group of cells, from the sign-off power table (`make power-table`),
+  before (r11, release 1.0) and after (r13; r15 gave the same table):
+
+| group | cells 1.0 | leakage 1.0 (mW) | total 1.0 (mW) | cells 1.1 | leakage 1.1 (mW) | total 1.1 (mW) |
+|---|---|---|---|---|---|---|
+| flops | 34,168 | 0.861 | 16.19 | 34,168 | 0.237 | 14.63 |
+| clock buffers other than the gated roots | 1,325 | 0.505 | 9.63 | 1,488 | 0.408 | 8.70 |
+| logic from synthesis | 67,890 | 0.920 | 7.61 | 67,712 | 0.411 | 6.64 |
+| repair and hold buffers | 21,198 | 0.368 | 4.68 | 20,351 | 0.177 | 4.25 |
+| roots of the gated branches | 995 | 0.982 | 1.19 | 995 | 0.227 | 0.33 |
+| clock gates | 995 | 0.027 | 0.53 | 995 | 0.027 | 0.50 |
+| macros (plan figures, fixed) | 12 | | 38.00 | 12 | | 38.00 |
+| sum of the table | | 3.664 | 77.83 | | 1.487 | 73.05 |
+| sign-off power figure | | | 78.76 | | | 73.97 |
+
+  The sign-off figure exceeds the sum of the table by about 0.9 mW in both
+  releases. The table sums the instances, and the figure counts more.
+- Records: the sign-off record `runs/signoff.csv` was renewed by run r13
+  (`--record --only power` on the layout that r15 rebuilt, DEF equal
+  byte for byte). The whole `--record` run r14 was stopped for lack of
+  memory (`runs/r14_record_stopped.rst`), so release 1.1 has no whole
+  sign-off run that wrote the record. Commits after fa9b0dc change only
+  documents, run records and the generated IR map, pin order and pictures.
+- Not in this release: 11,419 flops take at least 0.3 uW each, 11.7 mW in
+  all (r11), most of them in ingress, merge and the tag pool. More clock
+  gating there needs an RTL change.
+
 ## Release 1.0
 
-Release 1.0 is commit b64d089. Its `make signoff` with the release bars, from
-a clean checkout into an empty build folder, gave SIGNOFF PASS with nothing
-open, and every own check passed (run r11, 2 h 44 min, sign-off on eight
-cores). The sign-off command refuses to write the record in a release run, so
-run r10 (commit 61b9cb5, the same layout) wrote `runs/signoff.csv`, and r11's
-record check found all 20 figures equal to it. Commits after b64d089 change
-only documents and run records.
+Release 1.0 is commit b64d089, the last release built without the ECO stage.
+Its `make signoff` with the release bars, from a clean checkout into an empty
+build folder, gave SIGNOFF PASS with nothing open, and every own check passed
+(run r11). Run r10 (commit 61b9cb5, the same layout) wrote the record then.
 
 - Signed off: the RTL, the routed layout and its GDS, at the locked limits
   of `signoff/cplt.limits.toml`, with nothing in `signoff/pending`.
@@ -105,9 +156,11 @@ a link to a cache folder.
 |---|---|
 | `make ci` | the test command: the function sign-off checks (lock, design, bench, coverage, mutants), the four-state run, the grant check's fault and the four-state check's fault, beside the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed design and the floorplan check with its fault |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitch |
-| `make final` | clock trees, routing, GDS and the layout picture |
+| `make final` | clock trees, routing, the ECO stage, fill, GDS and the layout picture |
+| `make eco` | the ECO stage alone, on the routed database: threshold swap, fix table, database, DEF, netlist, SPEF and GDS |
+| `make power-table` | the sign-off power table summed by group of cells |
 | `make signoff` | the flow to GDS, the whole sign-off run, then every own check |
-| `make own-checks` | floorplan and scan check, layout checks, four-state run, grant check, scan shift and memory BIST on the final netlist, views check and IR map, each with its planted-fault test |
+| `make own-checks` | floorplan and scan check, layout checks, four-state run, grant check, scan shift and memory BIST on the final netlist, views check and IR map, each with its planted-fault test, and the ECO stage's refusal of a bad fix |
 | `make views` | the hand-off views in `build/views/` |
 | `make ir-map` | the IR map and its table from the sign-off run's results |
 | `make worst-paths` | the worst paths of each mode from the sign-off run's layout and parasitics |
@@ -115,11 +168,10 @@ a link to a cache folder.
 | `make model` | the protocol models (needs Rumur) |
 
 The sign-off command is the project's sign-off, and only its SIGNOFF PASS
-signs the block off. The whole sign-off run took 2 h 1 min on six cores in
-r10, most of it in the timing, the DRC windows and the mutants, so CI runs
-the function checks and the early sign-off only. CI took 16 min 22 s from a
-clean clone with an empty HOME (commit de4396d), with the function checks
-beside the flow.
+signs the block off. The whole sign-off run took 2 h 1 min on eight cores in
+r15, most of it in the timing audit, the DRC windows and the mutants, so CI runs
+the function checks and the early sign-off only. CI took 15 min 0 s from a clean clone with an empty HOME (commit 27b06d0),
+with the function checks beside the flow.
 
 ## Open items
 
@@ -129,7 +181,30 @@ beside the flow.
   (the BIST fail map accumulating outside a run) survives because the macro
   models inject no faults. Both mutant bars are met.
 - Neither mode's constraints set a clock-path slew limit, so the clock-pin
-  slew check prints its figures (core_clk worst 75.4 ps at SS) and is skipped.
+  slew check prints its figures (core_clk worst 74.4 ps at SS) and is skipped.
+- IR: the drop on VDD at 1.25 times peak power is 12.28 mV (1.95%) against
+  1.0's 12.22 mV (1.94%), which release 1.1 was to keep. It misses by
+  0.06 mV, at the same place as in 1.0 (x = 73.0 um, y = 254.6 um, beside
+  a macro clock buffer at the north edge), although the block's power fell by
+  4.8 mW. The limit (2.4%, 3% at 1.25 times) holds. No fix was tried: any
+  change needed another whole release run, for which this session had no
+  time. A fix would have to lower the current drawn near that corner, or
+  strengthen the grid there.
+- Hold at FF keeps the release's bar of +8 ps by 0.03 ps (+8.03 ps). The
+  worst ends are scan-chain paths from one flop's QN to the next one's SI,
+  whose launching flop stayed LVT because its setup slack was under the
+  ECO's margin.
+- Release 1.1 has no whole sign-off run with `--record`: run r14 was stopped
+  for lack of memory while another sign-off shared the machine. The record
+  was renewed by `--record --only power` on the same layout (r13), and the
+  release run compared all 20 figures with it (`runs/r14_record_stopped.rst`).
+- The ECO stage's margins rest on a sample: on the r11 layout its reading of
+  setup at SS lay 1.5 to 3.8 ps under sign-off's on five ends, and its reading
+  of hold at FF 2.6 to 3.8 ps over sign-off's on five ends.
+- The XOR, XNOR and half-adder cells keep their threshold, because the kit's
+  fast RVT library gives them arcs that its slow one lacks.
+- `make worst-paths` was not run on the 1.1 layout; the tag loop's slack is
+  r10's.
 - The tag generations have no reset by design, so the netlist's BIST run from
   all-unknown flops leaves out the reads. The random starts run them.
 - The grant check turns off just before the last free tag is taken, so the
