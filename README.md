@@ -54,8 +54,8 @@ flow lacked (`doc/plan.rst`, section Clock tree buffers and the threshold
 plan; `doc/design_review.rst`, rows P1 to P4).
 
 - The clock tree's roots, leaves and branch buffers are sized by load from a
-  list of SLVT buffers. The 995 roots behind the clock gates were all BUFx24
-  SLVT in 1.0. Now 734 of them are BUFx4 and 7 are BUFx24 (run r12). A tree
+  list of SLVT buffers. Of the 995 roots behind the clock gates, 933 were
+  BUFx24 SLVT in 1.0. Now 734 of them are BUFx4 and 7 are BUFx24 (run r12). A tree
   with LVT roots and leaves leaked 0.40 mW less, but its gated and free
   branches scaled differently from corner to corner, and setup fell to
   +42.7 ps, so the tree stays SLVT.
@@ -92,7 +92,8 @@ plan; `doc/design_review.rst`, rows P1 to P4).
   byte for byte). The whole `--record` run r14 was stopped for lack of
   memory (`runs/r14_record_stopped.rst`), so release 1.1 has no whole
   sign-off run that wrote the record. Commits after fa9b0dc change only
-  documents, run records and the generated IR map, pin order and pictures.
+  documents, run records, the generated IR map, pin order and pictures, and
+  one comment in `flow/settings.mk`.
 - Not in this release: 11,419 flops take at least 0.3 uW each, 11.7 mW in
   all (r11), most of them in ingress, merge and the tag pool. More clock
   gating there needs an RTL change.
