@@ -171,7 +171,7 @@ a link to a cache folder.
 The sign-off command is the project's sign-off, and only its SIGNOFF PASS
 signs the block off. The whole sign-off run took 2 h 1 min on eight cores in
 r15, most of it in the timing audit, the DRC windows and the mutants, so CI runs
-the function checks and the early sign-off only. CI took 15 min 0 s from a clean clone with an empty HOME (commit 27b06d0),
+the function checks and the early sign-off only. CI took 15 min 6 s from a clean clone with an empty HOME (commit 86ff3bb),
 with the function checks beside the flow.
 
 ## Open items
