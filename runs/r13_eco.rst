@@ -81,8 +81,8 @@ wrote no record. Its finished groups::
 
     setup, func SS:  0.0618 u_merge/pending[124]$_DFF_P_
     hold, func FF:   0.008028 u_ingress/g_fifo[5].entry_data[409]$_DFF_P_/SI
-                     (from the scan chain's previous flop, whose setup
-                     slack kept it at LVT)
+                     (from the scan chain's previous flop, which the
+                     choose step left at LVT)
 
 The two splitter ends of r12 H now have more setup slack than the worst
 end. Setup at SS (+61.8 ps) and hold at FF (+8.03 ps) keep the bars of the

@@ -192,9 +192,10 @@ with the function checks beside the flow.
   time. A fix would have to lower the current drawn near that corner, or
   strengthen the grid there.
 - Hold at FF keeps the release's bar of +8 ps by 0.03 ps (+8.03 ps). The
-  worst ends are scan-chain paths from one flop's QN to the next one's SI,
-  whose launching flop stayed LVT because its setup slack was under the
-  ECO's margin.
+  worst ends are scan-chain paths from one flop's QN to the next one's SI.
+  The launching flop of the worst one stayed LVT: the ECO's choose step did
+  not keep a swap for it, and its log does not say whether the slack was under
+  the margin or the swap was taken back.
 - Release 1.1 has no whole sign-off run with `--record`: run r14 was stopped
   for lack of memory while another sign-off shared the machine. The record
   was renewed by `--record --only power` on the same layout (r13), and the
@@ -211,6 +212,10 @@ with the function checks beside the flow.
 - The grant check turns off just before the last free tag is taken, so the
   workload's steady state, where tags trickle back, is not checked at the
   port (`tb/README.rst`, section Tag grants).
-- DRC judged 451 of the die's 864 windows over seven seeds. The other 413
-  were not checked.
-- `signoff/pending` holds no row.
+- DRC on the 1.1 GDS judged the default draw of 173 of the 864 windows (r15).
+  On 1.0's GDS, seven seeds had judged 451; the ECO changed only the base
+  layers, but no further seed ran on the 1.1 GDS.
+- `signoff/pending` holds no row. The two misses above (IR against 1.0, and
+  the missing whole record run) are against release 1.1's own figures, not
+  sign-off limits, so no sign-off item fails under them; they are listed here
+  and in the run records.
