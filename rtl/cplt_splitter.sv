@@ -310,6 +310,18 @@ module cplt_splitter
 
   assign idle = !request_valid & !piece_busy & !issue_valid & !out_valid;
 
+  // ASSERTIONS
+  // A waiting piece takes an offered tag unless the output queue is full. The covers count the cycles in which
+  // a piece waits for a tag, and those in which a tag is offered but the queue holds the piece back.
+  piece_takes_tag: assert property (@(posedge clk) disable iff (!rst_n)
+    piece_busy && tag_available && ({1'b0, queue_count} + {2'b0, issue_valid} <= 3'd2) |-> tag_take)
+    else $error("splitter: a waiting piece did not take the offered tag");
+
+  piece_waits_for_tag: cover property (@(posedge clk) disable iff (!rst_n) piece_busy && !tag_available);
+
+  piece_held_by_queue: cover property (@(posedge clk) disable iff (!rst_n)
+    piece_busy && tag_available && ({1'b0, queue_count} + {2'b0, issue_valid} > 3'd2));
+
   // HELPERS
   function automatic logic [10:0] total_dwords_of(input logic [9:0] length);
     total_dwords_of = (length == 10'd0) ? 11'd1024 : {1'b0, length};

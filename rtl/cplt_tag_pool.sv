@@ -358,6 +358,20 @@ module cplt_tag_pool #(
     end
   end
 
+  // ASSERTIONS
+  // Once every tag is held, a tag freed by merge, an error or the sweep must be offered in the cycle its free
+  // arrives, and one freed by ingress in the cycle after, since a new piece needs it from the cycle after the
+  // free. The covers count those cycles with a take and without one.
+  tag_loop_offer: assert property (@(posedge clk) disable iff (!rst_n)
+    ((free_map & ~$past(freed_late)) == '0) && ((freed | $past(freed_late)) != '0) |-> tag_available)
+    else $error("tag pool: a tag freed while no other was free is not offered");
+
+  tag_loop_taken: cover property (@(posedge clk) disable iff (!rst_n)
+    ((free_map & ~$past(freed_late)) == '0) && ((freed | $past(freed_late)) != '0) && tag_take);
+
+  tag_loop_not_taken: cover property (@(posedge clk) disable iff (!rst_n)
+    ((free_map & ~$past(freed_late)) == '0) && ((freed | $past(freed_late)) != '0) && !tag_take);
+
   // HELPERS
   function automatic logic [7:0] lowest_index(input logic [255:0] bits);
     logic [15:0] any;
