@@ -56,3 +56,29 @@ sim-grant-fails:
 	@grep -m 3 -E '^ERROR $(GRANT_RUN) .*: tag grant bubble' $(GRANT_FAULT_DIR)/run.log \
 		|| { tail -20 $(GRANT_FAULT_DIR)/run.log; echo "the $(GRANT_RUN) run failed, but not on the grant check"; exit 1; }
 	@echo "the $(GRANT_RUN) run failed on the RTL with the grant bubble"
+
+# TAG LOOP FAULTS
+# Two copies of the RTL: one whose tag pool takes a freed tag into the search a cycle late, through the free map,
+# and one whose splitter skips an offered tag after each issue. The workload run must fail on the tag pool's and
+# the splitter's assertion in turn.
+TAG_LOOP_FAULTS = tag_loop_delay:'tag pool: a tag freed while no other was free is not offered' \
+	piece_take_late:'splitter: a waiting piece did not take the offered tag'
+TAG_LOOP_FAULT_DIR = $(SIM_DIR)/tag_loop_faults
+
+.PHONY: sim-tag-loop-fails
+
+sim-tag-loop-fails:
+	@rm -rf $(TAG_LOOP_FAULT_DIR) && mkdir -p $(TAG_LOOP_FAULT_DIR)
+	@for fault in $(TAG_LOOP_FAULTS); do \
+		name=$${fault%%:*}; message=$${fault#*:}; dir=$(TAG_LOOP_FAULT_DIR)/$$name; \
+		mkdir -p $$dir && cp -r rtl $$dir/rtl && sed -i -f tests/cases/$$name.sed $$dir/rtl/*.sv; \
+		! diff -r rtl $$dir/rtl > /dev/null || { echo "tests/cases/$$name.sed changed nothing"; exit 1; }; \
+		sed "s|^rtl/|$$dir/rtl/|" tb/files.f > $$dir/files.f; \
+		if $(SIM) sim -f $$dir/files.f --top cplt_tb --seed 1 --two-state=random:1 --two-state-module cplt \
+			+test=workload +seed=1 $(SIM_PERIOD) > $$dir/run.log 2>&1; then \
+			tail -20 $$dir/run.log; echo "the workload run passed on the RTL with $$name"; exit 1; \
+		fi; \
+		grep -m 2 -F "$$message" $$dir/run.log \
+			|| { tail -20 $$dir/run.log; echo "the workload run failed with $$name, but not on its assertion"; exit 1; }; \
+		echo "the workload run failed on the RTL with $$name"; \
+	done
