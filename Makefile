@@ -31,7 +31,7 @@ signoff: final macro-libs
 	exit $$status
 
 OWN_CHECKS = check-floorplan check-floorplan-fails layout-checks layout-checks-fail sim-xcheck sim-xcheck-fails \
-	sim-grant sim-grant-fails gatesim-shift gatesim-shift-fails gatesim-bist gatesim-bist-unknown-fails \
+	sim-grant sim-grant-fails sim-tag-loop-fails tag-loop-count tag-loop-count-fails gatesim-shift gatesim-shift-fails gatesim-bist gatesim-bist-unknown-fails \
 	views-check views-check-fails ir-map ir-map-fails eco-fixes-fails
 
 own-checks: $(OWN_CHECKS)

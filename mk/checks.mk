@@ -60,6 +60,8 @@ ci-function:
 	@$(call ci_step,sim-xcheck,$(MAKE) --no-print-directory sim-xcheck)
 	@$(call ci_step,sim-xcheck-fails,$(MAKE) --no-print-directory sim-xcheck-fails)
 	@$(call ci_step,sim-grant-fails,$(MAKE) --no-print-directory sim-grant-fails)
+	@$(call ci_step,sim-tag-loop-fails,$(MAKE) --no-print-directory sim-tag-loop-fails)
+	@$(call ci_step,tag-loop-count-fails,$(MAKE) --no-print-directory tag-loop-count-fails)
 
 ci-flow:
 	@$(call ci_step,place,$(MAKE) --no-print-directory place)
@@ -86,3 +88,44 @@ ci:
 	done; \
 	echo "ci: both branches took $$(($$(date +%s) - start)) s"; \
 	exit $$status
+
+# TAG LOOP COUNT
+# The assertions of the tag loop run in every bench run. The simulator prints no count of cover hits, so the bench is
+# built once more by Verilator with its user coverage, and each bench run of design.json reports how often the loop's
+# covers were met. The count script must fail on a coverage file that lacks a cover and on one whose workload run
+# never ran out of tags.
+TAG_LOOP_DIR = $(BUILD_DIR)/tag_loop
+TAG_LOOP_PERIOD = +period_ns=0.8889
+tag_loop_runs = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: tag-loop-count tag-loop-count-fails
+
+$(TAG_LOOP_DIR)/obj/bench: $(shell cat tb/files.f)
+	@rm -rf $(TAG_LOOP_DIR)/obj && mkdir -p $(TAG_LOOP_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --coverage-user -j $(CHECK_THREADS) \
+		--Mdir $(TAG_LOOP_DIR)/obj --top-module cplt_tb -o bench -f tb/files.f > $(TAG_LOOP_DIR)/build.log 2>&1 \
+		|| { tail -20 $(TAG_LOOP_DIR)/build.log; exit 1; }
+
+tag-loop-count: $(TAG_LOOP_DIR)/obj/bench
+	@rm -f $(TAG_LOOP_DIR)/*.dat $(TAG_LOOP_DIR)/*.run.log
+	@for run in $(tag_loop_runs); do \
+		name=$$(echo $$run | tr -d '+' | tr ',' '_'); \
+		$(TAG_LOOP_DIR)/obj/bench $$(echo $$run | tr ',' ' ') $(TAG_LOOP_PERIOD) +verilator+quiet \
+			+verilator+coverage+file+$(TAG_LOOP_DIR)/$$name.dat > $(TAG_LOOP_DIR)/$$name.run.log 2>&1 \
+			|| { tail -20 $(TAG_LOOP_DIR)/$$name.run.log; exit 1; }; \
+		grep -v '^- ' $(TAG_LOOP_DIR)/$$name.run.log | tail -n 1 | grep -qx 'BENCH PASS' \
+			|| { tail -20 $(TAG_LOOP_DIR)/$$name.run.log; exit 1; }; \
+		! grep -q 'Assertion failed' $(TAG_LOOP_DIR)/$$name.run.log || { grep -m 3 'Assertion failed' $(TAG_LOOP_DIR)/$$name.run.log; exit 1; }; \
+	done
+	python3 scripts/tag_loop_counts.py $(foreach run,$(tag_loop_runs),$(subst +,,$(subst $(comma),_,$(run))) \
+		$(TAG_LOOP_DIR)/$(subst +,,$(subst $(comma),_,$(run))).dat) | tee $(TAG_LOOP_DIR)/tag_loop.rpt
+
+tag-loop-count-fails:
+	@mkdir -p $(TAG_LOOP_DIR)
+	@for case in tests/cases/tag_loop_no_cover.dat tests/cases/tag_loop_no_grant.dat; do \
+		if python3 scripts/tag_loop_counts.py test=workload $$case > $(TAG_LOOP_DIR)/fails.log 2>&1; then \
+			cat $(TAG_LOOP_DIR)/fails.log; echo "the count passed $$case"; exit 1; \
+		fi; \
+		grep '^miss ' $(TAG_LOOP_DIR)/fails.log || { cat $(TAG_LOOP_DIR)/fails.log; exit 1; }; \
+	done
+	@echo "the count failed on each bad coverage file"
