@@ -4,6 +4,8 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 create_clock -name tap_tck -period 10000 [get_ports tap_tck]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Above 80 ps at a clock pin the flops' clock-to-output and the clock gates' enable setup climb steeply.
+set_max_transition -clock_path 80 [all_clocks]
 
 # MODE
 # Scan shift is off in functional mode, so every scan flop takes its D input.

@@ -1,4 +1,4 @@
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(FLOW_SDC_FUNC)
 
 # Scan enable is left free in layout, so that repair gives it a buffer tree and shift paths get hold repair.
 # Sign-off holds it in each mode by case analysis.

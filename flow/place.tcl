@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(FLOW_SDC_FUNC)
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $::env(FLOW_REPORTS)/3_place.check_setup.rpt
 set file [open $::env(FLOW_REPORTS)/3_place.check_setup.rpt]
 set findings [string trim [read $file]]

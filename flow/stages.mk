@@ -11,8 +11,18 @@ content_key = @mkdir -p $(@D); \
 FORCE:
 
 KEYS := $(BUILD_DIR)/keys
-SHARED_FILES = $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/report.tcl $(SDC_FUNC) $(SIGNOFF_SDC_DIR)/sdc.tcl
+SHARED_FILES = $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/report.tcl $(FLOW_SDC_FUNC) $(SIGNOFF_SDC_DIR)/sdc.tcl
 SHARED_SETTINGS = DESIGN THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS SETRC_TCL SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
+
+# LAYOUT CONSTRAINTS
+# The layout stages read the constraints without their clock-path slew limit. With the limit, the tree builder aims
+# at it and the repairs before the tree react to it too: the layout of release 1.1, whose tree meets the limit at
+# every corner, was then built anew and lost 29 ps of setup after routing. Sign-off, the layout checks, the final
+# report and the views read the constraints as written.
+$(BUILD_DIR)/constraints/%.sdc: $(PROJECT_DIR)/constraints/%.sdc
+	@mkdir -p $(@D)
+	@grep -q '^set_max_transition -clock_path ' $< || { echo "$<: no clock-path slew limit to leave out"; exit 1; }
+	grep -v -e '^set_max_transition -clock_path ' -e '^# Above [0-9]* ps at a clock pin' $< > $@
 
 run_stage = @mkdir -p $(FLOW_RESULTS)/logs $(FLOW_REPORTS); \
 	cd $(FLOW_RESULTS) && $(PNR) -log $(FLOW_RESULTS)/logs/$(1).log $(FLOW_DIR)/$(2) > /dev/null \
@@ -26,7 +36,7 @@ FLOORPLAN_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS TRACKS_TCL SITE CORE_UTILIZATIO
 	MIN_ROW_GAP MACRO_HALO TAP_CELL TAP_DISTANCE PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH_MIDDLE PIN_LAYERS_HORIZONTAL \
 	PIN_LAYERS_VERTICAL PIN_CORNER_GAP PIN_TRACKS_WEST PIN_TRACKS_EAST PIN_TRACKS_NORTH PIN_TRACKS_SOUTH SCAN_CHAINS
 
-$(KEYS)/1_floorplan.key: $(SYNTH_NETLIST) FORCE
+$(KEYS)/1_floorplan.key: $(SYNTH_NETLIST) $(FLOW_SDC_FUNC) $(FLOW_SDC_SHIFT) FORCE
 	$(call content_key,$(SYNTH_NETLIST) $(SHARED_FILES) $(addprefix $(FLOW_DIR)/,floorplan.tcl pins.tcl scan_swap.tcl),\
 		$(SHARED_SETTINGS) $(FLOORPLAN_SETTINGS))
 
@@ -102,7 +112,7 @@ route: $(FLOW_RESULTS)/5_route.odb
 # Cells with timing to spare move to a higher threshold on the routed database, in sessions of one corner and mode
 # each (flow/eco.tcl). The routing stays; the stage writes the database, DEF, netlist, SPEF and GDS.
 ECO_DIR = $(FLOW_RESULTS)/eco
-ECO_SDC_SHIFT = $(PROJECT_DIR)/constraints/cplt_shift.sdc
+ECO_SDC_SHIFT = $(FLOW_SDC_SHIFT)
 ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_TOLERANCE ECO_STEPS ECO_CUT_OHMS ECO_FIXES RCX_RULES RVT_SLOW_LIBS \
 	RVT_FAST_LIBS RVT_LEF
 
@@ -118,18 +128,18 @@ $(KEYS)/5_eco.key: $(FLOW_RESULTS)/5_route.odb FORCE
 
 $(FLOW_RESULTS)/5_eco.odb: $(KEYS)/5_eco.key
 	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
-	$(call eco_step,extract,slow,$(SLOW_LIBS) $(RVT_SLOW_LIBS),func,$(SDC_FUNC),max,1_extract)
-	$(call eco_step,choose,slow,$(SLOW_LIBS) $(RVT_SLOW_LIBS),func,$(SDC_FUNC),max,2_choose_func_slow)
+	$(call eco_step,extract,slow,$(SLOW_LIBS) $(RVT_SLOW_LIBS),func,$(FLOW_SDC_FUNC),max,1_extract)
+	$(call eco_step,choose,slow,$(SLOW_LIBS) $(RVT_SLOW_LIBS),func,$(FLOW_SDC_FUNC),max,2_choose_func_slow)
 	$(call eco_step,check,slow,$(SLOW_LIBS) $(RVT_SLOW_LIBS),shift,$(ECO_SDC_SHIFT),max,3_check_shift_slow)
-	$(call eco_step,check,fast,$(FAST_LIBS) $(RVT_FAST_LIBS),func,$(SDC_FUNC),min,4_check_func_fast)
+	$(call eco_step,check,fast,$(FAST_LIBS) $(RVT_FAST_LIBS),func,$(FLOW_SDC_FUNC),min,4_check_func_fast)
 	$(call eco_step,check,fast,$(FAST_LIBS) $(RVT_FAST_LIBS),shift,$(ECO_SDC_SHIFT),min,5_check_shift_fast)
-	$(call eco_step,write,slow,$(SLOW_LIBS) $(RVT_SLOW_LIBS),func,$(SDC_FUNC),max,6_write)
+	$(call eco_step,write,slow,$(SLOW_LIBS) $(RVT_SLOW_LIBS),func,$(FLOW_SDC_FUNC),max,6_write)
 
 eco: $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/5_eco.gds
 
 # FINISH
 $(KEYS)/6_final.key: $(FLOW_RESULTS)/5_eco.odb FORCE
-	$(call content_key,$< $(SHARED_FILES) $(FLOW_DIR)/finish.tcl,$(SHARED_SETTINGS) FILL_CELLS RCX_RULES ECO_CUT_OHMS RVT_SLOW_LIBS RVT_FAST_LIBS)
+	$(call content_key,$< $(SHARED_FILES) $(SDC_FUNC) $(FLOW_DIR)/finish.tcl,$(SHARED_SETTINGS) FILL_CELLS RCX_RULES ECO_CUT_OHMS RVT_SLOW_LIBS RVT_FAST_LIBS)
 
 $(FLOW_RESULTS)/6_final.odb: $(KEYS)/6_final.key
 	$(call run_stage,6_final,finish.tcl)

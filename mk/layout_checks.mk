@@ -90,10 +90,10 @@ layout-checks-fail:
 		LAYOUT_SDC=$(SDC_FUNC) CORNER=slow CORNER_LIBS="$(corner_libs_slow)" \
 		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_clocks.tcl,core_clk_skew_slow_ps)
 	@rm -f $(LAYOUT_FAULTS_DIR)/clock_leaf_delay.odb
-	@$(call make_fault,clock_leaf_weak,LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SDC=$(SDC_FUNC) FAULTY_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb \
-		FAULTY_SDC=$(LAYOUT_FAULTS_DIR)/clock_slew_limit.sdc $(PNR_CHECK) $(PROJECT_DIR)/tests/cases/layout_clock_leaf_weak.tcl)
+	@$(call make_fault,clock_leaf_weak,LAYOUT_ODB=$(LAYOUT_ODB) FAULTY_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb \
+		$(PNR_CHECK) $(PROJECT_DIR)/tests/cases/layout_clock_leaf_weak.tcl)
 	@$(call expect_miss,clock_leaf_weak,LAYOUT_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb LAYOUT_SPEF=$(LAYOUT_SPEF) \
-		LAYOUT_SDC=$(LAYOUT_FAULTS_DIR)/clock_slew_limit.sdc MODE=func CORNER=slow CORNER_LIBS="$(corner_libs_slow)" \
+		LAYOUT_SDC=$(SDC_FUNC) MODE=func CORNER=slow CORNER_LIBS="$(corner_libs_slow)" \
 		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_clock_slew.tcl,core_clk_pin_slew_func_slow_ps)
 	@rm -f $(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb
 	@echo "each layout check failed on its bad input"
