@@ -1,16 +1,3 @@
-# ECO STAGE: THRESHOLD SWAP ON THE ROUTED DATABASE
-# Cells with timing to spare move to a higher threshold voltage of the same size, LVT to RVT and SLVT to LVT. The
-# kit draws the three flavours of a cell with the same outline and pins, so the routing stays as it is and only the
-# base layers change. Each step is a session of its own, run by make in this order:
-#   extract   the routed database as DEF, and its parasitics as SPEF
-#   choose    slow corner, functional mode: picks the swaps, setup slack kept at the margin
-#   check     slow corner in shift mode, fast corner in both modes: takes back swaps on paths that now miss
-#   write     applies the list, writes the database, DEF, netlist and SPEF
-#   fixes     only reads and checks the fix table (for the check that it refuses a bad one)
-# A later timing fix is added as a table of cells and the masters they take (ECO_FIXES, instance and master on each
-# line, tab between), each of the same outline and pins as before. The fixes stand before the swaps are chosen, are
-# timed by every check and written with the swaps. The plan's section on the threshold plan says more.
-
 proc eco_env {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
