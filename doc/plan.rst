@@ -386,7 +386,10 @@ cells keep their threshold. The kit's fast RVT library times those three cells
 with other arcs than its other libraries.
 
 The stage times one corner and mode a session, on parasitics that it extracts
-with the kit's cut resistances. It picks swaps at SS in ``func`` in rounds:
+with the kit's cut resistances. Make runs it in four steps: ``extract`` writes
+the routed DEF and its parasitics, ``choose`` picks the swaps, ``check`` takes
+back those that break a check, and ``write`` applies the list and writes the
+database, DEF, netlist and SPEF. It picks swaps at SS in ``func`` in rounds:
 each round swaps together the cells whose setup slack exceeds the margin by
 300, 150, 80, 40, 20, 10 and then 0 ps. A path that then breaks the rule gives its
 swaps back: first this round's swaps on the path, then any on it, then the
@@ -422,6 +425,37 @@ from LVT to SLVT (run r13). A fix that adds or moves cells needs routing
 again. Such a fix adds the incremental global and detailed routing of the
 touched nets to the write step, and lists those nets under the ``except`` of
 ``[frozen]``, with its reason.
+
+Clock-path slew limit
+~~~~~~~~~~~~~~~~~~~~~
+
+Both modes' constraints hold every pin of the clock trees to 80 ps of slew
+(``set_max_transition -clock_path``): the tree's buffers, the clock gates, and
+the clock pins of flops and macros, at every corner. The kit characterises its
+flops and clock gates at clock slews from 5 to 320 ps in steps of two, and its
+Liberty limit is 320 ps, far beyond what a tree at this period should give.
+The clock slew at a pin moves the flop's clock to QN and the constraints
+around the clock edge (Liberty tables at 2.88 fF and a data slew of 20 ps):
+
+================================= ====== ====== ====== ====== ======
+at a clock slew of (ps)           corner 20     40     80     160
+================================= ====== ====== ====== ====== ======
+SDFHx1 RVT clock to QN, rise (ps) SS     96.6   103.4  114.1  129.1
+SDFHx1 LVT clock to QN, rise (ps) SS     72.9   77.5   83.5   91.4
+SDFHx1 RVT hold of D (ps)         FF     1.3    5.3    12.1   17.3
+ICGx1 LVT setup of ENA (ps)       SS     45.2   51.6   56.8   72.7
+================================= ====== ====== ====== ====== ======
+
+The limit comes from the skew bar and the tree's design. Skew is read at the
+clock pins, at most 50 ps at every corner, and the tree builder is held to
+30 ps (``CTS_MAX_SKEW``). A flop's clock to QN moves with the slew at its own
+pin, which the skew figure does not count, so the remaining 20 ps are kept
+for that spread. Between a flop next to its leaf buffer (about 20 ps) and one
+at the limit, the clock to QN of an RVT flop at SS grows by 17.5 ps at 80 ps,
+and would grow by 32.5 ps at 160 ps. 80 ps is the largest table point that
+keeps the spread inside the bar. It is also where the clock gates' enable
+setup starts to climb (5.2 ps from 40 to 80 ps, 15.9 ps from 80 to 160 ps).
+The limit holds at every corner, and SS, with the slowest edges, binds.
 
 Port budgets
 ------------
@@ -731,35 +765,61 @@ through the wrappers' BIST ports. It is started and read through the TAP
 Verification
 ------------
 
-The testbench checks against a reference model written from the interface
-specification. Each run checks data byte by byte and the ordering rules, and
-asserts that a completion's beats arrive in consecutive cycles and that no
-write queue overflows.
+The testbench checks the block at its ports against a reference model
+written from the interface specification. The checks that apply in every run
+are listed in the testbench notes (Testbench, section Checks). Each egress
+completion is checked dword by dword against the payload pattern and against
+the release address and boundary rules of its read. Unless relaxed ordering
+is set, every posted write to its requester that was accepted before its data
+arrived must have been delivered when it starts. The beats of an egress
+completion must come in consecutive cycles, and the fabric model checks the
+same of its own ingress beats. No check sees the write queues, so a lost or
+overwritten line shows only in the data that leave the block.
+
+The sign-off bench check runs the twelve runs below, random with seed 1. A
+thirteenth run, idle, serves the four-state check.
 
 ========== ==============================================================================================
 run        what it covers
 ========== ==============================================================================================
-workload   4 KB line-aligned reads, MRRS and MPS 256, R = 1,000, measuring throughput and tag count,
-           and giving the activity for power
-latency    one read into an idle block, measuring head-of-read latency
-rt2000     R = 2,000 against 4 x NUM_TAGS beats per R + 20
-random     every start dword and length, MRRS and MPS 64 to 256, across 4 KB, split and reordered
-           completions, gaps, credits withheld, mixed relaxed ordering
-errors     UR and CA mid-read, late completions after an error free, unexpected tag, generation and
-           excess bytes, poisoned lines, DROPPED saturating
-resets     each reset alone in mid-traffic and all together, at minimum length, from a random start, in
-           each cycle of a crossing, an access in the first cycle after each reset, TAP reset with
-           ``tap_tck`` stopped
-ring       accesses through several hops, CONFIG written in traffic, status refresh
+workload   4 KB reads on 4 KB boundaries, MRRS and MPS 256, R = 1,000, 32 egress credits, measuring
+           steady throughput and the tags seen, and giving the activity for power
+latency    eight reads one at a time into an idle block, each completion 30 cycles after the last, so
+           that each is the head of its read, measuring the largest head-of-read latency
+rt2000     as workload with R = 2,000, failing below 0.99 x 4 beats per R for each tag seen
+random     three phases of random MRRS, MPS and egress credit depth, 60 reads each at random dword
+           offsets and lengths up to 4 KB, across 4 KB, split and reordered completions with gaps,
+           poisoned pieces, random posted writes, random gaps in credits, sub-request acceptance and
+           read offers, mixed relaxed ordering
+errors     UR after part of a tag's data, CA at the start of a read, poisoned lines, late completions
+           after an error free and after a core reset, a completion for an unused slot and an
+           over-long one, each counted in DROPPED, parent slot reuse after an error with every slot
+           held, error bursts with nearly every tag or every parent slot held, every parent slot and
+           tag held at once
+resets     core reset alone in mid-traffic with a read offered through it, ring reset alone in
+           mid-traffic with a ring read in the first cycle after it, TAP reset with ``tap_tck`` stopped
+           during a BIST run, all three together with a read, a ring read and a TAP scan at once after
+           them, every reset at its minimum length, then 48 steps that move a core or ring reset by one
+           core cycle across a CONFIG write
+ring       register reads and writes, frames for other nodes at hop counts 1 to 63, command 0 and 3
+           frames, every MRRS and MPS code with traffic, CONFIG written in traffic, STATUS idle and busy
 mbist      March C- through the TAP, a fault injected per macro model, refused start, stop by the
            request falling
-bankstress 64-byte reads whose lines all map to one bank, write queue full
+bankstress two rounds of 128 single-line reads, the completions of the busiest bank back to back, in
+           the first round while egress waits for credits so that merge reads that bank
 pwo        a write one cycle before a completion's first beat, an egress completion over two ingress
-           completions with a write between, a busy answer, lines arriving after the query, the
-           count wrapping
-r64        64-byte reads against the half-beat ceiling
-spare      the first model counterexample that no other run covers
+           completions with writes before and between them, lines arriving just after a write, the
+           count wrapping, relaxed reads that must make no query
+r64        64-byte reads against the half-beat ceiling, then sixteen 4 KB reads at MRRS 64 that must
+           give a run of at least 2 x NUM_TAGS back-to-back grants
+split      every dword offset of a 256-byte window below a 4 KB boundary, 13 lengths up to 72 dwords
+           and some 4 KB reads, at MRRS 64, 128 and 256
 ========== ==============================================================================================
+
+The errors, pwo and bankstress runs also replay the counterexamples of the
+protocol models as directed cases. ``make sim-random`` runs resets, ring,
+mbist and errors in the simulator from random start states (seeds 1 to 3),
+with the block in two states. It is part of neither CI nor ``make signoff``.
 
 ``make model`` runs two small Murphi models outside CI, at the smallest size
 where requests collide. One covers the messages between splitter, fabric,
@@ -774,14 +834,29 @@ corners with 5% OCV, port budgets, electrical rules, placement and routing,
 the power grid and static IR, DRC and LVS. No timing across a hierarchy is
 needed, because the block is flat. Our scripts check the rest:
 
-- a scan shift simulation that shifts a pattern through every chain
-- a short four-state simulation in which no control output is unknown after
-  reset
+- a scan shift simulation of the final netlist that shifts a pattern through
+  every chain
+- a short four-state simulation of the RTL (the idle run) in which no control
+  output is unknown after reset
+- memory BIST in simulation on the final netlist, from eight random start
+  states and once from unknown flops with every reset at its minimum length
+- the tag grant check of the r64 run in the simulator, which must find a
+  sub-request in every owed cycle
 - the SLVT share, against the specification's 28% of cells
 - the starting utilization, 54% to within one point
-- clock skew and insertion delay against the targets under Clock tree
+- clock skew and insertion delay against the targets under Clock tree, at the
+  slow, typical and fast corners
+- the worst slew on the pins of each clock tree in each mode and corner,
+  printed without a limit, because the constraints set none on clock paths
 - the floorplan check of utilization, keep-out, pin sides, macro orientation,
   chains and routing layers, on the placed design and the flow's settings
+- the hand-off views against the final layout
+
+Each of these checks has a companion target that must see it fail on a
+planted fault or a bad start, and ``make signoff`` runs all of them after the
+sign-off command. CI runs the four-state check with its planted fault and the
+planted fault of the tag grant check. The grant check itself runs in every
+testbench run, so CI also applies it through the sign-off bench check.
 
 Deviations and decisions
 ------------------------
@@ -807,8 +882,12 @@ Generations not reset
    that a completion from before a timeout or a core reset does not match a new
    sub-request. The flops are unknown at power-up, and a four-state simulation
    would carry the unknown into the tag match and the drop counter. The
-   testbench therefore deposits a random value in each generation flop at time
-   zero, as power-up would.
+   simulator runs with traffic therefore start every flop of the block at a
+   random value, as power-up would. On the RTL the block then runs in two
+   states from the simulator's random start, and on the netlist its flops
+   start at random values. The testbench itself sets no flop. Only runs
+   without reads start from unknown flops (the idle run, and the mbist run on
+   the netlist with ``+no_reads``).
 
 Parent slot kept until its tags are free
    After an error completion ends a parent read, its slot stays allocated and
