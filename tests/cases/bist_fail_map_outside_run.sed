@@ -1,0 +1,1 @@
+/^  \/\/ FAIL MAP$/,/^  end$/s/^    end else if (bist_running) begin$/    end else if (!bist_running) begin/
