@@ -6,7 +6,8 @@ GATESIM_DIR = $(BUILD_DIR)/gatesim
 GATESIM_THREADS ?= 4
 GATESIM_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 GATESIM_CELLS = $(GATESIM_DIR)/cells/asap7_cells.v
-GATESIM_SIM = $(SIM) sim --timescale 1ns/1ps -nospecify --threads $(GATESIM_THREADS) -f tb/netlist_files.f $(GATESIM_CELLS)
+GATESIM_OPTIONS = --timescale 1ns/1ps -nospecify --threads $(GATESIM_THREADS)
+GATESIM_SIM = $(SIM) sim $(GATESIM_OPTIONS) -f tb/netlist_files.f $(GATESIM_CELLS)
 
 .PHONY: gatesim-shift gatesim-shift-fails gatesim-bist sim-xcheck-fails
 
@@ -94,6 +95,28 @@ gatesim-bist-unknown-fails: gatesim-bist
 	if python3 scripts/start_values.py < $(GATESIM_DIR)/bist.$$first.log; then \
 		echo "one random start passed the start-value check"; exit 1; fi
 	@echo "the start from unknowns failed with the test clock stopped, and one start alone failed the value check"
+
+# MEMORY BIST FAULT RUNS
+# The fault runs of sim.mk on the netlist, whose macros get the faulty models of tests/cases. Each starts from random
+# flops, as the random starts of gatesim-bist do.
+GATESIM_FAULT_DIR = $(GATESIM_DIR)/bist_faults
+GATESIM_FAULT_SIM = $(SIM) sim $(GATESIM_OPTIONS) -f tests/cases/bist_faults_netlist.f $(GATESIM_CELLS)
+
+.PHONY: gatesim-bist-faults
+
+gatesim-bist-faults: $(GATESIM_CELLS)
+	$(call gatesim_inputs,$(GATESIM_NETLIST))
+	@rm -rf $(GATESIM_FAULT_DIR) && mkdir -p $(GATESIM_FAULT_DIR)
+	@start=$$(date +%s); \
+	for run in $(BIST_FAULT_RUNS); do \
+		kind=$${run%:*}; macro=$${run#*:}; log=$(GATESIM_FAULT_DIR)/$$kind.$$macro.log; \
+		$(GATESIM_FAULT_SIM) $(GATESIM_NETLIST) -initreg random:$(BIST_FAULT_SEED) $(BIST_FAULT_ARGS) +bist_fault=$$kind \
+			+bist_fault_macro=$$macro > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		$(call bist_fault_planted,$$log,$$macro); \
+		$(call gatesim_pass,$$log); \
+		grep -E '^bist fault( run)?: ' $$log; \
+	done; \
+	echo "$(words $(BIST_FAULT_RUNS)) BIST fault runs on the netlist: BENCH PASS, $$(($$(date +%s) - start)) s"
 
 # FOUR-STATE CHECK ON A PLANTED FAULT
 # sim-xcheck runs unchanged on a copy of the tree whose RTL lost the reset of cpl_out_pw_query_valid, and must fail

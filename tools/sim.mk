@@ -82,3 +82,71 @@ sim-tag-loop-fails:
 			|| { tail -20 $$dir/run.log; echo "the workload run failed with $$name, but not on its assertion"; exit 1; }; \
 		echo "the workload run failed on the RTL with $$name"; \
 	done
+
+# MEMORY BIST FAULT RUNS
+# Each run builds the bench with the macro models of tests/cases in place of those of models/. The model of the macro
+# whose fail-map bit +bist_fault_macro names plants one fault, at a place drawn from the seed, and prints it. The BIST
+# run must then end done with exactly that bit in the TAP's word and STATUS bit 4 set.
+BIST_FAULT_FILES = tests/cases/bist_faults.f
+BIST_FAULT_SEED ?= 1
+BIST_FAULT_MACROS = 0 1 2 3 4 5 6 7 8 9 10 11
+BIST_FAULT_RUNS = $(foreach macro,$(BIST_FAULT_MACROS),stuck0:$(macro) stuck1:$(macro)) \
+	transition:5 transition:9 transition:10 decoder:2 decoder:8 decoder:11 coupling:7
+BIST_FAULT_DIR = $(SIM_DIR)/bist_faults
+BIST_FAULT_ARGS = --top cplt_tb --seed $(BIST_FAULT_SEED) +test=bist_fault +seed=$(BIST_FAULT_SEED) $(SIM_PERIOD)
+
+# A run counts only where the fault was planted in exactly one macro, the one named.
+bist_fault_planted = [ "$$(grep -c '^bist fault: ' $(1))" = 1 ] && grep -q '^bist fault: .*(fail bit '$(2)')$$' $(1) \
+	|| { tail -20 $(1); echo "$(1): the fault was not planted in macro $(2) alone"; exit 1; }
+
+.PHONY: sim-bist-faults sim-bist-faults-fails
+
+sim-bist-faults:
+	@rm -rf $(BIST_FAULT_DIR) && mkdir -p $(BIST_FAULT_DIR)
+	@start=$$(date +%s); \
+	for run in $(BIST_FAULT_RUNS); do \
+		kind=$${run%:*}; macro=$${run#*:}; log=$(BIST_FAULT_DIR)/$$kind.$$macro.log; \
+		$(SIM) sim -f $(BIST_FAULT_FILES) $(BIST_FAULT_ARGS) +bist_fault=$$kind +bist_fault_macro=$$macro > $$log 2>&1 \
+			|| { tail -20 $$log; exit 1; }; \
+		$(call bist_fault_planted,$$log,$$macro); \
+		tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
+		grep -E '^bist fault( run)?: ' $$log; \
+	done; \
+	echo "$(words $(BIST_FAULT_RUNS)) BIST fault runs: BENCH PASS, $$(($$(date +%s) - start)) s"
+
+# PLANTED FAULTS OF THE FAIL MAP
+# Each planted fault goes into a copy of the RTL, and the runs listed with it must then fail, on the fail map alone: the
+# TAP's word without the bit, and STATUS without BIST failed. With the first, the fail map accumulates only outside a
+# run, and every fault run must fail. With the second, the run ends a cycle early and drops the compare of the last
+# read, which only the coupling fault's run notices.
+BIST_FAULT_MAP_ERRORS = : (BIST fail map [0-9a-f]{3}, expected|STATUS [0-9a-f]{4} after BIST, BIST failed bit 0, expected 1)
+BIST_FAULT_OUTSIDE_RUN = tests/cases/bist_fail_map_outside_run.sed
+BIST_FAULT_EARLY_END = tests/cases/bist_run_ends_early.sed
+BIST_FAULT_LAST_READ_RUNS = coupling:7
+BIST_FAULT_PLANTED_DIR = $(SIM_DIR)/bist_faults_planted
+
+define bist_fault_fails
+	@rm -rf $(2) && mkdir -p $(2)
+	cp -r rtl $(2)/rtl
+	sed -i -f $(1) $(2)/rtl/*.sv
+	@! diff -r rtl $(2)/rtl > /dev/null || { echo "$(1) changed nothing"; exit 1; }
+	sed 's|^rtl/|$(2)/rtl/|' $(BIST_FAULT_FILES) > $(2)/files.f
+	@for run in $(3); do \
+		kind=$${run%:*}; macro=$${run#*:}; log=$(2)/$$kind.$$macro.log; \
+		$(SIM) sim -f $(2)/files.f $(BIST_FAULT_ARGS) +bist_fault=$$kind +bist_fault_macro=$$macro > $$log 2>&1 \
+			|| { tail -20 $$log; echo "the $$kind run of macro $$macro did not finish"; exit 1; }; \
+		$(call bist_fault_planted,$$log,$$macro); \
+		tail -n 1 $$log | grep -qx 'BENCH FAIL' \
+			|| { tail -20 $$log; echo "the $$kind run of macro $$macro passed with $(1)"; exit 1; }; \
+		line=$$(grep -m 1 -E '^ERROR bist_fault .*: BIST fail map [0-9a-f]{3}, expected [0-9a-f]{3}$$' $$log) \
+			|| { tail -20 $$log; echo "the $$kind run of macro $$macro failed, but not on the fail map"; exit 1; }; \
+		echo "$$kind, macro $$macro: $$line"; \
+		! grep -E '^ERROR ' $$log | grep -vE '$(BIST_FAULT_MAP_ERRORS)' \
+			|| { echo "the $$kind run of macro $$macro failed on more than the fail map"; exit 1; }; \
+	done
+	@echo "$(1): $(words $(3)) of $(words $(3)) listed fault runs failed on the fail map"
+endef
+
+sim-bist-faults-fails:
+	$(call bist_fault_fails,$(BIST_FAULT_OUTSIDE_RUN),$(BIST_FAULT_PLANTED_DIR)/outside_run,$(BIST_FAULT_RUNS))
+	$(call bist_fault_fails,$(BIST_FAULT_EARLY_END),$(BIST_FAULT_PLANTED_DIR)/early_end,$(BIST_FAULT_LAST_READ_RUNS))
