@@ -13,6 +13,9 @@ include flow/stages.mk
 
 SIGNOFF_CONFIG = signoff/cplt.toml
 
+# The run that the generated documents (IR map, pin order, worst paths) name as their source.
+RUN_LABEL ?= r17
+
 .PHONY: all ci signoff signoff-function own-checks
 
 all: place
@@ -31,7 +34,8 @@ signoff: final macro-libs
 	exit $$status
 
 OWN_CHECKS = check-floorplan check-floorplan-fails layout-checks layout-checks-fail sim-xcheck sim-xcheck-fails \
-	sim-grant sim-grant-fails sim-tag-loop-fails tag-loop-count tag-loop-count-fails gatesim-shift gatesim-shift-fails gatesim-bist gatesim-bist-unknown-fails \
+	sim-grant sim-grant-fails sim-tag-loop-fails tag-loop-count tag-loop-count-fails sim-bist-faults sim-bist-faults-fails \
+	gatesim-shift gatesim-shift-fails gatesim-bist gatesim-bist-unknown-fails gatesim-bist-faults \
 	views-check views-check-fails ir-map ir-map-fails eco-fixes-fails
 
 own-checks: $(OWN_CHECKS)

@@ -62,6 +62,8 @@ ci-function:
 	@$(call ci_step,sim-grant-fails,$(MAKE) --no-print-directory sim-grant-fails)
 	@$(call ci_step,sim-tag-loop-fails,$(MAKE) --no-print-directory sim-tag-loop-fails)
 	@$(call ci_step,tag-loop-count-fails,$(MAKE) --no-print-directory tag-loop-count-fails)
+	@$(call ci_step,sim-bist-faults,$(MAKE) --no-print-directory sim-bist-faults)
+	@$(call ci_step,sim-bist-faults-fails,$(MAKE) --no-print-directory sim-bist-faults-fails)
 
 ci-flow:
 	@$(call ci_step,place,$(MAKE) --no-print-directory place)
