@@ -1,5 +1,4 @@
 # IR MAP
-IR_RUN ?= r15
 IR_DIR ?= $(BUILD_DIR)/signoff/cplt/ir
 IR_POWER_DIR ?= $(abspath $(IR_DIR)/../power)
 IR_DEF ?= $(FLOW_RESULTS)/6_final.def
@@ -7,7 +6,7 @@ IR_LOAD_FACTOR ?= 1.25
 IR_STRAP_LAYERS ?= M8 M9
 IR_FAULTS = $(BUILD_DIR)/checks/ir_map_faults
 
-IR_MAP = python3 $(PROJECT_DIR)/scripts/ir_map.py --run $(IR_RUN) --def $(IR_DEF) \
+IR_MAP = python3 $(PROJECT_DIR)/scripts/ir_map.py --run $(RUN_LABEL) --def $(IR_DEF) \
 	--sources $(FLOW_DIR)/power_sources.toml --limits $(PROJECT_DIR)/signoff/cplt.limits.toml \
 	--load-factor $(IR_LOAD_FACTOR) --bump-pad $(BUMP_PAD) --strap-layers $(IR_STRAP_LAYERS) \
 	--physical-cells $(FILL_CELLS) $(TAP_CELL)

@@ -1,7 +1,6 @@
 # WORST PATHS
 # The worst setup and hold paths of each mode, timed again on the sign-off run's layout, parasitics and libraries,
 # for the run record.
-PATHS_RUN ?= r15
 PATHS_SIGNOFF ?= $(BUILD_DIR)/signoff/cplt
 PATHS_DIR = $(BUILD_DIR)/paths
 PATHS_JOBS = func/SS func/FF shift/SS shift/FF
@@ -23,7 +22,7 @@ worst-paths:
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@for mode in func shift; do \
-		python3 $(PROJECT_DIR)/scripts/worst_paths.py --run $(PATHS_RUN) --mode $$mode --setup $(PATHS_DIR)/$$mode/SS \
+		python3 $(PROJECT_DIR)/scripts/worst_paths.py --run $(RUN_LABEL) --mode $$mode --setup $(PATHS_DIR)/$$mode/SS \
 			--hold $(PATHS_DIR)/$$mode/FF > $(PATHS_DIR)/$$mode.rst || exit 1; \
 	done
 	@echo "worst paths in $(PATHS_DIR)/func.rst and $(PATHS_DIR)/shift.rst"

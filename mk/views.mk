@@ -7,7 +7,6 @@ VIEWS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_POWER_LAYERS ?= M8 M9
 VIEWS_MODES ?= func shift
-VIEWS_RUN ?= r15
 
 # The finishing stage writes these beside its database.
 $(filter $(FLOW_RESULTS)/%,$(VIEWS_DEF) $(VIEWS_NETLIST) $(VIEWS_SPEF)): $(FLOW_RESULTS)/6_final.odb ;
@@ -73,15 +72,15 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/work/$(DESIGN)_%_written.sdc $(PROJEC
 
 # PIN ORDER
 $(VIEWS_DIR)/keys/pins.key: $(VIEWS_DEF) FORCE
-	$(call content_key,$(VIEWS_DEF) $(PROJECT_DIR)/scripts/pin_order.py,VIEWS_RUN)
+	$(call content_key,$(VIEWS_DEF) $(PROJECT_DIR)/scripts/pin_order.py,RUN_LABEL)
 
 $(VIEWS_DIR)/$(DESIGN)_pins.tsv: $(VIEWS_DIR)/keys/pins.key
-	python3 $(PROJECT_DIR)/scripts/pin_order.py --def $(VIEWS_DEF) --run "$(VIEWS_RUN)" --tsv $@ \
+	python3 $(PROJECT_DIR)/scripts/pin_order.py --def $(VIEWS_DEF) --run "$(RUN_LABEL)" --tsv $@ \
 		--rst $(VIEWS_DIR)/$(DESIGN)_pins.rst
 
 $(VIEWS_DIR)/$(DESIGN)_pins.rst: $(VIEWS_DIR)/$(DESIGN)_pins.tsv ;
 
-# The integration notes keep a copy, which names the layout run given by VIEWS_RUN.
+# The integration notes keep a copy, which names the layout run given by RUN_LABEL.
 pin-order-doc: $(VIEWS_DIR)/$(DESIGN)_pins.rst
 	cp $< $(PROJECT_DIR)/doc/pin_order.rst
 
