@@ -774,7 +774,9 @@ is set, every posted write to its requester that was accepted before its data
 arrived must have been delivered when it starts. The beats of an egress
 completion must come in consecutive cycles, and the fabric model checks the
 same of its own ingress beats. No check sees the write queues, so a lost or
-overwritten line shows only in the data that leave the block.
+overwritten line shows only in the data that leave the block. The RTL holds
+assertions of the one-cycle tag loop once every tag is held (testbench notes,
+section Tag loop at the last tag), which run in every simulation of the RTL.
 
 The sign-off bench check runs the twelve runs below, random with seed 1. A
 thirteenth run, idle, serves the four-state check.
@@ -803,8 +805,11 @@ resets     core reset alone in mid-traffic with a read offered through it, ring 
            core cycle across a CONFIG write
 ring       register reads and writes, frames for other nodes at hop counts 1 to 63, command 0 and 3
            frames, every MRRS and MPS code with traffic, CONFIG written in traffic, STATUS idle and busy
-mbist      March C- through the TAP, a fault injected per macro model, refused start, stop by the
-           request falling
+mbist      March C- through the TAP on fault-free macro models, refused start, stop by the request
+           falling. Beside the twelve runs, fault runs plant a stuck-at-0 and a stuck-at-1 cell in every
+           macro, a transition and an address decoder fault in one macro of each type, and a coupling
+           fault that only the last read of the run sees. Each must end with exactly that macro's fail
+           bit, on the RTL and on the final netlist
 bankstress two rounds of 128 single-line reads, the completions of the busiest bank back to back, in
            the first round while egress waits for credits so that merge reads that bank
 pwo        a write one cycle before a completion's first beat, an egress completion over two ingress
@@ -840,22 +845,28 @@ needed, because the block is flat. Our scripts check the rest:
   output is unknown after reset
 - memory BIST in simulation on the final netlist, from eight random start
   states and once from unknown flops with every reset at its minimum length
+- the 31 memory BIST fault runs, on the RTL and on the final netlist, each
+  with exactly its macro's fail bit
+- the cover counts of the tag loop's assertions in the twelve runs
 - the tag grant check of the r64 run in the simulator, which must find a
   sub-request in every owed cycle
 - the SLVT share, against the specification's 28% of cells
 - the starting utilization, 54% to within one point
 - clock skew and insertion delay against the targets under Clock tree, at the
   slow, typical and fast corners
-- the worst slew on the pins of each clock tree in each mode and corner,
-  printed without a limit, because the constraints set none on clock paths
+- the slew at every pin of each clock tree, in each mode and corner, against
+  the constraints' clock-path limit of 80 ps
 - the floorplan check of utilization, keep-out, pin sides, macro orientation,
   chains and routing layers, on the placed design and the flow's settings
 - the hand-off views against the final layout
 
 Each of these checks has a companion target that must see it fail on a
 planted fault or a bad start, and ``make signoff`` runs all of them after the
-sign-off command. CI runs the four-state check with its planted fault and the
-planted fault of the tag grant check. The grant check itself runs in every
+sign-off command. The BIST fault runs have their planted faults on the RTL
+only. CI runs the four-state check with its planted fault, the
+planted fault of the tag grant check, the BIST fault runs on the RTL with
+their planted faults, and the planted faults of the tag loop's assertions and
+of their count. The grant check itself runs in every
 testbench run, so CI also applies it through the sign-off bench check.
 
 Deviations and decisions
