@@ -319,3 +319,57 @@ clone of commit 61b9cb5 into an empty build folder.
        SLVT), and it refuses a fix that changes a cell's outline
        (``make eco-fixes-fails``).
      - r13 record, release runs
+   * - T1
+     - Memory BIST had never been seen to report a fault. The macro models
+       inject none, so a BIST whose compare or fail map stuck at pass would
+       pass every run, and mutant 109 (the fail map gathering outside a run)
+       survived.
+     - serious
+     - Faulty macro models under ``tests/cases`` plant one fault in the
+       macro that a plusarg names: stuck-at-0 and stuck-at-1 in each of the
+       12 macros, a transition and a decoder fault on one macro of each type,
+       and a coupling fault that only the last read sees. Each run must end
+       done with exactly that macro's fail bit and STATUS bit 4. Two planted
+       faults of the BIST (mutant 109 itself, and a run that ends a cycle
+       early) make them fail. Sign-off's mutant check still runs the
+       fault-free models, so 109 stays a survivor there.
+     - ``make sim-bist-faults`` (CI), ``make gatesim-bist-faults`` (final
+       netlist), ``make sim-bist-faults-fails``, record and release runs
+   * - T2
+     - The grant check switched off just before the last free tag was taken,
+       so the workload's steady state, where a new piece needs the tag that
+       frees, was never checked.
+     - moderate
+     - Assertions in the tag pool and the splitter check in every RTL run
+       that, once every tag is held, a freed tag is offered at once and a
+       waiting piece takes it unless the output queue is full. Covers count
+       the cases, and planted faults (a late free, a skipped take) make the
+       workload run fail.
+     - ``make tag-loop-count``, ``make sim-tag-loop-fails`` (CI), record run
+   * - T3
+     - Neither mode's constraints carried a clock-path slew limit, so the
+       clock-pin slew check only printed its figures.
+     - moderate
+     - ``set_max_transition -clock_path 80`` on every clock in both modes,
+       derived in the plan (Clock-path slew limit). The kept tree meets it at
+       every corner. The layout stages read the constraints without it,
+       because with it they rebuilt the layout and lost 29 ps of setup.
+     - r16 record, layout checks of the record and release runs
+   * - T4
+     - The sign-off record mixed release 1.1's power with 1.0's setup, hold,
+       area and wire length.
+     - minor
+     - One whole ``--record`` run of the release commit, alone on the
+       machine, rewrote ``runs/signoff.csv``.
+     - r17 record
+   * - T5
+     - The worst-path report, and the tag loop's slack in the README, were
+       release 1.0's.
+     - minor
+     - ``make worst-paths`` on the release layout.
+     - r17 record
+   * - T6
+     - ``flow/eco.tcl`` opened with a summary of its steps.
+     - minor
+     - The summary went; the plan names the steps.
+     - none needed

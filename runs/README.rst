@@ -186,3 +186,14 @@ each run that decided something.
      - 125,709
      - core 80,622
      - r15_release.rst
+   * - r16
+     - working tree after 7fb2c5f
+     - flow to routing with the clock-path slew limit in the layout stages' constraints (A), and with the copies without it (C), which rebuilt the 1.1 layout
+     - A +23.3, C +52.38 (flow, routed)
+     - 0
+     - A +7.13, C +6.23 (flow, routed)
+     - 0
+     - not run
+     - A 129,726, C 125,709
+     - core 80,622
+     - r16_clock_slew_layout.rst
