@@ -5,17 +5,17 @@ cplt,bench_r64_beats_per_cycle,0.5
 cplt,bench_rt2000_beats_per_round_trip,764.2
 cplt,bench_tags,192
 cplt,bench_throughput_pct,76.04
-cplt,cell_area_um2,22419.1
+cplt,cell_area_um2,22012
 cplt,core_area_um2,80621.6
 cplt,die_area_um2,83103.7
 cplt,excepted_endpoints,568
 cplt,exceptions,33
-cplt,hold_slack_ns,0.008697
+cplt,hold_slack_ns,0.008028
 cplt,max_delays_ns,15.8888
 cplt,period_ns,0.8888
 cplt,power_mw,73.9657
-cplt,setup_slack_ns,0.067859
+cplt,setup_slack_ns,0.061798
 cplt,synth_cells,103420
 cplt,throughput_scaled_pct,101.387
 cplt,timed_endpoints,144717
-cplt,wire_length_um,1.7698e+06
+cplt,wire_length_um,1.77381e+06
