@@ -13,9 +13,11 @@ at 1.125 GHz, the register ring at 200 MHz and the TAP at up to 100 MHz.
 The behaviour at the ports and registers is defined in the interface
 specification, and the sizes and budgets are derived in the plan. These notes
 add what the chip needs to place, connect, time and test the block. Figures
-come from run r15 unless a row names another run. Run r15 is one
-``make signoff`` with the release bars from a clean checkout of commit fa9b0dc, the
-release 1.1 layout. Release 1.1 keeps the RTL, floorplan, pins and power grid
+come from run r17 unless a row names another run. Run r17 is one
+``make signoff`` with ``--record`` from a clean checkout of commit 588ee2a, the
+sources of release 1.2. It rebuilt the release 1.1 layout exactly (the same
+final DEF as the release 1.1 run r15), so every figure below holds for both
+releases. Release 1.1 keeps the RTL, floorplan, pins and power grid
 of release 1.0 (b64d089, runs r10 and r11). Its clock tree has buffers sized
 by load, and an ECO stage on the routed database has moved 93,986 cells, flops
 among them, to a higher threshold (the plan, section Clock tree buffers and
@@ -28,13 +30,13 @@ figure                          value                                           
 =============================== =================================================== ===============
 die                             315.360 x 263.520 um                                fixed outline
 core                            311.040 x 259.200 um                                fixed outline
-standard cells, routed          125,709, without fillers, decaps and taps           r15
-flops                           34,168, of which 28,475 RVT                         r15
+standard cells, routed          125,709, without fillers, decaps and taps           r17
+flops                           34,168, of which 28,475 RVT                         r17
 macros                          8 ``fakeram7_256x256``, 2 ``fakeram7_128x64`` and 2
                                 ``fakeregfile_128x64``
 signal pins                     1,661                                               r10
-func setup and hold slack       +61.8 ps and +8.0 ps (sign-off)                     r15
-peak-workload power, SS         73.97 mW (sign-off power check, estimate)           r15
+func setup and hold slack       +61.8 ps and +8.0 ps (sign-off)                     r17
+peak-workload power, SS         73.97 mW (sign-off power check, estimate)           r17
 =============================== =================================================== ===============
 
 Hand-off views
@@ -113,7 +115,7 @@ views include macro paths.
 The views are written from the layout after the ECO stage and its fill, and
 each corner's Liberty is timed with the kit's RVT libraries of that corner
 beside the LVT and SLVT ones. ``make views-check`` checks the views against the
-design. In r15 it built and passed all the views listed above, and failed on
+design. In r17 it built and passed all the views listed above, and failed on
 each of its 17 planted faults.
 
 Liberty for func alone
@@ -132,7 +134,7 @@ zero minimum, and time each scan port against all three clocks, because only
 the stitch decides which clock a chain belongs to. That leaves 5,973 ps of the
 period inside the block for the path from ``scan_in`` to the first flop and
 from the last flop through its ``scan_en`` gate to ``scan_out``. Sign-off met
-shift setup and hold at all corners (r15).
+shift setup and hold at all corners (r17).
 
 The top therefore does not need a shift Liberty to time its chains. It times
 its side of each scan port to that budget in ``cplt_shift.sdc``, with its
@@ -164,15 +166,15 @@ latest arrival and skew is the latest less the earliest.
 ============ ====== ====== ============= =========== ========= =============================== ====
 clock        sinks  corner earliest (ps) latest (ps) skew (ps) latest sink                     run
 ============ ====== ====== ============= =========== ========= =============================== ====
-``core_clk`` 34,054 SS     294.3         331.0       36.6      buffer read data register       r15
-``core_clk`` 34,054 TT     226.2         255.5       29.4      bank 1 macro, bits 255:0        r15
-``core_clk`` 34,054 FF     186.9         215.4       28.5      bank 1 macro, bits 255:0        r15
-``ring_clk`` 62     SS     49.6          50.9        1.4       ring status register            r15
-``ring_clk`` 62     TT     37.7          39.2        1.4       ring status register            r15
-``ring_clk`` 62     FF     31.4          32.9        1.5       CONFIG acknowledge synchronizer r15
-``tap_tck``  66     SS     91.5          92.4        0.9       TAP status register             r15
-``tap_tck``  66     TT     69.1          70.3        1.2       TAP status register             r15
-``tap_tck``  66     FF     57.3          58.5        1.2       TAP status register             r15
+``core_clk`` 34,054 SS     294.3         331.0       36.6      buffer read data register       r17
+``core_clk`` 34,054 TT     226.2         255.5       29.4      bank 1 macro, bits 255:0        r17
+``core_clk`` 34,054 FF     186.9         215.4       28.5      bank 1 macro, bits 255:0        r17
+``ring_clk`` 62     SS     49.6          50.9        1.4       ring status register            r17
+``ring_clk`` 62     TT     37.7          39.2        1.4       ring status register            r17
+``ring_clk`` 62     FF     31.4          32.9        1.5       CONFIG acknowledge synchronizer r17
+``tap_tck``  66     SS     91.5          92.4        0.9       TAP status register             r17
+``tap_tck``  66     TT     69.1          70.3        1.2       TAP status register             r17
+``tap_tck``  66     FF     57.3          58.5        1.2       TAP status register             r17
 ============ ====== ====== ============= =========== ========= =============================== ====
 
 Because the Liberty views carry the clock latency, timing at the top finds
@@ -182,20 +184,22 @@ at the first clock and data transition of each table, with outputs at 5 fF:
 ========================================= ======== ======== ======== ====
 figure (ps)                               SS       TT       FF       run
 ========================================= ======== ======== ======== ====
-``core_clk`` latency, min                 265.4    208.2    174.7    r15
-``core_clk`` latency, max                 333.4    259.1    219.4    r15
-``cpl_out_valid`` clock to output, min    609.4    454.6    354.4    r15
-``cpl_out_valid`` clock to output, max    672.2    479.8    385.6    r15
-``cpl_in_valid`` setup                    17.3     2.2      -5.5     r15
-``cpl_in_valid`` hold                     198.7    161.6    143.8    r15
-``core_clk`` minimum period               834.1    699.1    653.8    r15
+``core_clk`` latency, min                 265.4    208.2    174.7    r17
+``core_clk`` latency, max                 333.4    259.1    219.4    r17
+``cpl_out_valid`` clock to output, min    609.4    454.6    354.4    r17
+``cpl_out_valid`` clock to output, max    672.2    479.8    385.6    r17
+``cpl_in_valid`` setup                    17.3     2.2      -5.5     r17
+``cpl_in_valid`` hold                     198.7    161.6    143.8    r17
+``core_clk`` minimum period               834.1    699.1    653.8    r17
 ========================================= ======== ======== ======== ====
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on all clocks in both
 modes. Because ``tap_tdo`` is launched on the falling edge of ``tap_tck``, the
-duty cycle of ``tap_tck`` enters its budget. Neither mode sets a clock-path
-slew limit, and the worst clock-pin slew of ``core_clk`` is 74.4 ps at SS
-(r15).
+duty cycle of ``tap_tck`` enters its budget. Both modes limit the slew at every pin of
+the clock trees to 80 ps (``set_max_transition -clock_path``, derived in the
+plan, section Clock-path slew limit), and the written SDCs carry the limit.
+The worst pin of ``core_clk`` is at 74.4 ps at SS, 65.7 ps at TT and 62.8 ps at
+FF (r17). The top's tree should hold the block's clock pin to the same limit.
 
 The three clocks are asynchronous to one another in both modes. The block
 declares no clock groups, and each path from one clock to another is bounded
@@ -355,7 +359,7 @@ crosses it. The abstract leaves it open, so that the top places the monitor
 and routes to it there. The monitor bump feeds only the monitor and is not a
 source for the block grid.
 
-The static IR analysis of r15 held the bump feed points at 0.630 V and put
+The static IR analysis of r17 held the bump feed points at 0.630 V and put
 the peak-workload power of the power check in the grid, about 117 mA a rail
 (147 mA at 1.25 times peak). The table gives the drop within the block, from
 the M9 feed points to the worst cell (see the Static IR drop map):
@@ -364,8 +368,8 @@ the M9 feed points to the worst cell (see the Static IR drop map):
 rail at peak (mV)  at peak    1.25 x peak     1.25 x peak    left for the top at      run
                    (%)        (mV)            (%)            1.25 x peak (mV)
 ==== ============= ========== =============== ============== ======================== ====
-VDD  9.82          1.56       12.28           1.95           6.62                     r15
-VSS  9.62          1.53       12.03           1.91           6.87                     r15
+VDD  9.82          1.56       12.28           1.95           6.62                     r17
+VSS  9.62          1.53       12.03           1.91           6.87                     r17
 ==== ============= ========== =============== ============== ======================== ====
 
 The limit is 3% of the supply per rail at 1.25 times peak power, 18.90 mV.

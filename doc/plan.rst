@@ -457,6 +457,13 @@ keeps the spread inside the bar. It is also where the clock gates' enable
 setup starts to climb (5.2 ps from 40 to 80 ps, 15.9 ps from 80 to 160 ps).
 The limit holds at every corner, and SS, with the slowest edges, binds.
 
+The tree of release 1.1 meets it: its worst pin, the input of a trunk buffer,
+is at 74.4 ps at SS, 65.7 ps at TT and 62.8 ps at FF in both modes (own check,
+run r17). The layout stages read the constraints without the limit. With it,
+the tree builder aims at the limit and the repairs before the tree react as
+well, and the layout built that way lost 29 ps of setup after routing (run
+r16). A release that changes the layout should let the stages read it.
+
 Port budgets
 ------------
 

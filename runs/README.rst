@@ -197,3 +197,14 @@ each run that decided something.
      - A 129,726, C 125,709
      - core 80,622
      - r16_clock_slew_layout.rst
+   * - r17
+     - 588ee2a
+     - one ``make signoff`` with ``--record`` from a clean checkout: SIGNOFF PASS, record written, every own check passed
+     - +61.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - sign-off drc passed (default draw)
+     - 125,709
+     - core 80,622
+     - r17_record.rst
