@@ -123,6 +123,19 @@ path at +67.9 ps, no longer leads. The tag loop, free map to free map, has
 +154.2 ps (r10: +216.7 ps, before the ECO stage). Hold at FF is set by
 scan-chain paths from one flop's QN to the next one's SI, in both modes.
 
+Further DRC seeds
+-----------------
+
+After r17, seeds 2 and 3 ran on its GDS, two at a time with three jobs each
+(``signoff run signoff/cplt.toml --only drc --seed N -j 3``, 09:10 to 10:29
+UTC)::
+
+    seed 2   PASS  drc          3 of 3 items passed, 4756 s
+    seed 3   PASS  drc          3 of 3 items passed, 4765 s
+
+Each judged 173 of the 864 windows. How many windows the three draws share
+was not counted.
+
 Not run
 -------
 

@@ -7,37 +7,43 @@ under those tags in a 64 KB buffer, and sends them back to the GPU in address
 order, behind earlier posted writes. It is one flat ASAP7 block at 1.125 GHz
 with 12 SRAM macros and its own power grid.
 
-![Routed layout of run r15](doc/layout_small.png)
+![Routed layout of release 1.2 (run r17)](doc/layout_small.png)
 
 ## Targets and results
 
-Every figure comes from the release run r15 unless the row says otherwise:
-one `make signoff SIGNOFF_ARGS="-j 8 --release"` from a fresh clone of
-commit fa9b0dc into an empty build folder. It gave
-SIGNOFF PASS with nothing open (29 passed) and passed every own check
-(`runs/r15_release.rst`, 2 h 29 min). Own checks are the project's scripts for what the
-sign-off command does not measure.
+Every figure comes from run r17 unless the row says otherwise: one
+`make signoff SIGNOFF_ARGS="-j 8 --record"` from a fresh clone of commit
+588ee2a, the sources of release 1.2, into an empty build folder, alone on
+the machine. It gave SIGNOFF PASS (28 passed), wrote `runs/signoff.csv` and
+passed every own check (`runs/r17_record.rst`, 2 h 39 min). Own checks are
+the project's scripts for what the sign-off command does not measure. The
+release run of 1.2 (`--release`, from a fresh clone of the commit with that
+record) has not run yet. Release 1.1's run r15 rebuilt the same final DEF and
+passed the release bars.
 
-| target | limit | measured in r15 |
+| target | limit | measured in r17 |
 |---|---|---|
 | func setup and hold, SS, TT and FF | slack >= 0 | met at every corner; setup +61.8 ps at SS, hold +8.0 ps at FF (sign-off slack, 42 of 42 items) |
-| setup and hold kept for release 1.1 | setup >= +60 ps at SS, hold >= +8 ps at FF, in func | +61.8 ps and +8.03 ps (1.0: +67.9 ps and +8.7 ps) |
+| setup and hold kept for releases 1.1 and 1.2 | setup >= +60 ps at SS, hold >= +8 ps at FF, in func | +61.8 ps and +8.03 ps (1.0: +67.9 ps and +8.7 ps) |
 | power at the peak workload, SS, sign-off | <= 75 mW (release 1.1 aim) | 73.97 mW (1.0: 78.76 mW) |
 | leakage at SS, sign-off power table | <= 1.8 mW (release 1.1 aim) | 1.49 mW (1.0: 3.66 mW), `make power-table` |
 | shift mode, all clocks at 10 ns | met | met at every corner (sign-off slack) |
-| one-cycle tag allocate-and-mark loop | one tag a cycle | 1,024 back-to-back grants with no bubble in the r64 run, and the bench fails on a planted one-cycle bubble (`make sim-grant`, `make sim-grant-fails`); the loop's slack at SS was last read on r10's layout (+216.7 ps, `make worst-paths`) |
+| one-cycle tag allocate-and-mark loop | one tag a cycle | 1,024 back-to-back grants with no bubble in the r64 run, and the bench fails on a planted one-cycle bubble (`make sim-grant`, `make sim-grant-fails`); the loop's slack at SS is +154.2 ps, free map to free map (`make worst-paths` on r17; r10 read +216.7 ps before the ECO stage) |
+| tag loop at the last tag | a freed tag is granted to a waiting piece in the next cycle | 768 grants of a tag freed while every other was held, each checked by the RTL's assertions, in the workload run; 4,129 over the twelve runs; a late free and a skipped take each fail the workload run (`make tag-loop-count`, `make sim-tag-loop-fails`) |
+| memory BIST sees each macro's faults | exactly the faulty macro's fail bit, and STATUS bit 4 | 31 of 31 fault runs on the RTL and 31 of 31 on the final netlist (stuck-at-0 and stuck-at-1 in all 12 macros, a transition and a decoder fault per macro type, a coupling fault); every run fails with the fail map gathering outside a run (`make sim-bist-faults`, `make gatesim-bist-faults`, `make sim-bist-faults-fails`) |
+| clock-path slew, every tree pin, both modes | <= 80 ps (constraints) | core_clk 74.4 ps SS, 65.7 ps TT, 62.8 ps FF (own check); sign-off electrical 13 of 13 items |
 | slew, capacitance, port buffers | sign-off limits | met (electrical, 13 of 13 items) |
 | core_clk insertion delay, every corner | <= 400 ps | 331.0 ps SS, 255.5 ps TT, 215.4 ps FF (own check) |
 | clock skew, each tree, every corner | <= 50 ps | core_clk 36.6 ps SS, ring_clk 1.4 ps, tap_tck 0.9 ps (own check) |
-| static IR drop at peak power | <= 2.4% (3% at 1.25 times, not above 1.0's 1.94% and 1.98%) | VDD 1.56%, VSS 1.53%; at 1.25 times 1.95% (12.28 mV) and 1.91% (12.03 mV) (sign-off ir, `doc/ir_map.rst`). VDD at 1.25 times is 0.06 mV over 1.0's 12.22 mV, a listed miss of the kept figure |
+| static IR drop at peak power | <= 2.4% (3% at 1.25 times); release 1.2 keeps 1.1's 1.95% and 1.91% at 1.25 times | VDD 1.56%, VSS 1.53%; at 1.25 times 1.95% (12.28 mV) and 1.91% (12.03 mV), equal to 1.1's (sign-off ir, `doc/ir_map.rst`). VDD at 1.25 times stays 0.06 mV over 1.0's 12.22 mV, as in 1.1 |
 | the ECO changes only the base layers | `[frozen]` | logic, placement, pins, pin order, outline, ports and clock tree kept, M1 to M9 and V1 to V9 unchanged (sign-off frozen, 25 of 25 items) |
 | die area | <= 83,104 um2 | 83,104 um2 (315.360 x 263.520 um, sign-off goal) |
 | starting utilization | 54% | 54.0% (own check) |
 | SLVT share of cells | <= 28% | 4.4% (own check) |
-| DRC | no marker beyond the stock rules | passed on the default draw of 173 of the 864 windows (sign-off drc). The other seeds of 1.0 ran on 1.0's GDS, not on this one |
+| DRC | no marker beyond the stock rules | passed on the default draw of 173 of the 864 windows (sign-off drc), and on the draws of seeds 2 and 3 (`--only drc --seed N` on r17's GDS, 173 windows each) |
 | routing | no router violation, no overflow | 0 and 0; sign-off routing 6 of 6 items |
 | scan shift through every chain, final netlist | every chain shifts | 40 of 40 chains (own check) |
-| memory BIST on the final netlist | passes | from eight random starts and from all-unknown flops (own check) |
+| memory BIST on the final netlist, fault-free | passes | from eight random starts and from all-unknown flops (own check) |
 | no control output unknown after reset | four-state run | passes; fails on its planted fault (own check) |
 | head-of-read latency, pin to pin | <= 8 cycles | 7 (bench) |
 | sustained throughput, scaled to 256 tags | >= 99% | 101.4% (76.04% at 192 tags, bench) |
@@ -45,6 +51,43 @@ sign-off command does not measure.
 | cells | about 96,000 planned, at most 1.5 times | 103,420 synthesized, 125,709 routed |
 | RTL coverage | 90% lines and branches | 99.5% lines, 98.6% branches (sign-off coverage) |
 | mutants caught | 85% of all, 70% of control | 100% (30 of 30), 90% (18 of 20) (sign-off mutants) |
+
+## Release 1.2
+
+The sources of release 1.2 are commit 588ee2a. Release 1.2 changes no
+function and keeps release 1.1's layout: the flow rebuilds the 1.1 final DEF
+exactly. It closes verification and constraint gaps
+(`doc/design_review.rst`, rows T1 to T6).
+
+- Memory BIST fault runs (`tb/README.rst`, section Memory BIST fault runs).
+  Faulty models of the three macro types under `tests/cases` take the place
+  of `models/` in a run of their own, and plant one fault in the macro that
+  `+bist_fault_macro` names: a stuck-at-0 and a stuck-at-1 cell in each of
+  the 12 macros, a transition and an address-decoder fault in one macro of
+  each type, and a coupling fault that only the last read sees. Each of the
+  31 runs must end done with exactly that macro's fail bit in the TAP's word
+  and STATUS bit 4 read through the ring, on the RTL (CI) and on the final
+  netlist (`make signoff`). Two planted faults of the BIST make them fail: the
+  fail map gathering only outside a run (mutant 109) and a run that ends a
+  cycle early, which only the coupling run notices.
+- Tag loop at the last tag (`tb/README.rst`, section Tag loop at the last
+  tag). Assertions in the tag pool and the splitter check, in every RTL run,
+  that once every tag is held a freed tag is offered at once and a waiting
+  piece takes it unless the output queue is full. A late free and a skipped
+  take, planted in copies of the RTL, make the workload run fail. The
+  netlist is unchanged by them (the synthesized netlist is byte for byte 1.1's).
+- Clock-path slew limit: 80 ps on every clock in both modes (`doc/plan.rst`,
+  section Clock-path slew limit), judged by sign-off's electrical check and
+  by the own clock-pin slew check at every pin of the trees, corner and mode.
+  The layout stages read the constraints without it (`runs/r16_clock_slew_layout.rst`).
+- Records: one whole `--record` run of 588ee2a (r17) wrote
+  `runs/signoff.csv`, committed as 476a21b. The worst-path report, the IR map,
+  the pin order page and the views come from r17's layout. Commits after
+  588ee2a change only the record, documents and generated pages.
+- Open: the release run. Release 1.2 is signed off only once one
+  `make signoff SIGNOFF_ARGS="-j 8 --release"` from a fresh clone of the
+  commit with the record passes. It takes about 2 h 40 min alone on the
+  machine and has not run yet.
 
 ## Release 1.1
 
@@ -155,67 +198,81 @@ a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the function sign-off checks (lock, design, bench, coverage, mutants), the four-state run, the grant check's fault and the four-state check's fault, beside the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed design and the floorplan check with its fault |
+| `make ci` | the test command: the function sign-off checks (lock, design, bench, coverage, mutants), the four-state run, the planted faults of the four-state check, the grant check and the tag loop's assertions and count, and the 31 BIST fault runs on the RTL with their planted faults, beside the flow through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed design and the floorplan check with its fault |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitch |
 | `make final` | clock trees, routing, the ECO stage, fill, GDS and the layout picture |
 | `make eco` | the ECO stage alone, on the routed database: threshold swap, fix table, database, DEF, netlist, SPEF and GDS |
 | `make power-table` | the sign-off power table summed by group of cells |
 | `make signoff` | the flow to GDS, the whole sign-off run, then every own check |
-| `make own-checks` | floorplan and scan check, layout checks, four-state run, grant check, scan shift and memory BIST on the final netlist, views check and IR map, each with its planted-fault test, and the ECO stage's refusal of a bad fix |
+| `make own-checks` | floorplan and scan check, layout checks (clock-pin slew against the constraints' limit among them), four-state run, grant check, tag loop faults and cover count, BIST fault runs on the RTL and the final netlist, scan shift and memory BIST on the final netlist, views check and IR map, each with its planted-fault test, and the ECO stage's refusal of a bad fix |
 | `make views` | the hand-off views in `build/views/` |
 | `make ir-map` | the IR map and its table from the sign-off run's results |
 | `make worst-paths` | the worst paths of each mode from the sign-off run's layout and parasitics |
+| `make tag-loop-count` | the twelve bench runs built by Verilator with user coverage, and the tag loop's cover counts |
+| `make sim-bist-faults` | the 31 memory BIST fault runs on the RTL (`make gatesim-bist-faults` on the final netlist) |
 | `make synth-hier` | the synthesis with the units kept, for the cell count by unit |
 | `make model` | the protocol models (needs Rumur) |
 
 The sign-off command is the project's sign-off, and only its SIGNOFF PASS
-signs the block off. The whole sign-off run took 2 h 1 min on eight cores in
-r15, most of it in the timing audit, the DRC windows and the mutants, so CI runs
-the function checks and the early sign-off only. CI took 15 min 6 s from a clean clone with an empty HOME (commit 86ff3bb),
-with the function checks beside the flow.
+signs the block off. The whole sign-off run took 2 h 4 min on eight cores in
+r17, most of it in the timing audit, the DRC windows and the mutants, so CI
+runs the function checks and the early sign-off only. CI took 15 min 56 s
+from a clean clone with an empty HOME (commit eaa4fb5), with the function
+checks beside the flow.
 
 ## Open items
 
+- Release 1.2 has no release run yet (`--release` from a fresh clone of the
+  commit with the r17 record). Until it passes, release 1.1 (fa9b0dc) is
+  the signed-off release; r17 gave SIGNOFF PASS without the release bars.
+- The layout stages read the constraints without the clock-path slew limit
+  (`runs/r16_clock_slew_layout.rst`). The tree is 1.1's, built with the tree
+  builder's aim from the libraries, and meets the limit with 5.6 ps to spare
+  at SS; sign-off and the own check judge it. With the limit in the stages'
+  constraints the placement and the tree were built anew and setup after
+  routing fell from +52.4 to +23.3 ps. A release that changes the layout
+  should let the stages read the limit and close the result again.
 - Mutant 107 survives and is equivalent: `queue_issued` never exceeds
   `queue_count`, so the term it forces is implied by `queue_issued != 0` in
   the same expression (`rtl/cplt_merge.sv`, lines 842 to 879). Mutant 109
-  (the BIST fail map accumulating outside a run) survives because the macro
-  models inject no faults. Both mutant bars are met.
-- Neither mode's constraints set a clock-path slew limit, so the clock-pin
-  slew check prints its figures (core_clk worst 74.4 ps at SS) and is skipped.
-- IR: the drop on VDD at 1.25 times peak power is 12.28 mV (1.95%) against
-  1.0's 12.22 mV (1.94%), which release 1.1 was to keep. It misses by
-  0.06 mV, at the same place as in 1.0 (x = 73.0 um, y = 254.6 um, beside
-  a macro clock buffer at the north edge), although the block's power fell by
-  4.8 mW. The limit (2.4%, 3% at 1.25 times) holds. No fix was tried: any
-  change needed another whole release run, for which this session had no
-  time. A fix would have to lower the current drawn near that corner, or
-  strengthen the grid there.
-- Hold at FF keeps the release's bar of +8 ps by 0.03 ps (+8.03 ps). The
-  worst ends are scan-chain paths from one flop's QN to the next one's SI.
-  The launching flop of the worst one stayed LVT: the ECO's choose step did
-  not keep a swap for it, and its log does not say whether the slack was under
-  the margin or the swap was taken back.
-- Release 1.1 has no whole sign-off run with `--record`: run r14 was stopped
-  for lack of memory while another sign-off shared the machine. The record
-  was renewed by `--record --only power` on the same layout (r13), and the
-  release run compared all 20 figures with it (`runs/r14_record_stopped.rst`).
+  (the BIST fail map gathering outside a run) still survives in sign-off's
+  mutant check, which runs the twelve runs with the fault-free macro models.
+  The BIST fault runs are the test of that logic: with the same change
+  planted, all 31 fail. Both mutant bars are met.
+- The BIST fault runs use seed 1, so the faulty words and bits are the same
+  in every run; a rising transition fault sits only in a 128x64 macro; the
+  netlist fault runs start from one random state; done is checked at the
+  2,600-cycle bound only. The BIST writes solid words, so it cannot see a
+  coupling between bits of one word, and no run models one.
+- The tag loop's assertions run on the RTL only; the netlist runs have the
+  port check, which stops before the last tag. The counts come from a
+  Verilator build, because the simulator prints no cover counts.
+- IR: the drop on VDD at 1.25 times peak power is 12.28 mV (1.95%), 0.06 mV
+  over 1.0's 12.22 mV (1.94%), at the same place beside a macro clock buffer
+  at the north edge (x = 73.0 um, y = 254.6 um). Release 1.2 keeps 1.1's
+  figure. The limit (3% at 1.25 times) holds. A fix would have to lower the
+  current near that corner or strengthen the grid there.
+- Hold at FF keeps the bar of +8 ps by 0.03 ps (+8.03 ps). The worst ends are
+  scan-chain paths from one flop's QN to the next one's SI. The launching flop
+  of the worst one stayed LVT: the ECO's choose step did not keep a swap for
+  it, and its log does not say whether the slack was under the margin or the
+  swap was taken back.
 - The ECO stage's margins rest on a sample: on the r11 layout its reading of
   setup at SS lay 1.5 to 3.8 ps under sign-off's on five ends, and its reading
   of hold at FF 2.6 to 3.8 ps over sign-off's on five ends.
 - The XOR, XNOR and half-adder cells keep their threshold, because the kit's
   fast RVT library gives them arcs that its slow one lacks.
-- `make worst-paths` was not run on the 1.1 layout; the tag loop's slack is
-  r10's.
 - The tag generations have no reset by design, so the netlist's BIST run from
   all-unknown flops leaves out the reads. The random starts run them.
-- The grant check turns off just before the last free tag is taken, so the
-  workload's steady state, where tags trickle back, is not checked at the
-  port (`tb/README.rst`, section Tag grants).
-- DRC on the 1.1 GDS judged the default draw of 173 of the 864 windows (r15).
-  On 1.0's GDS, seven seeds had judged 451; the ECO changed only the base
-  layers, but no further seed ran on the 1.1 GDS.
-- `signoff/pending` holds no row. The two misses above (IR against 1.0, and
-  the missing whole record run) are against release 1.1's own figures, not
-  sign-off limits, so no sign-off item fails under them; they are listed here
-  and in the run records.
+- Testbench weaknesses found while reading it against the runs: no check sees
+  the write queues, so an overflow shows only in the data; the mbist run
+  passes without judging the TAP reset case when the status word reads 0 under
+  core reset in all four attempts; pwo never requires a busy answer and no
+  run saturates DROPPED; `make sim-random` is in neither CI nor `make signoff`;
+  `tb/netlist_start_probe.sv`, used only by `make gatesim-bist`, reads flops
+  inside the netlist by name.
+- DRC judges samples: the default draw and seeds 2 and 3, 173 of the 864
+  windows each, passed on the 1.2 GDS (r17). How many windows the three draws
+  share was not counted on this GDS, and the other windows were never checked.
+- `signoff/pending` holds no row: nothing that the sign-off command judges
+  fails.
