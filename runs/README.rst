@@ -204,7 +204,7 @@ each run that decided something.
      - 0
      - +8.0 (sign-off)
      - 0
-     - sign-off drc passed (default draw)
+     - sign-off drc passed (default draw); seeds 2 and 3 passed on its GDS afterwards
      - 125,709
      - core 80,622
      - r17_record.rst
