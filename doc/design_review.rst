@@ -360,14 +360,15 @@ clone of commit 61b9cb5 into an empty build folder.
        area and wire length.
      - minor
      - One whole ``--record`` run of the release commit, alone on the
-       machine, rewrote ``runs/signoff.csv``.
-     - r17 record
+       machine, rewrote ``runs/signoff.csv``; the release run compared
+       every figure with it.
+     - r17 record, r18 release run
    * - T5
      - The worst-path report, and the tag loop's slack in the README, were
        release 1.0's.
      - minor
      - ``make worst-paths`` on the release layout.
-     - r17 record
+     - r17 record, again on r18's layout (r18 release run)
    * - T6
      - ``flow/eco.tcl`` opened with a summary of its steps.
      - minor

@@ -17,7 +17,9 @@ come from run r17 unless a row names another run. Run r17 is one
 ``make signoff`` with ``--record`` from a clean checkout of commit 588ee2a, the
 sources of release 1.2. It rebuilt the release 1.1 layout exactly (the same
 final DEF as the release 1.1 run r15), so every figure below holds for both
-releases. Release 1.1 keeps the RTL, floorplan, pins and power grid
+releases. The release run of 1.2, r18 (``--release`` from a clean checkout of
+commit 2e0a6cf, whose sources are 588ee2a's), rebuilt that DEF again and
+measured the same figures; the pin order page and the IR map name r18. Release 1.1 keeps the RTL, floorplan, pins and power grid
 of release 1.0 (b64d089, runs r10 and r11). Its clock tree has buffers sized
 by load, and an ECO stage on the routed database has moved 93,986 cells, flops
 among them, to a higher threshold (the plan, section Clock tree buffers and
@@ -115,8 +117,8 @@ views include macro paths.
 The views are written from the layout after the ECO stage and its fill, and
 each corner's Liberty is timed with the kit's RVT libraries of that corner
 beside the LVT and SLVT ones. ``make views-check`` checks the views against the
-design. In r17 it built and passed all the views listed above, and failed on
-each of its 17 planted faults.
+design. In r17, and again in r18, it built and passed all the views listed
+above, and failed on each of its 17 planted faults.
 
 Liberty for func alone
 ----------------------

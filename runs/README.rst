@@ -208,3 +208,14 @@ each run that decided something.
      - 125,709
      - core 80,622
      - r17_record.rst
+   * - r18
+     - 2e0a6cf
+     - release 1.2: one ``make signoff`` with ``--release`` from a clean checkout: SIGNOFF PASS, nothing open, every figure equal to its record, every own check passed
+     - +61.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - sign-off drc passed (default draw)
+     - 125,709
+     - core 80,622
+     - r18_release.rst

@@ -7,28 +7,29 @@ under those tags in a 64 KB buffer, and sends them back to the GPU in address
 order, behind earlier posted writes. It is one flat ASAP7 block at 1.125 GHz
 with 12 SRAM macros and its own power grid.
 
-![Routed layout of release 1.2 (run r17)](doc/layout_small.png)
+![Routed layout of release 1.2 (run r18)](doc/layout_small.png)
 
 ## Targets and results
 
-Every figure comes from run r17 unless the row says otherwise: one
-`make signoff SIGNOFF_ARGS="-j 8 --record"` from a fresh clone of commit
-588ee2a, the sources of release 1.2, into an empty build folder, alone on
-the machine. It gave SIGNOFF PASS (28 passed), wrote `runs/signoff.csv` and
-passed every own check (`runs/r17_record.rst`, 2 h 39 min). Own checks are
-the project's scripts for what the sign-off command does not measure. The
-release run of 1.2 (`--release`, from a fresh clone of the commit with that
-record) has not run yet. Release 1.1's run r15 rebuilt the same final DEF and
-passed the release bars.
+Every figure comes from run r18, the release run of 1.2, unless the row
+says otherwise: one `make signoff SIGNOFF_ARGS="-j 8 --release"` from a
+fresh clone of commit 2e0a6cf into an empty build folder, alone on the
+machine. It gave SIGNOFF PASS with the release bars (29 passed, nothing
+open, every figure equal to its record) and passed every own check
+(`runs/r18_release.rst`, 2 h 53 min). Commit 2e0a6cf holds the sources of
+588ee2a and the sign-off record that the whole `--record` run r17 wrote from
+them (`runs/r17_record.rst`); r17 built the same final DEF and measured the
+same figures. Own checks are the project's scripts for what the sign-off
+command does not measure.
 
-| target | limit | measured in r17 |
+| target | limit | measured in r18 (release 1.2, commit 2e0a6cf) |
 |---|---|---|
 | func setup and hold, SS, TT and FF | slack >= 0 | met at every corner; setup +61.8 ps at SS, hold +8.0 ps at FF (sign-off slack, 42 of 42 items) |
 | setup and hold kept for releases 1.1 and 1.2 | setup >= +60 ps at SS, hold >= +8 ps at FF, in func | +61.8 ps and +8.03 ps (1.0: +67.9 ps and +8.7 ps) |
 | power at the peak workload, SS, sign-off | <= 75 mW (release 1.1 aim) | 73.97 mW (1.0: 78.76 mW) |
 | leakage at SS, sign-off power table | <= 1.8 mW (release 1.1 aim) | 1.49 mW (1.0: 3.66 mW), `make power-table` |
 | shift mode, all clocks at 10 ns | met | met at every corner (sign-off slack) |
-| one-cycle tag allocate-and-mark loop | one tag a cycle | 1,024 back-to-back grants with no bubble in the r64 run, and the bench fails on a planted one-cycle bubble (`make sim-grant`, `make sim-grant-fails`); the loop's slack at SS is +154.2 ps, free map to free map (`make worst-paths` on r17; r10 read +216.7 ps before the ECO stage) |
+| one-cycle tag allocate-and-mark loop | one tag a cycle | 1,024 back-to-back grants with no bubble in the r64 run, and the bench fails on a planted one-cycle bubble (`make sim-grant`, `make sim-grant-fails`); the loop's slack at SS is +154.2 ps, free map to free map (`make worst-paths` on r18, as on r17; r10 read +216.7 ps before the ECO stage) |
 | tag loop at the last tag | a freed tag is granted to a waiting piece in the next cycle | 768 grants of a tag freed while every other was held, each checked by the RTL's assertions, in the workload run; 4,129 over the twelve runs; a late free and a skipped take each fail the workload run (`make tag-loop-count`, `make sim-tag-loop-fails`) |
 | memory BIST sees each macro's faults | exactly the faulty macro's fail bit, and STATUS bit 4 | 31 of 31 fault runs on the RTL and 31 of 31 on the final netlist (stuck-at-0 and stuck-at-1 in all 12 macros, a transition and a decoder fault per macro type, a coupling fault); every run fails with the fail map gathering outside a run (`make sim-bist-faults`, `make gatesim-bist-faults`, `make sim-bist-faults-fails`) |
 | clock-path slew, every tree pin, both modes | <= 80 ps (constraints) | core_clk 74.4 ps SS, 65.7 ps TT, 62.8 ps FF (own check); sign-off electrical 13 of 13 items |
@@ -40,7 +41,7 @@ passed the release bars.
 | die area | <= 83,104 um2 | 83,104 um2 (315.360 x 263.520 um, sign-off goal) |
 | starting utilization | 54% | 54.0% (own check) |
 | SLVT share of cells | <= 28% | 4.4% (own check) |
-| DRC | no marker beyond the stock rules | passed on the default draw of 173 of the 864 windows (sign-off drc), and on the draws of seeds 2 and 3 (`--only drc --seed N` on r17's GDS, 173 windows each) |
+| DRC | no marker beyond the stock rules | passed on the default draw of 173 of the 864 windows (sign-off drc, r17 and r18), and on the draws of seeds 2 and 3 (`--only drc --seed N` on r17's GDS, 173 windows each, which equals r18's but for time stamps) |
 | routing | no router violation, no overflow | 0 and 0; sign-off routing 6 of 6 items |
 | scan shift through every chain, final netlist | every chain shifts | 40 of 40 chains (own check) |
 | memory BIST on the final netlist, fault-free | passes | from eight random starts and from all-unknown flops (own check) |
@@ -54,9 +55,11 @@ passed the release bars.
 
 ## Release 1.2
 
-The sources of release 1.2 are commit 588ee2a. Release 1.2 changes no
-function and keeps release 1.1's layout: the flow rebuilds the 1.1 final DEF
-exactly. It closes verification and constraint gaps
+Release 1.2 is commit 2e0a6cf, signed off by run r18 (`--release`, SIGNOFF
+PASS with nothing open). Its sources are those of commit 588ee2a; the later
+commits hold the record of r17, documents and generated pages. Release 1.2
+changes no function and keeps release 1.1's layout: the flow rebuilds the 1.1
+final DEF exactly. It closes verification and constraint gaps
 (`doc/design_review.rst`, rows T1 to T6).
 
 - Memory BIST fault runs (`tb/README.rst`, section Memory BIST fault runs).
@@ -81,13 +84,11 @@ exactly. It closes verification and constraint gaps
   by the own clock-pin slew check at every pin of the trees, corner and mode.
   The layout stages read the constraints without it (`runs/r16_clock_slew_layout.rst`).
 - Records: one whole `--record` run of 588ee2a (r17) wrote
-  `runs/signoff.csv`, committed as 476a21b. The worst-path report, the IR map,
-  the pin order page and the views come from r17's layout. Commits after
-  588ee2a change only the record, documents and generated pages.
-- Open: the release run. Release 1.2 is signed off only once one
-  `make signoff SIGNOFF_ARGS="-j 8 --release"` from a fresh clone of the
-  commit with the record passes. It takes about 2 h 40 min alone on the
-  machine and has not run yet.
+  `runs/signoff.csv`, committed as 476a21b. The release run r18 of 2e0a6cf
+  compared every one of its 20 figures and found each equal. The worst-path
+  report, the IR map, the pin order page and the views come from r18's
+  layout, which is r17's (`runs/r18_release.rst`). Commits after 2e0a6cf
+  change only the run label of the generated pages, records and documents.
 
 ## Release 1.1
 
@@ -214,17 +215,14 @@ a link to a cache folder.
 | `make model` | the protocol models (needs Rumur) |
 
 The sign-off command is the project's sign-off, and only its SIGNOFF PASS
-signs the block off. The whole sign-off run took 2 h 4 min on eight cores in
-r17, most of it in the timing audit, the DRC windows and the mutants, so CI
-runs the function checks and the early sign-off only. CI took 17 min 6 s
+signs the block off. The whole sign-off run took 2 h 12 min on eight cores
+in r18 (2 h 4 min in r17), most of it in the timing audit, the DRC windows
+and the mutants, so CI runs the function checks and the early sign-off only. CI took 17 min 6 s
 from a clean clone with an empty HOME (commit 1b8e6d0; 15 min 56 s at
 eaa4fb5), with the function checks beside the flow.
 
 ## Open items
 
-- Release 1.2 has no release run yet (`--release` from a fresh clone of the
-  commit with the r17 record). Until it passes, release 1.1 (fa9b0dc) is
-  the signed-off release; r17 gave SIGNOFF PASS without the release bars.
 - The layout stages read the constraints without the clock-path slew limit
   (`runs/r16_clock_slew_layout.rst`). The tree is 1.1's, built with the tree
   builder's aim from the libraries, and meets the limit with 5.6 ps to spare
@@ -272,7 +270,8 @@ eaa4fb5), with the function checks beside the flow.
   `tb/netlist_start_probe.sv`, used only by `make gatesim-bist`, reads flops
   inside the netlist by name.
 - DRC judges samples: the default draw and seeds 2 and 3, 173 of the 864
-  windows each, passed on the 1.2 GDS (r17). How many windows the three draws
-  share was not counted on this GDS, and the other windows were never checked.
+  windows each, passed on the 1.2 GDS (r17; the default draw again in r18).
+  How many windows the three draws share was not counted on this GDS, and the
+  other windows were never checked.
 - `signoff/pending` holds no row: nothing that the sign-off command judges
   fails.
