@@ -88,7 +88,8 @@ final DEF exactly. It closes verification and constraint gaps
   compared every one of its 20 figures and found each equal. The worst-path
   report, the IR map, the pin order page and the views come from r18's
   layout, which is r17's (`runs/r18_release.rst`). Commits after 2e0a6cf
-  change only the run label of the generated pages, records and documents.
+  change only the run label of the generated pages and its default in the
+  Makefile, the records and documents.
 
 ## Release 1.1
 
@@ -217,9 +218,9 @@ a link to a cache folder.
 The sign-off command is the project's sign-off, and only its SIGNOFF PASS
 signs the block off. The whole sign-off run took 2 h 12 min on eight cores
 in r18 (2 h 4 min in r17), most of it in the timing audit, the DRC windows
-and the mutants, so CI runs the function checks and the early sign-off only. CI took 15 min 33 s
-from a clean clone with an empty HOME (commit 60c2d55; 17 min 6 s at
-1b8e6d0), with the function checks beside the flow.
+and the mutants, so CI runs the function checks and the early sign-off only.
+CI took 15 min 33 s from a clean clone with an empty HOME (commit 60c2d55;
+17 min 6 s at 1b8e6d0), with the function checks beside the flow.
 
 ## Open items
 
