@@ -19,6 +19,8 @@ whole sign-off run              2 h 12 min   13:38:04
 own checks                      25 min       14:03:27
 =============================== ============ ===========
 
+The flow's end is the time the sign-off run made its folder, and the
+sign-off run's end is that time plus the 7,922 s of its last timed group.
 The flow rebuilt r17's layout: the final DEF has the MD5 of r13, r15 and r17
 (``f72f1be0eb0f...``).
 
