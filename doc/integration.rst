@@ -19,13 +19,14 @@ sources of release 1.2. It rebuilt the release 1.1 layout exactly (the same
 final DEF as the release 1.1 run r15), so every figure below holds for both
 releases. The release run of 1.2, r18 (``--release`` from a clean checkout of
 commit 2e0a6cf, whose sources are 588ee2a's), rebuilt that DEF again and
-measured the same figures; the pin order page and the IR map name r18.
-Release 1.1 keeps the RTL, floorplan, pins and power grid of release 1.0
-(b64d089, runs r10 and r11). Its clock tree has buffers sized by load, and an ECO stage on the routed database has moved 93,986 cells, flops
-among them, to a higher threshold (the plan, section Clock tree buffers and
-the threshold plan). The netlist therefore holds RVT, LVT and SLVT cells, and
-timing at the top reads the kit's RVT libraries too. Figures that the layout
-change leaves alone keep their r10 source.
+measured the same figures; the pin order page and the IR map name r18. Release
+1.1 keeps the RTL, floorplan, pins and power grid of release 1.0 (b64d089,
+runs r10 and r11). Its clock tree has buffers sized by load, and an ECO stage
+on the routed database has moved 93,986 cells, flops among them, to a higher
+threshold (the plan, section Clock tree buffers and the threshold plan). The
+netlist therefore holds RVT, LVT and SLVT cells, and timing at the top reads
+the kit's RVT libraries too. Figures that the layout change leaves alone keep
+their r10 source.
 
 =============================== =================================================== ===============
 figure                          value                                               run
