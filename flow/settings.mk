@@ -12,8 +12,9 @@ RTL_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; p
 endif
 export RTL_FILES
 export SDC_FUNC ?= $(PROJECT_DIR)/constraints/cplt_func.sdc
-export FLOW_SDC_FUNC = $(BUILD_DIR)/constraints/cplt_func.sdc
-export FLOW_SDC_SHIFT = $(BUILD_DIR)/constraints/cplt_shift.sdc
+# Every layout stage and the ECO stage read the constraints that sign-off and the hand-off read.
+export FLOW_SDC_FUNC = $(SDC_FUNC)
+export FLOW_SDC_SHIFT = $(PROJECT_DIR)/constraints/cplt_shift.sdc
 export SIGNOFF_SDC_DIR ?= /opt/signoff
 
 # PLATFORM

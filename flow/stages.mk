@@ -14,16 +14,6 @@ KEYS := $(BUILD_DIR)/keys
 SHARED_FILES = $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/report.tcl $(FLOW_SDC_FUNC) $(SIGNOFF_SDC_DIR)/sdc.tcl
 SHARED_SETTINGS = DESIGN THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS SETRC_TCL SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
 
-# LAYOUT CONSTRAINTS
-# The layout stages read the constraints without their clock-path slew limit. With the limit, the tree builder aims
-# at it and the repairs before the tree react to it too: the layout of release 1.1, whose tree meets the limit at
-# every corner, was then built anew and lost 29 ps of setup after routing. Sign-off, the layout checks, the final
-# report and the views read the constraints as written.
-$(BUILD_DIR)/constraints/%.sdc: $(PROJECT_DIR)/constraints/%.sdc
-	@mkdir -p $(@D)
-	@grep -q '^set_max_transition -clock_path ' $< || { echo "$<: no clock-path slew limit to leave out"; exit 1; }
-	grep -v -e '^set_max_transition -clock_path ' -e '^# Above [0-9]* ps at a clock pin' $< > $@
-
 run_stage = @mkdir -p $(FLOW_RESULTS)/logs $(FLOW_REPORTS); \
 	cd $(FLOW_RESULTS) && $(PNR) -log $(FLOW_RESULTS)/logs/$(1).log $(FLOW_DIR)/$(2) > /dev/null \
 	|| { tail -20 $(FLOW_RESULTS)/logs/$(1).log; exit 1; }; \
