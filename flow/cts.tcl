@@ -117,7 +117,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # The platform bars the HB delay cells with the fractional drives. Hold repair takes them, since each macro data pin
 # needs about 50 ps.
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold {*}$::env(HOLD_REPAIR_ARGS) -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose

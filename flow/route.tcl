@@ -11,7 +11,7 @@ global_route -congestion_report_file $::env(FLOW_REPORTS)/5_grt.congestion.rpt -
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold {*}$::env(HOLD_REPAIR_ARGS) -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose

@@ -131,6 +131,9 @@ export MACRO_CLOCK_PINS ?= clk wclk rclk
 export MACRO_CLOCK_LEAD_LEVELS ?= 0
 export CTS_WIRE_LAYER ?= M5
 export CTS_MAX_SKEW ?= 30
+# Aim of the leaves at the register clock pins, in ps. The constraints' 80 ps is a limit at every pin of the tree; aimed
+# at it, the leaves drove 62 ps edges and hold repair behind the tree took 1,970 more cells (run r19).
+export CTS_SINK_SLEW ?= 32.6
 export HOLD_MARGIN ?= 5
 export HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_BUFFER_PERCENT ?= 40
