@@ -10,8 +10,12 @@ EQUIV = eqcheck
 OPENROAD = openroad
 KLAYOUT = klayout
 
-# The tree builder spends skew on timing unless a bound is given.
-export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
+# The tree builder spends skew on timing unless a bound is given. It aims the register clock pins at the clock-path
+# slew limit of the constraints unless given an aim of its own.
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_SINK_SLEW)
+
+# Hold repair also pads ends that meet its margin narrowly, unless told to mend the missed ends alone.
+export HOLD_REPAIR_ARGS = -hold_missed_only
 
 # Timing is repaired on extracted parasitics after detailed routing by the layout tool's own command.
 export POST_DETAIL_ROUTE_TCL = $(TOOLS_DIR)/post_route.tcl
