@@ -5,13 +5,14 @@ SIM_DIR = $(BUILD_DIR)/sim
 SIM_PERIOD = +period_ns=0.8889
 SIM_RANDOM_RUNS = resets ring mbist errors
 SIM_SEEDS = 1 2 3
+SIM_THREADS ?= 4
 
 .PHONY: sim-xcheck sim-random
 
 sim-xcheck:
 	@mkdir -p $(SIM_DIR)
-	$(SIM) sim -f tb/files.f --top cplt_tb --seed 1 +test=idle +seed=1 $(SIM_PERIOD) > $(SIM_DIR)/idle.log 2>&1 \
-		|| { tail -20 $(SIM_DIR)/idle.log; exit 1; }
+	$(SIM) sim --threads $(SIM_THREADS) -f tb/files.f --top cplt_tb --seed 1 +test=idle +seed=1 $(SIM_PERIOD) \
+		> $(SIM_DIR)/idle.log 2>&1 || { tail -20 $(SIM_DIR)/idle.log; exit 1; }
 	@tail -n 1 $(SIM_DIR)/idle.log | grep -qx 'BENCH PASS' || { tail -20 $(SIM_DIR)/idle.log; exit 1; }
 	@echo "four-state idle run: BENCH PASS"
 
@@ -19,11 +20,19 @@ sim-random:
 	@mkdir -p $(SIM_DIR)
 	@for run in $(SIM_RANDOM_RUNS); do for seed in $(SIM_SEEDS); do \
 		log=$(SIM_DIR)/$$run.$$seed.log; \
-		$(SIM) sim -f tb/files.f --top cplt_tb --seed $$seed --two-state=random:$$seed --two-state-module cplt \
-			+test=$$run +seed=$$seed $(SIM_PERIOD) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		$(SIM) sim --threads $(SIM_THREADS) -f tb/files.f --top cplt_tb --seed $$seed \
+			--two-state=random:$$seed --two-state-module cplt +test=$$run +seed=$$seed $(SIM_PERIOD) > $$log 2>&1 \
+			|| { tail -20 $$log; exit 1; }; \
 		tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
 		echo "$$run from random start $$seed: BENCH PASS"; \
 	done; done
+
+# PLANTED-FAULT COPIES
+# $(call fault_copy,SED,DIR,LIST) copies rtl/ to DIR, applies SED there and writes DIR/files.f from LIST with rtl/
+# replaced by the copy. It fails when SED changes nothing, as a script that no longer matches the RTL plants no fault.
+fault_copy = rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/rtl && sed -i -f $(1) $(2)/rtl/*.sv \
+	&& { ! diff -r rtl $(2)/rtl > /dev/null || { echo "$(1) changed nothing"; exit 1; }; } \
+	&& sed "s|^rtl/|$(2)/rtl/|" $(3) > $(2)/files.f
 
 # TAG GRANT CHECK
 # The r64 run ends in a stream of single-line pieces, in which the bench owes a sub-request in every cycle. The run
@@ -37,19 +46,17 @@ GRANT_FAULT_DIR = $(SIM_DIR)/grant_fault
 
 sim-grant:
 	@mkdir -p $(SIM_DIR)
-	$(SIM) sim -f tb/files.f --top cplt_tb --seed 1 --two-state=random:1 --two-state-module cplt \
-		+test=$(GRANT_RUN) +seed=1 $(SIM_PERIOD) > $(SIM_DIR)/grant.log 2>&1 || { tail -20 $(SIM_DIR)/grant.log; exit 1; }
+	$(SIM) sim --threads $(SIM_THREADS) -f tb/files.f --top cplt_tb --seed 1 \
+		--two-state=random:1 --two-state-module cplt +test=$(GRANT_RUN) +seed=1 $(SIM_PERIOD) \
+		> $(SIM_DIR)/grant.log 2>&1 || { tail -20 $(SIM_DIR)/grant.log; exit 1; }
 	@tail -n 1 $(SIM_DIR)/grant.log | grep -qx 'BENCH PASS' || { tail -20 $(SIM_DIR)/grant.log; exit 1; }
 	@grep -E '^tag grant: .*, 0 bubbles$$' $(SIM_DIR)/grant.log || { tail -20 $(SIM_DIR)/grant.log; exit 1; }
 
 sim-grant-fails:
-	@rm -rf $(GRANT_FAULT_DIR) && mkdir -p $(GRANT_FAULT_DIR)
-	cp -r rtl $(GRANT_FAULT_DIR)/rtl
-	sed -i -f $(GRANT_FAULT) $(GRANT_FAULT_DIR)/rtl/*.sv
-	@! diff -r rtl $(GRANT_FAULT_DIR)/rtl > /dev/null || { echo "$(GRANT_FAULT) changed nothing"; exit 1; }
-	sed 's|^rtl/|$(GRANT_FAULT_DIR)/rtl/|' tb/files.f > $(GRANT_FAULT_DIR)/files.f
-	$(SIM) sim -f $(GRANT_FAULT_DIR)/files.f --top cplt_tb --seed 1 --two-state=random:1 --two-state-module cplt \
-		+test=$(GRANT_RUN) +seed=1 $(SIM_PERIOD) > $(GRANT_FAULT_DIR)/run.log 2>&1 || true
+	@$(call fault_copy,$(GRANT_FAULT),$(GRANT_FAULT_DIR),tb/files.f)
+	$(SIM) sim --threads $(SIM_THREADS) -f $(GRANT_FAULT_DIR)/files.f --top cplt_tb --seed 1 \
+		--two-state=random:1 --two-state-module cplt +test=$(GRANT_RUN) +seed=1 $(SIM_PERIOD) \
+		> $(GRANT_FAULT_DIR)/run.log 2>&1 || true
 	@if ! tail -n 1 $(GRANT_FAULT_DIR)/run.log | grep -qx 'BENCH FAIL'; then \
 		tail -20 $(GRANT_FAULT_DIR)/run.log; echo "the $(GRANT_RUN) run did not fail on the RTL with the grant bubble"; exit 1; \
 	fi
@@ -68,14 +75,12 @@ TAG_LOOP_FAULT_DIR = $(SIM_DIR)/tag_loop_faults
 .PHONY: sim-tag-loop-fails
 
 sim-tag-loop-fails:
-	@rm -rf $(TAG_LOOP_FAULT_DIR) && mkdir -p $(TAG_LOOP_FAULT_DIR)
+	@rm -rf $(TAG_LOOP_FAULT_DIR)
 	@for fault in $(TAG_LOOP_FAULTS); do \
 		name=$${fault%%:*}; message=$${fault#*:}; dir=$(TAG_LOOP_FAULT_DIR)/$$name; \
-		mkdir -p $$dir && cp -r rtl $$dir/rtl && sed -i -f tests/cases/$$name.sed $$dir/rtl/*.sv; \
-		! diff -r rtl $$dir/rtl > /dev/null || { echo "tests/cases/$$name.sed changed nothing"; exit 1; }; \
-		sed "s|^rtl/|$$dir/rtl/|" tb/files.f > $$dir/files.f; \
-		if $(SIM) sim -f $$dir/files.f --top cplt_tb --seed 1 --two-state=random:1 --two-state-module cplt \
-			+test=workload +seed=1 $(SIM_PERIOD) > $$dir/run.log 2>&1; then \
+		$(call fault_copy,tests/cases/$$name.sed,$$dir,tb/files.f) || exit 1; \
+		if $(SIM) sim --threads $(SIM_THREADS) -f $$dir/files.f --top cplt_tb --seed 1 \
+			--two-state=random:1 --two-state-module cplt +test=workload +seed=1 $(SIM_PERIOD) > $$dir/run.log 2>&1; then \
 			tail -20 $$dir/run.log; echo "the workload run passed on the RTL with $$name"; exit 1; \
 		fi; \
 		grep -m 2 -F "$$message" $$dir/run.log \
@@ -106,8 +111,8 @@ sim-bist-faults:
 	@start=$$(date +%s); \
 	for run in $(BIST_FAULT_RUNS); do \
 		kind=$${run%:*}; macro=$${run#*:}; log=$(BIST_FAULT_DIR)/$$kind.$$macro.log; \
-		$(SIM) sim -f $(BIST_FAULT_FILES) $(BIST_FAULT_ARGS) +bist_fault=$$kind +bist_fault_macro=$$macro > $$log 2>&1 \
-			|| { tail -20 $$log; exit 1; }; \
+		$(SIM) sim --threads $(SIM_THREADS) -f $(BIST_FAULT_FILES) $(BIST_FAULT_ARGS) \
+			+bist_fault=$$kind +bist_fault_macro=$$macro > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		$(call bist_fault_planted,$$log,$$macro); \
 		tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
 		grep -E '^bist fault( run)?: ' $$log; \
@@ -126,14 +131,11 @@ BIST_FAULT_LAST_READ_RUNS = coupling:7
 BIST_FAULT_PLANTED_DIR = $(SIM_DIR)/bist_faults_planted
 
 define bist_fault_fails
-	@rm -rf $(2) && mkdir -p $(2)
-	cp -r rtl $(2)/rtl
-	sed -i -f $(1) $(2)/rtl/*.sv
-	@! diff -r rtl $(2)/rtl > /dev/null || { echo "$(1) changed nothing"; exit 1; }
-	sed 's|^rtl/|$(2)/rtl/|' $(BIST_FAULT_FILES) > $(2)/files.f
+	@$(call fault_copy,$(1),$(2),$(BIST_FAULT_FILES))
 	@for run in $(3); do \
 		kind=$${run%:*}; macro=$${run#*:}; log=$(2)/$$kind.$$macro.log; \
-		$(SIM) sim -f $(2)/files.f $(BIST_FAULT_ARGS) +bist_fault=$$kind +bist_fault_macro=$$macro > $$log 2>&1 \
+		$(SIM) sim --threads $(SIM_THREADS) -f $(2)/files.f $(BIST_FAULT_ARGS) \
+			+bist_fault=$$kind +bist_fault_macro=$$macro > $$log 2>&1 \
 			|| { tail -20 $$log; echo "the $$kind run of macro $$macro did not finish"; exit 1; }; \
 		$(call bist_fault_planted,$$log,$$macro); \
 		tail -n 1 $$log | grep -qx 'BENCH FAIL' \
