@@ -125,10 +125,7 @@ XCHECK_FAULT = tests/cases/query_valid_reset_removed.sed
 XCHECK_FAULT_DIR = $(GATESIM_DIR)/xcheck_fault
 
 sim-xcheck-fails:
-	@rm -rf $(XCHECK_FAULT_DIR) && mkdir -p $(XCHECK_FAULT_DIR)
-	cp -r rtl $(XCHECK_FAULT_DIR)/rtl
-	sed -i -f $(XCHECK_FAULT) $(XCHECK_FAULT_DIR)/rtl/*.sv
-	@! diff -r rtl $(XCHECK_FAULT_DIR)/rtl > /dev/null || { echo "$(XCHECK_FAULT) changed nothing"; exit 1; }
+	@$(call fault_copy,$(XCHECK_FAULT),$(XCHECK_FAULT_DIR),tb/files.f)
 	@for item in $$(ls $(PROJECT_DIR) | grep -vx 'rtl\|build'); do ln -s $(PROJECT_DIR)/$$item $(XCHECK_FAULT_DIR)/$$item; done
 	@if $(MAKE) -C $(XCHECK_FAULT_DIR) sim-xcheck BUILD_DIR=$(XCHECK_FAULT_DIR)/build > $(XCHECK_FAULT_DIR)/make.log 2>&1; then \
 		cat $(XCHECK_FAULT_DIR)/make.log; echo "sim-xcheck passed the RTL without the reset"; exit 1; \

@@ -6,12 +6,13 @@ SIM_PERIOD = +period_ns=0.8889
 SIM_RANDOM_RUNS = resets ring mbist errors
 SIM_SEEDS = 1 2 3
 SIM_THREADS ?= 4
+SIM_THREAD_ARGS = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 .PHONY: sim-xcheck sim-random
 
 sim-xcheck:
 	@mkdir -p $(SIM_DIR)
-	$(SIM) sim --threads $(SIM_THREADS) -f tb/files.f --top cplt_tb --seed 1 +test=idle +seed=1 $(SIM_PERIOD) \
+	$(SIM) sim $(SIM_THREAD_ARGS) -f tb/files.f --top cplt_tb --seed 1 +test=idle +seed=1 $(SIM_PERIOD) \
 		> $(SIM_DIR)/idle.log 2>&1 || { tail -20 $(SIM_DIR)/idle.log; exit 1; }
 	@tail -n 1 $(SIM_DIR)/idle.log | grep -qx 'BENCH PASS' || { tail -20 $(SIM_DIR)/idle.log; exit 1; }
 	@echo "four-state idle run: BENCH PASS"
@@ -20,7 +21,7 @@ sim-random:
 	@mkdir -p $(SIM_DIR)
 	@for run in $(SIM_RANDOM_RUNS); do for seed in $(SIM_SEEDS); do \
 		log=$(SIM_DIR)/$$run.$$seed.log; \
-		$(SIM) sim --threads $(SIM_THREADS) -f tb/files.f --top cplt_tb --seed $$seed \
+		$(SIM) sim $(SIM_THREAD_ARGS) -f tb/files.f --top cplt_tb --seed $$seed \
 			--two-state=random:$$seed --two-state-module cplt +test=$$run +seed=$$seed $(SIM_PERIOD) > $$log 2>&1 \
 			|| { tail -20 $$log; exit 1; }; \
 		tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
@@ -46,7 +47,7 @@ GRANT_FAULT_DIR = $(SIM_DIR)/grant_fault
 
 sim-grant:
 	@mkdir -p $(SIM_DIR)
-	$(SIM) sim --threads $(SIM_THREADS) -f tb/files.f --top cplt_tb --seed 1 \
+	$(SIM) sim $(SIM_THREAD_ARGS) -f tb/files.f --top cplt_tb --seed 1 \
 		--two-state=random:1 --two-state-module cplt +test=$(GRANT_RUN) +seed=1 $(SIM_PERIOD) \
 		> $(SIM_DIR)/grant.log 2>&1 || { tail -20 $(SIM_DIR)/grant.log; exit 1; }
 	@tail -n 1 $(SIM_DIR)/grant.log | grep -qx 'BENCH PASS' || { tail -20 $(SIM_DIR)/grant.log; exit 1; }
@@ -54,7 +55,7 @@ sim-grant:
 
 sim-grant-fails:
 	@$(call fault_copy,$(GRANT_FAULT),$(GRANT_FAULT_DIR),tb/files.f)
-	$(SIM) sim --threads $(SIM_THREADS) -f $(GRANT_FAULT_DIR)/files.f --top cplt_tb --seed 1 \
+	$(SIM) sim $(SIM_THREAD_ARGS) -f $(GRANT_FAULT_DIR)/files.f --top cplt_tb --seed 1 \
 		--two-state=random:1 --two-state-module cplt +test=$(GRANT_RUN) +seed=1 $(SIM_PERIOD) \
 		> $(GRANT_FAULT_DIR)/run.log 2>&1 || true
 	@if ! tail -n 1 $(GRANT_FAULT_DIR)/run.log | grep -qx 'BENCH FAIL'; then \
@@ -79,7 +80,7 @@ sim-tag-loop-fails:
 	@for fault in $(TAG_LOOP_FAULTS); do \
 		name=$${fault%%:*}; message=$${fault#*:}; dir=$(TAG_LOOP_FAULT_DIR)/$$name; \
 		$(call fault_copy,tests/cases/$$name.sed,$$dir,tb/files.f) || exit 1; \
-		if $(SIM) sim --threads $(SIM_THREADS) -f $$dir/files.f --top cplt_tb --seed 1 \
+		if $(SIM) sim $(SIM_THREAD_ARGS) -f $$dir/files.f --top cplt_tb --seed 1 \
 			--two-state=random:1 --two-state-module cplt +test=workload +seed=1 $(SIM_PERIOD) > $$dir/run.log 2>&1; then \
 			tail -20 $$dir/run.log; echo "the workload run passed on the RTL with $$name"; exit 1; \
 		fi; \
@@ -111,7 +112,7 @@ sim-bist-faults:
 	@start=$$(date +%s); \
 	for run in $(BIST_FAULT_RUNS); do \
 		kind=$${run%:*}; macro=$${run#*:}; log=$(BIST_FAULT_DIR)/$$kind.$$macro.log; \
-		$(SIM) sim --threads $(SIM_THREADS) -f $(BIST_FAULT_FILES) $(BIST_FAULT_ARGS) \
+		$(SIM) sim $(SIM_THREAD_ARGS) -f $(BIST_FAULT_FILES) $(BIST_FAULT_ARGS) \
 			+bist_fault=$$kind +bist_fault_macro=$$macro > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		$(call bist_fault_planted,$$log,$$macro); \
 		tail -n 1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
@@ -134,7 +135,7 @@ define bist_fault_fails
 	@$(call fault_copy,$(1),$(2),$(BIST_FAULT_FILES))
 	@for run in $(3); do \
 		kind=$${run%:*}; macro=$${run#*:}; log=$(2)/$$kind.$$macro.log; \
-		$(SIM) sim --threads $(SIM_THREADS) -f $(2)/files.f $(BIST_FAULT_ARGS) \
+		$(SIM) sim $(SIM_THREAD_ARGS) -f $(2)/files.f $(BIST_FAULT_ARGS) \
 			+bist_fault=$$kind +bist_fault_macro=$$macro > $$log 2>&1 \
 			|| { tail -20 $$log; echo "the $$kind run of macro $$macro did not finish"; exit 1; }; \
 		$(call bist_fault_planted,$$log,$$macro); \
