@@ -83,7 +83,9 @@ foreach entry $macro_clocks {
         $iterm connect $net
         continue
     }
-    # Climbing the tree clocks the macro earlier by a buffer a level, which spares hold buffers on its inputs.
+    # Climbing the tree clocks the macro earlier by a buffer a level, which spares hold buffers on its inputs. The
+    # buffer stands beside the tree cell whose input net it shares, so that the net gains a short stub, not a long
+    # wire that would slow the registers below it.
     set feed [$nearest getITerms]
     for {set level 0} {$level <= $::env(MACRO_CLOCK_LEAD_LEVELS)} {incr level} {
         set input [lindex [lmap term $feed {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
@@ -97,7 +99,7 @@ foreach entry $macro_clocks {
     [$buffer findITerm A] connect [$input getNet]
     [$buffer findITerm Y] connect $out_net
     $iterm connect $out_net
-    $buffer setLocation {*}[$nearest getLocation]
+    $buffer setLocation {*}[[$input getInst] getLocation]
     $buffer setPlacementStatus PLACED
     incr index
 }
@@ -113,12 +115,11 @@ source $::env(FLOW_DIR)/constraints.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Hold goes first, so that the hold step within setup repair, which pads with plain buffers, finds little left.
+source $::env(FLOW_DIR)/hold.tcl
+repair_hold
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-# The platform bars the HB delay cells with the fractional drives. Hold repair takes them, since each macro data pin
-# needs about 50 ps.
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold {*}$::env(HOLD_REPAIR_ARGS) -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-set_dont_use $::env(HOLD_CELLS)
+repair_hold
 detailed_placement
 check_placement -verbose
 global_connect

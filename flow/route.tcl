@@ -9,10 +9,10 @@ set block [ord::get_db_block]
 # Global routing fails on overflow, so detailed routing starts only from a route that fits.
 global_route -congestion_report_file $::env(FLOW_REPORTS)/5_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/hold.tcl
+repair_hold
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold {*}$::env(HOLD_REPAIR_ARGS) -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-set_dont_use $::env(HOLD_CELLS)
+repair_hold
 detailed_placement
 check_placement -verbose
 global_connect

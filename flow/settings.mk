@@ -112,7 +112,8 @@ export PLACE_DENSITY ?= 0.62
 export SCAN_CHAINS ?= 40
 export SCAN_CHAIN_MAX ?= 1000
 export SCAN_AND_CELL ?= AND2x2_ASAP7_75t_L
-export SETUP_MARGIN ?= 0
+# Setup slack the repairs aim at, in ps; the plan derives it (Repair margins).
+export SETUP_MARGIN ?= 50
 
 # CLOCK TREE
 # The tree is SLVT throughout, which keeps the core_clk insertion delay under 400 ps at the slow corner (420.8 ps with
@@ -128,14 +129,18 @@ export CTS_TREE_BUFFER ?= BUFx12_ASAP7_75t_SL
 export CTS_SINK_BUFFERS ?= $(CTS_SIZED_BUFFERS)
 export CTS_MACRO_BUFFER ?= BUFx12_ASAP7_75t_SL
 export MACRO_CLOCK_PINS ?= clk wclk rclk
-export MACRO_CLOCK_LEAD_LEVELS ?= 0
+# The macro clock pins lead the registers by two levels of the tree; the plan gives the schedule.
+export MACRO_CLOCK_LEAD_LEVELS ?= 2
 export CTS_WIRE_LAYER ?= M5
 export CTS_MAX_SKEW ?= 30
 # Aim of the leaves at the register clock pins, in ps. The constraints' 80 ps is a limit at every pin of the tree; aimed
 # at it, the leaves drove 62 ps edges and hold repair behind the tree took 1,970 more cells (run r19).
 export CTS_SINK_SLEW ?= 32.6
-export HOLD_MARGIN ?= 5
-export HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# Hold slack the repairs aim at, in ps, and the most hold cells they may add, in percent of the cells; the plan
+# derives both (Repair margins).
+export HOLD_MARGIN ?= 12
+export HOLD_CELLS ?= HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export HOLD_BARRED_CELLS ?= BUF* INV* HB1xp67*
 export HOLD_BUFFER_PERCENT ?= 40
 
 # ECO
