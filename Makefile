@@ -36,6 +36,6 @@ signoff: final macro-libs
 OWN_CHECKS = check-floorplan check-floorplan-fails layout-checks layout-checks-fail sim-xcheck sim-xcheck-fails \
 	sim-grant sim-grant-fails sim-tag-loop-fails tag-loop-count tag-loop-count-fails sim-bist-faults sim-bist-faults-fails \
 	gatesim-shift gatesim-shift-fails gatesim-bist gatesim-bist-unknown-fails gatesim-bist-faults \
-	views-check views-check-fails ir-map ir-map-fails eco-fixes-fails
+	views-check views-check-fails ir-map ir-map-fails eco-fixes-fails buffer-table buffer-table-fails
 
 own-checks: $(OWN_CHECKS)

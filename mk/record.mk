@@ -48,3 +48,38 @@ power-table:
 	python3 $(PROJECT_DIR)/scripts/power_table.py --instances $(POWER_SIGNOFF)/power/instances.tsv \
 		--netlist $(POWER_NETLIST) --synth $(SYNTH_NETLIST) --limits $(PROJECT_DIR)/signoff/cplt.limits.toml \
 		--title "power by group of cells, from $(POWER_SIGNOFF)/power/instances.tsv"
+
+# REPAIR AND HOLD BUFFERS
+# The power table's group of repair and hold buffers by what each serves (scripts/buffer_classes.py). BUFFER_STAGE
+# names a saved stage (4_cts, 5_grt) to judge a change before routing; the power column needs the sign-off table.
+BUFFER_STAGE ?= 6_final
+BUFFER_POWER ?= $(wildcard $(POWER_SIGNOFF)/power/instances.tsv)
+BUFFER_DIR = $(BUILD_DIR)/buffers
+BUFFER_LEFS = $(SC_LEFS) $(RVT_LEF) $(MACRO_LEFS)
+buffer_table = python3 $(PROJECT_DIR)/scripts/buffer_classes.py --netlist $(1) --placed $(BUFFER_DIR)/3_gpl.v \
+	--synth $(SYNTH_NETLIST) --lef $(BUFFER_LEFS) $(if $(2),--instances $(2))
+
+.PHONY: buffer-table buffer-table-fails
+
+$(BUFFER_DIR)/%.v: $(FLOW_RESULTS)/%.odb
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_FILE=$@ $(PNR_CHECK) $(PROJECT_DIR)/scripts/write_netlist.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -5 $(@D)/$*.log; exit 1; }
+
+buffer-table: $(BUFFER_DIR)/3_gpl.v $(BUFFER_DIR)/$(BUFFER_STAGE).v
+	$(call buffer_table,$(BUFFER_DIR)/$(BUFFER_STAGE).v,$(BUFFER_POWER)) --title "repair and hold buffers of $(BUFFER_STAGE)"
+
+# The table must refuse a buffer that no repair named, and a power table that lacks one of the buffers.
+buffer-table-fails: $(BUFFER_DIR)/3_gpl.v $(BUFFER_DIR)/$(BUFFER_STAGE).v
+	@test -n "$(BUFFER_POWER)" || { echo "buffer-table-fails needs the sign-off power table"; exit 1; }
+	@sed -f $(PROJECT_DIR)/tests/cases/buffer_unnamed.sed $(BUFFER_DIR)/$(BUFFER_STAGE).v > $(BUFFER_DIR)/unnamed.v
+	@! cmp -s $(BUFFER_DIR)/unnamed.v $(BUFFER_DIR)/$(BUFFER_STAGE).v || { echo "buffer_unnamed.sed changed nothing"; exit 1; }
+	@if $(call buffer_table,$(BUFFER_DIR)/unnamed.v,$(BUFFER_POWER)) > $(BUFFER_DIR)/unnamed.log 2>&1; then \
+		cat $(BUFFER_DIR)/unnamed.log; echo "the table took a buffer that no repair named"; exit 1; fi
+	@grep -F 'is a buffer that no repair named' $(BUFFER_DIR)/unnamed.log
+	@awk -F '\t' '!done && $$1 ~ /^hold[0-9]+$$/ {done = 1; next} {print}' $(BUFFER_POWER) > $(BUFFER_DIR)/short.tsv
+	@if $(call buffer_table,$(BUFFER_DIR)/$(BUFFER_STAGE).v,$(BUFFER_DIR)/short.tsv) > $(BUFFER_DIR)/short.log 2>&1; then \
+		cat $(BUFFER_DIR)/short.log; echo "the table took a power table without a buffer"; exit 1; fi
+	@grep -F 'have no row in' $(BUFFER_DIR)/short.log
+	@rm -f $(BUFFER_DIR)/unnamed.v
+	@echo "the buffer table failed on both bad inputs"
