@@ -90,6 +90,12 @@ layout-checks-fail:
 		LAYOUT_SDC=$(SDC_FUNC) CORNER=slow CORNER_LIBS="$(corner_libs_slow)" \
 		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_clocks.tcl,core_clk_skew_slow_ps)
 	@rm -f $(LAYOUT_FAULTS_DIR)/clock_leaf_delay.odb
+	@$(call make_fault,macro_clock_late,LAYOUT_ODB=$(LAYOUT_ODB) FAULTY_ODB=$(LAYOUT_FAULTS_DIR)/macro_clock_late.odb \
+		$(PNR_CHECK) $(PROJECT_DIR)/tests/cases/layout_macro_clock_late.tcl)
+	@$(call expect_miss,macro_clock_late,LAYOUT_ODB=$(LAYOUT_FAULTS_DIR)/macro_clock_late.odb LAYOUT_SPEF=$(LAYOUT_SPEF) \
+		LAYOUT_SDC=$(SDC_FUNC) CORNER=slow CORNER_LIBS="$(corner_libs_slow)" \
+		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_clocks.tcl,core_clk_macro_lead_least_slow_ps)
+	@rm -f $(LAYOUT_FAULTS_DIR)/macro_clock_late.odb
 	@$(call make_fault,clock_leaf_weak,LAYOUT_ODB=$(LAYOUT_ODB) FAULTY_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb \
 		$(PNR_CHECK) $(PROJECT_DIR)/tests/cases/layout_clock_leaf_weak.tcl)
 	@$(call expect_miss,clock_leaf_weak,LAYOUT_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb LAYOUT_SPEF=$(LAYOUT_SPEF) \

@@ -1,11 +1,12 @@
 set misses 0
 
-proc result {name figure limit {note ""}} {
-    set verdict [expr {$limit ne "none" && $figure <= $limit ? "ok" : "miss"}]
+proc result {name figure limit {note ""} {bound "<="}} {
+    set met [expr {$bound eq "<=" ? $figure <= $limit : $figure >= $limit}]
+    set verdict [expr {$limit ne "none" && $met ? "ok" : "miss"}]
     if {$verdict eq "miss"} {
         incr ::misses
     }
-    set line [format "%s %s %.1f %s" $verdict $name $figure [expr {$limit eq "none" ? "none" : "<=$limit"}]]
+    set line [format "%s %s %.1f %s" $verdict $name $figure [expr {$limit eq "none" ? "none" : "$bound$limit"}]]
     puts [string trimright "$line $note"]
 }
 
@@ -43,6 +44,19 @@ set budgets {
     core_clk {skew 50 insertion 400}
     ring_clk {skew 50 insertion 400}
     tap_tck {skew 50 insertion 400}
+}
+
+# MACRO CLOCK SCHEDULE
+# The macro clock pins of core_clk run ahead of the mean register by a lead, in ps. Its least value spares the hold
+# cells at the macro inputs and its largest keeps their setup. Skew is taken against the scheduled arrival, which is
+# the register mean less the planned lead.
+set leads {
+    slow {planned 50 least 20 most 85}
+    typical {planned 37 least 15 most 65}
+    fast {planned 27 least 10 most 50}
+}
+if {![dict exists $leads $corner]} {
+    fail "core_clk_macro_lead_$corner none (the schedule has no such corner)"
 }
 
 # SINKS
@@ -88,8 +102,7 @@ foreach name [lsort $clock_names] {
     }
 
     # The latency is taken midway between the early and late arrival, so that the derates do not count as skew.
-    set latest -Inf
-    set earliest Inf
+    set latencies {}
     dict for {pin edge} $sinks {
         with_output_to_variable text {
             report_arrival -digits 3 $pin
@@ -106,14 +119,46 @@ foreach name [lsort $clock_names] {
         } else {
             fail "${name}_arrival none at [get_full_name $pin]: [string trim $text]"
         }
-        set latency [expr {$arrival - ($edge eq "rise" ? $rise_time : $fall_time)}]
+        dict set latencies $pin [expr {$arrival - ($edge eq "rise" ? $rise_time : $fall_time)}]
+    }
+
+    # REGISTER MEAN
+    set total 0.0
+    set registers 0
+    dict for {pin latency} $latencies {
+        if {$pin ni $macro_pins} {
+            set total [expr {$total + $latency}]
+            incr registers
+        }
+    }
+    if {!$registers} {
+        fail "${name}_registers 0 none"
+    }
+    set mean [expr {$total / $registers}]
+
+    # SKEW AGAINST THE SCHEDULE
+    set planned [expr {$name eq "core_clk" ? [dict get $leads $corner planned] : 0}]
+    set latest -Inf
+    set latest_offset -Inf
+    set earliest_offset Inf
+    set leads_seen {}
+    dict for {pin latency} $latencies {
+        set offset $latency
+        if {$pin in $macro_pins} {
+            set offset [expr {$latency + $planned}]
+            dict set leads_seen [get_full_name $pin] [expr {$mean - $latency}]
+        }
         if {$latency > $latest} {
             set latest $latency
             set latest_pin [get_full_name $pin]
         }
-        if {$latency < $earliest} {
-            set earliest $latency
-            set earliest_pin [get_full_name $pin]
+        if {$offset > $latest_offset} {
+            set latest_offset $offset
+            set late_pin [get_full_name $pin]
+        }
+        if {$offset < $earliest_offset} {
+            set earliest_offset $offset
+            set early_pin [get_full_name $pin]
         }
     }
 
@@ -124,8 +169,21 @@ foreach name [lsort $clock_names] {
         set insertion_limit [dict get $budgets $name insertion]
     }
     result ${name}_insertion_${corner}_ps $latest $insertion_limit "($latest_pin)"
-    result ${name}_skew_${corner}_ps [expr {$latest - $earliest}] $skew_limit \
-        [format "(%.1f to %.1f ps over %d sinks, earliest %s)" $earliest $latest [dict size $sinks] $earliest_pin]
+    result ${name}_skew_${corner}_ps [expr {$latest_offset - $earliest_offset}] $skew_limit \
+        [format "(%.1f to %.1f ps against the schedule over %d sinks, earliest %s, latest %s)" \
+            $earliest_offset $latest_offset [dict size $latencies] $early_pin $late_pin]
+
+    # MACRO LEAD
+    if {$name eq "core_clk"} {
+        if {![dict size $leads_seen]} {
+            fail "core_clk_macro_lead_${corner}_ps none (no macro clock pin on core_clk)"
+        }
+        set order [lsort -real -stride 2 -index 1 $leads_seen]
+        result core_clk_macro_lead_least_${corner}_ps [lindex $order 1] [dict get $leads $corner least] \
+            "(at [lindex $order 0], register mean [format %.1f $mean] ps)" ">="
+        result core_clk_macro_lead_most_${corner}_ps [lindex $order end] [dict get $leads $corner most] \
+            "(at [lindex $order end-1], over [dict size $leads_seen] macro clock pins)"
+    }
 }
 
 foreach name [dict keys $budgets] {
