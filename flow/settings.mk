@@ -141,7 +141,7 @@ export CTS_SINK_SLEW ?= 32.6
 export HOLD_MARGIN ?= 12
 export HOLD_CELLS ?= HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_BARRED_CELLS ?= BUF* INV* HB1xp67*
-export HOLD_BUFFER_PERCENT ?= 40
+export HOLD_BUFFER_PERCENT ?= 5
 
 # ECO
 # Setup slack that a swap must leave at the slow corner, and hold slack at the fast one, in ps; the plan derives both.
