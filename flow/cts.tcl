@@ -83,9 +83,7 @@ foreach entry $macro_clocks {
         $iterm connect $net
         continue
     }
-    # Climbing the tree clocks the macro earlier by a buffer a level, which spares hold buffers on its inputs. The
-    # buffer stands beside the tree cell whose input net it shares, so that the net gains a short stub, not a long
-    # wire that would slow the registers below it.
+    # Climbing the tree clocks the macro earlier by a buffer a level, which spares hold buffers on its inputs.
     set feed [$nearest getITerms]
     for {set level 0} {$level <= $::env(MACRO_CLOCK_LEAD_LEVELS)} {incr level} {
         set input [lindex [lmap term $feed {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
@@ -93,17 +91,34 @@ foreach entry $macro_clocks {
         if {$level == $::env(MACRO_CLOCK_LEAD_LEVELS) || $driver eq "" || [[$driver getInst] findITerm CLK] ne "NULL"} break
         set feed [[$driver getInst] getITerms]
     }
+
+    # MACRO BRANCHES
+    # The macros that hang on one tree net share a branch buffer beside the tree cell on that net, so the net gains one
+    # short stub. The long wires to the macros' own buffers, each beside the macro's nearest leaf, load the branch and
+    # not the registers' nets.
+    set tree_net [$input getNet]
+    set tree_name [$tree_net getName]
+    if {![info exists branches($tree_name)]} {
+        set branch [odb::dbInst_create $block $buffer_master "clock_macro_branch_[array size branches]"]
+        set branch_net [odb::dbNet_create $block "clock_macro_branch_net_[array size branches]"]
+        $branch_net setSigType CLOCK
+        [$branch findITerm A] connect $tree_net
+        [$branch findITerm Y] connect $branch_net
+        $branch setLocation {*}[[$input getInst] getLocation]
+        $branch setPlacementStatus PLACED
+        set branches($tree_name) $branch_net
+    }
     set buffer [odb::dbInst_create $block $buffer_master "clock_macro_buffer_$index"]
     set out_net [odb::dbNet_create $block "clock_macro_net_$index"]
     $out_net setSigType CLOCK
-    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm A] connect $branches($tree_name)
     [$buffer findITerm Y] connect $out_net
     $iterm connect $out_net
-    $buffer setLocation {*}[[$input getInst] getLocation]
+    $buffer setLocation {*}[$nearest getLocation]
     $buffer setPlacementStatus PLACED
     incr index
 }
-puts "Clock tree: $index macro clock pins hung on the register tree"
+puts "Clock tree: $index macro clock pins hung on the register tree through [array size branches] branch buffers"
 detailed_placement
 
 source $::env(FLOW_DIR)/scan_reorder.tcl

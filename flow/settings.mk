@@ -129,8 +129,8 @@ export CTS_TREE_BUFFER ?= BUFx12_ASAP7_75t_SL
 export CTS_SINK_BUFFERS ?= $(CTS_SIZED_BUFFERS)
 export CTS_MACRO_BUFFER ?= BUFx12_ASAP7_75t_SL
 export MACRO_CLOCK_PINS ?= clk wclk rclk
-# The macro clock pins lead the registers by two levels of the tree; the plan gives the schedule.
-export MACRO_CLOCK_LEAD_LEVELS ?= 2
+# The macro clock pins hang three levels above their nearest leaf, behind a branch buffer; the plan gives the schedule.
+export MACRO_CLOCK_LEAD_LEVELS ?= 3
 export CTS_WIRE_LAYER ?= M5
 export CTS_MAX_SKEW ?= 30
 # Aim of the leaves at the register clock pins, in ps. The constraints' 80 ps is a limit at every pin of the tree; aimed
