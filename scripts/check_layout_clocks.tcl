@@ -51,9 +51,9 @@ set budgets {
 # cells at the macro inputs and its largest keeps their setup. Skew is taken against the scheduled arrival, which is
 # the register mean less the planned lead.
 set leads {
-    slow {planned 50 least 20 most 85}
-    typical {planned 37 least 15 most 65}
-    fast {planned 27 least 10 most 50}
+    slow {planned 63 least 28 most 85}
+    typical {planned 44 least 20 most 59}
+    fast {planned 33 least 15 most 45}
 }
 if {![dict exists $leads $corner]} {
     fail "core_clk_macro_lead_$corner none (the schedule has no such corner)"
@@ -183,6 +183,9 @@ foreach name [lsort $clock_names] {
             "(at [lindex $order 0], register mean [format %.1f $mean] ps)" ">="
         result core_clk_macro_lead_most_${corner}_ps [lindex $order end] [dict get $leads $corner most] \
             "(at [lindex $order end-1], over [dict size $leads_seen] macro clock pins)"
+        set lead_sum [tcl::mathop::+ {*}[dict values $leads_seen]]
+        puts [format "info core_clk_macro_lead_mean_%s_ps %.1f (planned %s)" $corner \
+            [expr {$lead_sum / [dict size $leads_seen]}] [dict get $leads $corner planned]]
     }
 }
 
