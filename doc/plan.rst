@@ -331,12 +331,13 @@ The ``core_clk`` pin sits in the middle of the south edge, over the backs of
 the bank pairs. The trunk runs 84 um north on M5 to M7 over the macros to the
 root buffer at the centre of the central band. The 14 macro clock pins (one
 on each SRAM, ``rclk`` and ``wclk`` on each register file) are sinks of the same
-tree and are balanced with the registers, with no insertion offset. Each macro
+tree, scheduled ahead of the registers (see Macro clock schedule). Each macro
 clock pin has a separate buffer, because at 25 fF it loads the tree like about
 50 flop clock pins.
 
 Our clock check holds each of the three trees to a global skew of at most
-50 ps and an insertion delay of at most 400 ps at every corner. Port registers
+50 ps, read against each sink's scheduled arrival, and an insertion delay of
+at most 400 ps at every corner. Port registers
 are held within 25 ps of the mean arrival, because of the zero minimum outside
 delay and the 8 ps hold uncertainty at the ports. The ring and TAP trees are
 local to the south-west.
@@ -457,12 +458,104 @@ keeps the spread inside the bar. It is also where the clock gates' enable
 setup starts to climb (5.2 ps from 40 to 80 ps, 15.9 ps from 80 to 160 ps).
 The limit holds at every corner, and SS, with the slowest edges, binds.
 
-The tree of release 1.1 meets it: its worst pin, the input of a trunk buffer,
-is at 74.4 ps at SS, 65.7 ps at TT and 62.8 ps at FF in both modes (own check,
-run r17). The layout stages read the constraints without the limit. With it,
-the tree builder aims at the limit and the repairs before the tree react as
-well, and the layout built that way lost 29 ps of setup after routing (run
-r16). A release that changes the layout should let the stages read it.
+Every layout stage and the ECO stage read the constraints with the limit.
+The tree builder takes ``set_max_transition -clock_path`` as the aim of its
+leaves unless it is given one. Aimed at 80 ps, the leaves drove the register
+clock pins with 62.4 ps edges (32.6 ps before), the flops' clock to QN and
+hold times moved with them, and the repair behind the tree added 9,117 hold
+cells against 7,145 (run r19, build A, which rebuilds r16's variant A). The
+builder therefore aims its leaves at 32.6 ps (``CTS_SINK_SLEW``), the aim it
+took from the libraries for releases 1.0 to 1.2, and keeps the constraints'
+80 ps at every other pin of the tree. A tree built under the Liberty limit of
+320 ps instead left its macro clock pins at up to 160 ps (build D), so the
+limit stays in force while the tree is built.
+
+Macro clock schedule
+~~~~~~~~~~~~~~~~~~~~
+
+Every input of the SRAMs and register files has a hold time of 50 ps in the
+kit's views, and the constraints add 8 ps of hold uncertainty. A register's
+clock to QN at FF is 37 ps (SDFHx1 LVT, early derate), so a macro input fed
+straight from a register beside the macro misses hold by about 18 ps when the
+macro is clocked with the registers. Release 1.2 clocked them together, and
+hold repair put 1,507 cells on the macro inputs. Those cells sat on the macro
+input setup paths at SS as well; the worst path of build B ran through five of
+them into ``addr_in[0]`` (run r19).
+
+The macro clock pins therefore lead the register mean. The tree stage hangs
+each macro's buffer three levels above the leaf buffer nearest to it
+(``MACRO_CLOCK_LEAD_LEVELS``), behind one branch buffer for each tree net that
+carries macros. The macro buffer stands beside that leaf, and the branch
+buffer beside the tree cell whose net it shares. That net then gains one short
+stub. Hung on the tree nets directly, six macro buffers loaded one net with
+64 fF of wire and held the registers below it 18 ps late, and the register
+skew at SS grew to 65 ps (build F).
+
+The lead at each corner is the register mean less the macro pin's latency:
+
+======= ======= ===== ===== ==================== =====================
+corner  planned least most  r19 build J, 14 pins  bound from
+======= ======= ===== ===== ==================== =====================
+SS      63      28    85    42.7 to 76.3         setup of macro inputs
+TT      44      20    59    25.4 to 54.7         scaled from SS and FF
+FF      33      15    45    15.9 to 43.6         hold of macro inputs
+======= ======= ===== ===== ==================== =====================
+
+The planned lead is the mean over the 14 pins in build J. The least lead comes
+from hold at FF. At 15 ps the register-fed inputs miss hold by 3 ps, which
+one HB2 cell makes up, and build J kept 84 hold cells on macro inputs against
+1,469 in build G without the lead. The most lead comes from setup at SS. Before
+the ECO stage the worst macro input end of build J had +90.0 ps at SS, on the
+second register file, whose pins lead by 67.4 and 68.1 ps. Its lead may grow
+by 25 ps, to about 92 ps, before that end reaches the ECO stage's 65 ps
+margin, and the bound of 85 ps keeps 7 ps of that. The read paths out of the
+macros gain the lead at SS, and their hold at FF keeps at least 128 ps. The
+other bounds are the SS most and the FF least scaled by the tree's own ratio
+between corners (mean leads of 63.1, 43.9 and 33.3 ps).
+
+Our clock check reads each register at its latency and each macro pin at its
+latency plus the planned lead, and holds the spread to 50 ps. It checks the
+least and the most lead at each corner on their own.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The repairs of the placement, tree and routing stages aim at a setup slack of
+50 ps (``SETUP_MARGIN``). Aimed at 0 ps, setup repair stops once every end
+clears 1 to 1.5% of the period. On the release 1.2 placement that happened to
+leave +52.4 ps after routing, but on the placement built with the slew limit
+it left +24.4 ps (build D) and +9.7 ps (build B). Aimed at 50 ps, the
+placement stage's repair also takes out 1,079 of the buffers that global
+placement put in, and setup after routing came out at +70.0 ps (build E). The
+ECO stage then turns the slack over its 65 ps margin into RVT cells, so the
+aim costs little leakage.
+
+Hold is repaired to 12 ps in the stages' reading (``HOLD_MARGIN``). On the
+final layout of build F, routed with a 5 ps margin, sign-off read +4.87 ps of
+hold at FF. We timed its 20 worst ``core_clk`` hold ends again as the routing
+stage does (its extraction, its constraints, fast corner). The stage read 0.0
+to 3.2 ps more than sign-off on 18 of them and up to 0.1 ps less on two. The
+margin is therefore 8 + 3.2 ps, plus the ECO stage's 0.5 ps tolerance,
+rounded up to 12 ps, the ECO stage's own hold margin. Repair mends only the
+ends under the margin, and pads nothing that already meets it (release 1.2
+padded ends with slack to spare, 2,215 hold cells in the routing stage for 9
+failing ends).
+
+Hold repair runs before and after setup repair in the tree and routing
+stages. It pads with the HB2, HB3 and HB4 delay cells alone
+(``HOLD_CELLS``), with plain buffers and inverters and HB1 barred while it
+runs (``HOLD_BARRED_CELLS``). Left to choose, it took BUFx2 and BUFx4 cells
+(3,947 of the 4,760 hold cells in build E), which give 13 to 22 ps at FF
+against 17 to 35 ps for HB2 to HB4. Setup repair has a hold step of its own
+that takes plain buffers, so hold goes first and leaves it little to do.
+
+``HOLD_BUFFER_PERCENT`` bounds the hold cells that one repair call may add, as
+a share of the block's cells. The largest call in r19 added 5,213 cells, about
+4.4% of the cells (the first hold repair of the tree stage in build K, with the
+12 ps margin on the tree of build H). In build J it added 3,504, about 3.0%.
+A bound of 5% lets such a call finish and stops a repair that runs away on a
+constraint fault, such as a port budget on the wrong clock, before it floods
+the rows.
 
 Port budgets
 ------------
