@@ -374,3 +374,41 @@ clone of commit 61b9cb5 into an empty build folder.
      - minor
      - The summary went; the plan names the steps.
      - none needed
+   * - A1
+     - The layout stages read the constraints without the clock-path slew
+       limit, so the block was laid out to other constraints than those it is
+       signed off and handed off with.
+     - moderate
+     - Every layout stage and the ECO stage read both modes' constraints as
+       committed. The tree builder aims its leaves at 32.6 ps
+       (``CTS_SINK_SLEW``), since aimed at the limit it drove 62 ps edges and
+       the tree stage added 1,972 more hold cells (build A, the r16 variant).
+     - r19 record, builds A to J
+   * - A2
+     - 20,351 of the 125,709 routed cells were repair and hold buffers, and no
+       record said what they serve.
+     - moderate
+     - ``make buffer-table`` classes them. Hold repair mends missed ends
+       alone, runs before and after setup repair with HB2 to HB4 cells, and
+       aims at a margin derived in the plan (12 ps); setup repair aims at
+       50 ps. Build J has 15,497 against 20,351.
+     - r19 record, builds F to K
+   * - A3
+     - The skew bar held registers and macro clock pins alike to 50 ps, which
+       forbade a scheduled macro clock, so hold repair padded about 1,500
+       macro inputs.
+     - moderate
+     - The macro clock pins lead the register mean by the plan's schedule
+       (Macro clock schedule); the clock check reads skew against it and
+       checks the least and most lead at each corner. Build J kept 84 hold
+       cells on macro inputs.
+     - r19 record, builds F, G and J
+   * - A4
+     - ``tools/sim.mk`` held three copies of the copy, sed and rerun pattern,
+       the simulator's threads were not pinned, and a filter in
+       ``flow/stages.mk`` keyed on a comment's wording.
+     - minor
+     - One function makes every planted-fault RTL copy (four targets), runs
+       and compiles use ``SIM_THREADS``, and the filter is gone with A1.
+     - ``make sim-xcheck-fails sim-grant-fails sim-tag-loop-fails
+       sim-bist-faults-fails`` (CI)

@@ -134,7 +134,7 @@ export MACRO_CLOCK_LEAD_LEVELS ?= 3
 export CTS_WIRE_LAYER ?= M5
 export CTS_MAX_SKEW ?= 30
 # Aim of the leaves at the register clock pins, in ps. The constraints' 80 ps is a limit at every pin of the tree; aimed
-# at it, the leaves drove 62 ps edges and hold repair behind the tree took 1,970 more cells (run r19).
+# at it, the leaves drove 62 ps edges and hold repair behind the tree took 1,972 more cells (run r19).
 export CTS_SINK_SLEW ?= 32.6
 # Hold slack the repairs aim at, in ps, and the most hold cells they may add, in percent of the cells; the plan
 # derives both (Repair margins).
