@@ -22,7 +22,10 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
-# Each list is one argument: the builder picks from it by load.
+# Each list is one argument: the builder picks from it by load. It aims the nets inside the tree at the clock-path slew
+# limit, and routing then took some pins past the constraints' 80 ps, so while it builds the limit is set lower. The
+# constraints are read again once the tree stands.
+set_max_transition -clock_path $::env(CTS_TREE_SLEW) [all_clocks]
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -tree_buf $::env(CTS_TREE_BUFFER) \
     -sink_clustering_buffer $::env(CTS_SINK_BUFFERS) -sink_clustering_enable -balance_levels {*}$::env(CTS_ARGS)
 
@@ -65,6 +68,7 @@ proc leaf_buffers {net} {
 }
 
 set buffer_master [$db findMaster $::env(CTS_MACRO_BUFFER)]
+set branch_master [$db findMaster $::env(CTS_MACRO_BRANCH_BUFFER)]
 set index 0
 foreach entry $macro_clocks {
     lassign $entry iterm net
@@ -94,12 +98,12 @@ foreach entry $macro_clocks {
 
     # MACRO BRANCHES
     # The macros that hang on one tree net share a branch buffer beside the tree cell on that net, so the net gains one
-    # short stub. The long wires to the macros' own buffers, each beside the macro's nearest leaf, load the branch and
-    # not the registers' nets.
+    # short stub. The long wires to the macros load the branch and not the registers' nets. Each macro's own buffer
+    # stands halfway between the branch buffer and the macro's clock pin, which splits the long wire in two.
     set tree_net [$input getNet]
     set tree_name [$tree_net getName]
     if {![info exists branches($tree_name)]} {
-        set branch [odb::dbInst_create $block $buffer_master "clock_macro_branch_[array size branches]"]
+        set branch [odb::dbInst_create $block $branch_master "clock_macro_branch_[array size branches]"]
         set branch_net [odb::dbNet_create $block "clock_macro_branch_net_[array size branches]"]
         $branch_net setSigType CLOCK
         [$branch findITerm A] connect $tree_net
@@ -107,6 +111,7 @@ foreach entry $macro_clocks {
         $branch setLocation {*}[[$input getInst] getLocation]
         $branch setPlacementStatus PLACED
         set branches($tree_name) $branch_net
+        set branches_cell($tree_name) $branch
     }
     set buffer [odb::dbInst_create $block $buffer_master "clock_macro_buffer_$index"]
     set out_net [odb::dbNet_create $block "clock_macro_net_$index"]
@@ -114,7 +119,8 @@ foreach entry $macro_clocks {
     [$buffer findITerm A] connect $branches($tree_name)
     [$buffer findITerm Y] connect $out_net
     $iterm connect $out_net
-    $buffer setLocation {*}[$nearest getLocation]
+    lassign [$branches_cell($tree_name) getLocation] branch_x branch_y
+    $buffer setLocation [expr {($branch_x + round($pin_x)) / 2}] [expr {($branch_y + round($pin_y)) / 2}]
     $buffer setPlacementStatus PLACED
     incr index
 }

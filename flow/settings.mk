@@ -113,7 +113,7 @@ export SCAN_CHAINS ?= 40
 export SCAN_CHAIN_MAX ?= 1000
 export SCAN_AND_CELL ?= AND2x2_ASAP7_75t_L
 # Setup slack the repairs aim at, in ps; the plan derives it (Repair margins).
-export SETUP_MARGIN ?= 50
+export SETUP_MARGIN ?= 60
 
 # CLOCK TREE
 # The tree is SLVT throughout, which keeps the core_clk insertion delay under 400 ps at the slow corner (420.8 ps with
@@ -128,6 +128,8 @@ export CTS_BUFFERS ?= $(CTS_SIZED_BUFFERS)
 export CTS_TREE_BUFFER ?= BUFx12_ASAP7_75t_SL
 export CTS_SINK_BUFFERS ?= $(CTS_SIZED_BUFFERS)
 export CTS_MACRO_BUFFER ?= BUFx12_ASAP7_75t_SL
+# A branch buffer drives the wires to up to six macro buffers; at BUFx12 the far ones saw 99 ps at SS (run r20).
+export CTS_MACRO_BRANCH_BUFFER ?= BUFx24_ASAP7_75t_SL
 export MACRO_CLOCK_PINS ?= clk wclk rclk
 # The macro clock pins hang three levels above their nearest leaf, behind a branch buffer; the plan gives the schedule.
 export MACRO_CLOCK_LEAD_LEVELS ?= 3
@@ -136,6 +138,8 @@ export CTS_MAX_SKEW ?= 30
 # Aim of the leaves at the register clock pins, in ps. The constraints' 80 ps is a limit at every pin of the tree; aimed
 # at it, the leaves drove 62 ps edges and hold repair behind the tree took 1,972 more cells (run r19).
 export CTS_SINK_SLEW ?= 32.6
+# Aim of the nets inside the tree, in ps: the constraints' 80 ps less what routing added (to 99 ps in run r20).
+export CTS_TREE_SLEW ?= 70
 # Hold slack the repairs aim at, in ps, and the most hold cells they may add, in percent of the cells; the plan
 # derives both (Repair margins).
 export HOLD_MARGIN ?= 12
