@@ -467,8 +467,11 @@ cells against 7,145 (run r19, build A, which rebuilds r16's variant A). The
 builder therefore aims its leaves at 32.6 ps (``CTS_SINK_SLEW``), the aim it
 took from the libraries for releases 1.0 to 1.2, and keeps the constraints'
 80 ps at every other pin of the tree. A tree built under the Liberty limit of
-320 ps instead left its macro clock pins at up to 160 ps (build D), so the
-limit stays in force while the tree is built.
+320 ps instead left its macro clock pins at up to 160 ps (build D of r19).
+Built under the constraints' 80 ps, the tree came out of routing with a
+gated branch's buffer input at 82.9 ps at SS (after r20), so the builder
+works to 70 ps on the nets inside the tree (``CTS_TREE_SLEW``), and the
+constraints are read again once the tree stands.
 
 Macro clock schedule
 ~~~~~~~~~~~~~~~~~~~~
@@ -485,11 +488,15 @@ them into ``addr_in[0]`` (run r19).
 The macro clock pins therefore lead the register mean. The tree stage hangs
 each macro's buffer three levels above the leaf buffer nearest to it
 (``MACRO_CLOCK_LEAD_LEVELS``), behind one branch buffer for each tree net that
-carries macros. The macro buffer stands beside that leaf, and the branch
-buffer beside the tree cell whose net it shares. That net then gains one short
-stub. Hung on the tree nets directly, six macro buffers loaded one net with
-64 fF of wire and held the registers below it 18 ps late, and the register
-skew at SS grew to 65 ps (build F).
+carries macros. The branch buffer, a BUFx24, stands beside the tree cell whose
+net it shares, so that net gains one short stub. Each macro buffer stands
+halfway between its branch buffer and the macro's clock pin. Hung on the tree
+nets directly, six macro buffers loaded one net with 64 fF of wire and held
+the registers below it 18 ps late, and the register skew at SS grew to 65 ps
+(build F of r19). With the macro buffers beside the leaves, one BUFx12 branch
+buffer drove the inputs of six of them at 99.2 ps at SS, over the
+clock-path limit (run r20), and a BUFx24 at 91.3 ps; halfway, the worst macro
+pin saw 66.5 ps at FF and 69.2 ps at TT.
 
 The lead at each corner is the register mean less the macro pin's latency:
 
@@ -521,14 +528,18 @@ Repair margins
 ~~~~~~~~~~~~~~
 
 The repairs of the placement, tree and routing stages aim at a setup slack of
-50 ps (``SETUP_MARGIN``). Aimed at 0 ps, setup repair stops once every end
+60 ps (``SETUP_MARGIN``). Aimed at 0 ps, setup repair stops once every end
 clears 1 to 1.5% of the period. On the release 1.2 placement that happened to
 leave +52.4 ps after routing, but on the placement built with the slew limit
 it left +24.4 ps (build D) and +9.7 ps (build B). Aimed at 50 ps, the
 placement stage's repair also takes out 1,079 of the buffers that global
-placement put in, and setup after routing came out at +70.0 ps (build E). The
-ECO stage then turns the slack over its 65 ps margin into RVT cells, so the
-aim costs little leakage.
+placement put in, and setup after routing came out at +70.0 ps (build E). But
+a repair aimed at 50 ps may stop there: one layout after r20 kept a path at
++56.7 ps after routing, which the ECO stage leaves alone and sign-off would
+read about 1.7 ps higher (r20 read build J's final layout 1.7 ps above the
+flow's final report), under the bar of +60 ps. The aim is therefore the bar
+itself. The ECO stage then turns the slack over its 65 ps margin into RVT
+cells, so the aim costs little leakage.
 
 Hold is repaired to 12 ps in the stages' reading (``HOLD_MARGIN``). On the
 final layout of build F, routed with a 5 ps margin, sign-off read +4.87 ps of

@@ -219,3 +219,25 @@ each run that decided something.
      - 125,709
      - core 80,622
      - r18_release.rst
+   * - r19
+     - 8031542 to a4c2186 (builds A to K, J at a4c2186)
+     - routed and final builds from the sign-off constraints, buffer classes of release 1.2, macro clock schedule (build J)
+     - +74.7 (flow, build J)
+     - 0
+     - +12.1 (flow, build J)
+     - 0
+     - router 0
+     - 122,403 (build J)
+     - not read
+     - r19_buffers_and_clock_schedule.rst
+   * - r20
+     - 161e1e3
+     - whole ``--record`` run of build J's layout: SIGNOFF PASS, own clock-pin slew check failed at a macro buffer input (99.2 ps at SS), record not committed
+     - +64.5 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - 0
+     - sign-off drc passed (default draw)
+     - 122,403
+     - core 80,622
+     - r20_record.rst

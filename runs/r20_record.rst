@@ -1,0 +1,123 @@
+r20: the whole record run of commit 161e1e3
+===========================================
+
+We cloned commit 161e1e3 afresh, made ``build/`` a link to an empty folder
+under /var/cache, and ran ``make signoff SIGNOFF_ARGS="-j 8 --record"`` alone
+on the machine. It ran from 17:13:29 to 19:27:26 UTC on 2026-12-25
+(2 h 13 min 56 s) and ended with exit status 2, because one own check
+failed. The sign-off run itself ended in SIGNOFF PASS.
+
+The flow rebuilt build J of r19 exactly: the routed and the final DEF have
+the MD5 of build J (``771de2a0...`` and ``3dc50ee9...``), and the synthesized
+netlist is byte for byte release 1.2's (``7b7f6c87...``).
+
+Verdict
+-------
+
+::
+
+    PASS  slack        42 of 42 items passed, 1834 s
+    PASS  electrical   13 of 13 items passed, 1819 s
+    PASS  power        4 of 4 items passed, 2980 s
+    PASS  ir           2 of 2 items passed, 3677 s
+    PASS  drc          3 of 3 items passed, 4493 s
+    PASS  mutants      2 of 2 items passed, 4573 s
+    PASS  clocks       22 of 22 items passed, 5945 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cplt: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The record's figures against release 1.2's (r17):
+
+================ ============ ============
+figure           r17 (1.2)    r20
+================ ============ ============
+setup_slack_ns   0.061798     0.064501
+hold_slack_ns    0.008028     0.011902
+power_mw         73.9657      73.7361
+cell_area_um2    22012        21803.1
+wire_length_um   1.77381e+06  1.76595e+06
+================ ============ ============
+
+The other 15 figures are unchanged. The IR check read 1.92% on VDD (12.11 mV
+at ``clock_macro_buffer_6``) and 1.38% on VSS at peak power.
+
+Own checks
+----------
+
+Every own check passed but the clock-pin slew check, which failed at all
+three corners in both modes at the input of one macro clock buffer::
+
+    miss core_clk_pin_slew_func_slow_ps 99.2 <=80 (rise at clock_macro_buffer_7/A)
+    miss core_clk_pin_slew_func_typical_ps 91.8 <=80 (rise at clock_macro_buffer_7/A)
+    miss core_clk_pin_slew_func_fast_ps 89.2 <=80 (rise at clock_macro_buffer_7/A)
+    38 ok, 6 miss, 0 skip
+
+The branch buffers of the macro clock schedule are BUFx12 cells, and one of
+them drives the wires to six macro buffers. Sign-off's electrical check
+passed, so it does not read that pin against the clock-path limit; our check
+reads every pin of the tree. The own clock check of r19 had run only the skew
+and lead items on build J.
+
+The other own checks, as figures:
+
+- clock skew against the schedule 46.5 ps SS, 34.5 ps TT, 30.3 ps FF;
+  insertion 342.7 ps SS; macro lead 42.7 to 76.3 ps SS, 25.4 to 54.7 ps TT,
+  15.9 to 43.6 ps FF.
+- repair and hold buffers 15,497 (3.42 mW in the sign-off power table),
+  against 20,351 (4.25 mW) in release 1.2; ``make buffer-table-fails`` failed
+  on both bad inputs as it must.
+- power by group (``make power-table``): other clock buffers 9.19 mW against
+  8.70 mW in 1.2, repair and hold buffers 3.42 against 4.25 mW, logic 6.85
+  against 6.64 mW; leakage at SS 1.56 mW against 1.49 mW.
+- IR at 1.25 times peak: VDD 15.13 mV (2.40%) at ``clock_macro_buffer_6``
+  (163.57, 85.05), VSS 10.89 mV (1.73%).
+- BIST fault runs 31 of 31 on the RTL and on the final netlist, scan shift
+  40 of 40 chains, VIEWS PASS, tag loop 768 grants in the workload run.
+
+Decision
+--------
+
+The layout misses the clock-path slew limit at a macro buffer's input, so
+``runs/signoff.csv`` keeps release 1.2's record, and the figures above stay
+in this file only.
+
+Against the aims of release 1.3 this layout also missed two figures: power
+73.74 mW against the aim of 73.0 mW (the tree's clock buffers cost 0.49 mW
+more than 1.2's, the repair and hold buffers 0.83 mW less), and the VDD drop
+at 1.25 times, 2.40% against 1.2's 1.95%, at a macro clock buffer.
+
+After r20
+---------
+
+Three builds followed, each from the synthesized netlist into a build folder
+of its own at eight threads, judged by the flow's reports, the buffer table
+after routing and the own clock and clock-pin slew checks on the final
+layout. No sign-off run read them.
+
+===== ============================================= ======== ======== ====== ======== ======================
+build change                                        routed   setup    hold   repair   worst clock-pin slew,
+                                                    cells    (ps)     (ps)   buffers  SS (ps)
+===== ============================================= ======== ======== ====== ======== ======================
+J     r20's layout                                  122,403  +74.7    +12.1  15,497   99.2, macro buffer
+M     J, BUFx24 branch buffers                      123,579  +80.4    +12.0  16,926   91.3, macro buffer
+N     M, macro buffers halfway to the macro         123,837  +56.7    +12.1  not run  82.9, tree buffer
+P     N, tree built to 70 ps inside, setup aimed    122,922  +77.1    +12.1  16,089   75.0, tree buffer
+      at 60 ps
+===== ============================================= ======== ======== ====== ======== ======================
+
+Setup is the flow's reading after routing. In N one path kept +56.7 ps,
+because a repair aimed at 50 ps stops once the ends clear it. The launching
+register sat 56 ps later in the tree than the capturing one. P aims at the
+60 ps bar (plan, Repair margins); its final report reads +64.3 ps.
+
+P meets the clock-pin slew limit at every pin, corner and mode (75.0 ps SS,
+68.6 ps TT, 65.8 ps FF) and the skew against the schedule (45.6, 33.8 and
+27.7 ps). It misses the plan's most lead at TT and FF, 60.2 against 59 ps and
+46.8 against 45 ps, at ``u_context/u_context_0/u_macro/rclk``; at SS the lead
+is 84.1 ps against 85 ps. Those two bounds are the SS bound scaled by the
+tree's ratio between corners, not a limit of their own: the lead only costs
+hold on the read paths at FF, which keep at least 128 ps (build J). The
+bounds need a derivation from the read paths before the next record run.
+P has 16,089 repair and hold buffers, over the aim of 15,000: setup repair
+took fewer cells than in J (1,521 against 2,294) but the placement's fanout
+repair more (6,843 against 5,328).

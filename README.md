@@ -53,6 +53,40 @@ command does not measure.
 | RTL coverage | 90% lines and branches | 99.5% lines, 98.6% branches (sign-off coverage) |
 | mutants caught | 85% of all, 70% of control | 100% (30 of 30), 90% (18 of 20) (sign-off mutants) |
 
+## Release 1.3, in progress
+
+Release 1.3 rebuilds the layout for area and power, with no change to the RTL
+or the testbench; the synthesized netlist is byte for byte 1.2's
+(`runs/r19_buffers_and_clock_schedule.rst`, `doc/design_review.rst`, rows A1
+to A4). It is not signed off yet. The whole `--record` run r20 of commit
+161e1e3 ended in SIGNOFF PASS, but the own clock-pin slew check failed at
+the input of one macro clock buffer (99.2 ps at SS against 80 ps), so its
+record was not committed (`runs/r20_record.rst`). Commit 0b5dac2 builds the
+macro branches with BUFx24 cells and the macro buffers halfway to their
+macros, builds the tree to 70 ps inside, and aims setup repair at 60 ps. Its
+layout (build P) meets the clock-pin slew limit and the skew bar, but not the
+plan's most macro lead at TT and FF, whose bounds need a derivation of their
+own. The record and release runs are still to come.
+
+- Every layout stage and the ECO stage read both modes' constraints as
+  committed, the clock-path slew limit included. The tree builder aims its
+  leaves at 32.6 ps (`CTS_SINK_SLEW`), because aimed at the limit it drove
+  62 ps edges and the tree stage added 1,972 more hold cells.
+- `make buffer-table` classes the repair and hold buffers by what each serves
+  (`scripts/buffer_classes.py`). Release 1.2 had 20,351, of which 9,369 were
+  hold cells and 1,507 sat on macro inputs.
+- The macro clock pins lead the register mean by a schedule that the plan
+  derives (`doc/plan.rst`, section Macro clock schedule): 63 ps planned at SS,
+  from 28 to 85 ps. The own clock check reads skew against the schedule and
+  checks the lead at each corner; a late macro clock is its planted fault.
+- Hold repair mends the missed ends alone, to 12 ps, with HB2 to HB4 cells,
+  before and after setup repair; setup repair aims at 60 ps; hold repair may
+  add at most 5% of the cells a call (plan, section Repair margins).
+- The ECO fix table is empty: 1.1's fixes named hold buffers of the old
+  layout.
+- The simulator's rules make every planted-fault RTL copy with one function
+  and pin the simulator's threads (`tools/README.rst`).
+
 ## Release 1.2
 
 Release 1.2 is commit 2e0a6cf, signed off by run r18 (`--release`, SIGNOFF
@@ -224,13 +258,17 @@ CI took 15 min 33 s from a clean clone with an empty HOME (commit 60c2d55;
 
 ## Open items
 
-- The layout stages read the constraints without the clock-path slew limit
-  (`runs/r16_clock_slew_layout.rst`). The tree is 1.1's, built with the tree
-  builder's aim from the libraries, and meets the limit with 5.6 ps to spare
-  at SS; sign-off and the own check judge it. With the limit in the stages'
-  constraints the placement and the tree were built anew and setup after
-  routing fell from +52.4 to +23.3 ps. A release that changes the layout
-  should let the stages read the limit and close the result again.
+- Release 1.2, the signed-off release, was laid out to constraints without
+  the clock-path slew limit (`runs/r16_clock_slew_layout.rst`). The sources
+  of release 1.3 read the limit in every stage; 1.3 is not signed off yet.
+- Release 1.3 is not signed off. Build P of commit 0b5dac2 exceeds the
+  plan's most macro lead at TT (60.2 against 59 ps) and FF (46.8 against
+  45 ps); those bounds are scaled from SS and need a derivation from the read
+  paths' hold. It has 16,089 repair and hold buffers against the aim of
+  15,000; the 12 ps hold margin that the +8 ps bar needs costs about 1,900
+  hold cells (r19, builds H and K). r20's layout read 73.74 mW against the
+  aim of 73.0 mW and 2.40% of VDD drop at 1.25 times against 1.2's 1.95%, at
+  a macro clock buffer; no sign-off run has read build P.
 - Mutant 107 survives and is equivalent: `queue_issued` never exceeds
   `queue_count`, so the term it forces is implied by `queue_issued != 0` in
   the same expression (`rtl/cplt_merge.sv`, lines 842 to 879). Mutant 109
