@@ -391,7 +391,8 @@ clone of commit 61b9cb5 into an empty build folder.
      - ``make buffer-table`` classes them. Hold repair mends missed ends
        alone, runs before and after setup repair with HB2 to HB4 cells, and
        aims at a margin derived in the plan (12 ps); setup repair aims at
-       50 ps. Build J has 15,497 against 20,351.
+       the 60 ps bar. Build J of r19 has 15,497 against 20,351, build P
+       after r20 16,089, over the aim of 15,000.
      - r19 record, builds F to K
    * - A3
      - The skew bar held registers and macro clock pins alike to 50 ps, which
