@@ -239,8 +239,9 @@ a link to a cache folder.
 | `make final` | clock trees, routing, the ECO stage, fill, GDS and the layout picture |
 | `make eco` | the ECO stage alone, on the routed database: threshold swap, fix table, database, DEF, netlist, SPEF and GDS |
 | `make power-table` | the sign-off power table summed by group of cells |
+| `make buffer-table` | the repair and hold buffers by what each serves, with area, and power from the sign-off power table (`BUFFER_STAGE=5_grt` or another saved stage to judge a change before routing) |
 | `make signoff` | the flow to GDS, the whole sign-off run, then every own check |
-| `make own-checks` | floorplan and scan check, layout checks (clock-pin slew against the constraints' limit among them), four-state run, grant check, tag loop faults and cover count, BIST fault runs on the RTL and the final netlist, scan shift and memory BIST on the final netlist, views check and IR map, each with its planted-fault test, and the ECO stage's refusal of a bad fix |
+| `make own-checks` | floorplan and scan check, layout checks (clock-pin slew against the constraints' limit among them), four-state run, grant check, tag loop faults and cover count, BIST fault runs on the RTL and the final netlist, scan shift and memory BIST on the final netlist, views check and IR map, each with its planted-fault test, the ECO stage's refusal of a bad fix, and the buffer table with its two bad inputs |
 | `make views` | the hand-off views in `build/views/` |
 | `make ir-map` | the IR map and its table from the sign-off run's results |
 | `make worst-paths` | the worst paths of each mode from the sign-off run's layout and parasitics |
