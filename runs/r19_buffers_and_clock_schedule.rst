@@ -70,13 +70,18 @@ r16's.
 Why variant A's tree was larger
 -------------------------------
 
-The tree stage's log of build A against that of release 1.2 (``LPN-0154``,
-``CTS-0901`` and the repair lines)::
+The tree stage's log of build A against that of release 1.2, in the tree
+builder's own figures (aim of the leaves, latency range, skew and largest slew
+at a register; ``tools/README.rst`` names the lines):
 
-    1.2  leaves aim at a slew of 32.6 ps at the registers (the libraries' pace and -load_ratio)
-    1.2  Latency 307.1 - 333.1 ps, skew 26.0 ps, largest slew at a register 40.1 ps
-    A    leaves aim at a slew of 61.6 ps at the registers (set_max_transition -clock_path, ...)
-    A    Latency 290.9 - 318.9 ps, skew 28.0 ps, largest slew at a register 62.4 ps
+============================== ================== ==================
+figure                         release 1.2        build A
+============================== ================== ==================
+aim of the leaves (ps)         32.6, libraries    61.6, constraints
+latency (ps)                   307.1 to 333.1     290.9 to 318.9
+skew (ps)                      26.0               28.0
+largest slew at a register     40.1               62.4
+============================== ================== ==================
 
 With the limit in the constraints, the tree builder took it as the aim of its
 leaves. It built 1,881 clock buffers against 2,452, with 1,686 leaves against
