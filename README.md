@@ -254,8 +254,8 @@ The sign-off command is the project's sign-off, and only its SIGNOFF PASS
 signs the block off. The whole sign-off run took 2 h 12 min on eight cores
 in r18 (2 h 4 min in r17), most of it in the timing audit, the DRC windows
 and the mutants, so CI runs the function checks and the early sign-off only.
-CI took 15 min 33 s from a clean clone with an empty HOME (commit 60c2d55;
-17 min 6 s at 1b8e6d0), with the function checks beside the flow.
+CI took 13 min 37 s from a clean clone with an empty HOME (commit 0b5dac2;
+15 min 33 s at 60c2d55), with the function checks beside the flow.
 
 ## Open items
 
