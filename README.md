@@ -313,5 +313,8 @@ CI took 13 min 37 s from a clean clone with an empty HOME (commit 0b5dac2;
   windows each, passed on the 1.2 GDS (r17; the default draw again in r18).
   How many windows the three draws share was not counted on this GDS, and the
   other windows were never checked.
+- `scripts/buffer_classes.py` reads netlists with a parser of its own, which
+  reads the macros' concatenated buses, beside the simpler reader of
+  `scripts/power_table.py`; the two classify the same group of buffers.
 - `signoff/pending` holds no row: nothing that the sign-off command judges
   fails.
