@@ -23,6 +23,8 @@ import collections
 import re
 import sys
 
+from power_table import clock_buffers
+
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
 KIND = re.compile(r"^(hold|input|output|rebuffer|load_slew|remap)\d+$")
@@ -151,19 +153,9 @@ def main():
         return nets[0] if nets else None
 
     # CLOCK BUFFERS
-    clock_nets = set(args.clocks)
-    clock_nets |= {net for cell, pins in layout.values() if cell.startswith("ICG") for pin, net in pins if pin == "GCLK"}
-    clock_cells = set()
-    frontier = list(clock_nets)
-    while frontier:
-        net = frontier.pop()
-        for name, pin in loads.get(net, []):
-            cell = layout[name][0]
-            if BUFFER.match(cell) and pin == "A" and name not in clock_cells:
-                clock_cells.add(name)
-                output = single(name, "Y")
-                if output:
-                    frontier.append(output)
+    # The power table's own walk of the clock nets, so that both tables group the same cells.
+    connections = {name: (cell, dict(pins)) for name, (cell, pins) in layout.items()}
+    clock_cells = set(clock_buffers(connections, args.clocks))
 
     repair = {name for name, (cell, pins) in layout.items()
               if BUFFER.match(cell) and name not in synthesized and name not in clock_cells}
