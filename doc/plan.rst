@@ -500,25 +500,48 @@ pin saw 66.5 ps at FF and 69.2 ps at TT.
 
 The lead at each corner is the register mean less the macro pin's latency:
 
-======= ======= ===== ===== ==================== =====================
+======= ======= ===== ===== ==================== ==========================
 corner  planned least most  r19 build J, 14 pins  bound from
-======= ======= ===== ===== ==================== =====================
+======= ======= ===== ===== ==================== ==========================
 SS      63      28    85    42.7 to 76.3         setup of macro inputs
-TT      44      20    59    25.4 to 54.7         scaled from SS and FF
-FF      33      15    45    15.9 to 43.6         hold of macro inputs
-======= ======= ===== ===== ==================== =====================
+TT      44      20    150   25.4 to 54.7         hold of macro read paths
+FF      33      15    150   15.9 to 43.6         least: hold of macro
+                                                 inputs; most: hold of
+                                                 macro read paths
+======= ======= ===== ===== ==================== ==========================
 
 The planned lead is the mean over the 14 pins in build J. The least lead comes
 from hold at FF. At 15 ps the register-fed inputs miss hold by 3 ps, which
 one HB2 cell makes up, and build J kept 84 hold cells on macro inputs against
-1,469 in build G without the lead. The most lead comes from setup at SS. Before
-the ECO stage the worst macro input end of build J had +90.0 ps at SS, on the
-second register file, whose pins lead by 67.4 and 68.1 ps. Its lead may grow
-by 25 ps, to about 92 ps, before that end reaches the ECO stage's 65 ps
-margin, and the bound of 85 ps keeps 7 ps of that. The read paths out of the
-macros gain the lead at SS, and their hold at FF keeps at least 128 ps. The
-other bounds are the SS most and the FF least scaled by the tree's own ratio
-between corners (mean leads of 63.1, 43.9 and 33.3 ps).
+1,469 in build G without the lead. The least leads at SS and TT are the FF
+value scaled by the tree's own ratio between corners (mean leads of 63.1, 43.9
+and 33.3 ps in build J). They are no timing limit: hold at those corners has
+more room than at FF.
+
+A pin's lead plus the slack of a path that the lead takes time from stays the
+same when only the lead moves. The most lead at a corner is therefore the
+least, over the macro clock pins, of the pin's lead plus the slack of its
+macro's input setup (the lead takes from it) or of its read paths' hold (the
+lead takes from that too), less the margin that the path must keep. The read
+paths' setup and the inputs' hold gain from the lead.
+
+- SS: input setup, read before the ECO stage against its 65 ps margin. In
+  build J the worst macro input end had +90.0 ps, on the second register file,
+  whose pins lead by 67.4 and 68.1 ps: about 92 ps. The bound of 85 ps keeps
+  7 ps of that. Build P (run r20's record, after r20) reads 101.6 ps, at the second register file's
+  write clock (lead 83.2 ps, input setup +83.4 ps after routing).
+- TT and FF: input setup has at least +255 ps at TT and +346 ps at FF in
+  build P, so the read paths' hold binds, less the hold margin of 12 ps. The
+  bound is 159.4 ps at FF (``u_parent_table/u_parent_lo``, lead 39.0 ps, read
+  hold +132.4 ps after routing) and 161.0 ps at TT (the same macro, lead
+  52.0 ps, read hold +121.0 ps on the final layout). The bound of 150 ps keeps
+  about 10 ps of that. Up to release 1.3's record run these two bounds were
+  the SS bound scaled by the tree's ratio (59 and 45 ps); build P's most leads
+  of 60.2 and 46.8 ps at TT and FF, at ``u_context/u_context_0``'s read clock,
+  broke them without any path coming near a limit.
+
+In practice the skew check binds first: a macro pin that leads by more than
+the planned lead plus the 50 ps skew limit fails it.
 
 Our clock check reads each register at its latency and each macro pin at its
 latency plus the planned lead, and holds the spread to 50 ps. It checks the

@@ -62,6 +62,27 @@ layout-checks:
 	echo "$$(grep -c '^ok ' $(LAYOUT_CHECKS_DIR)/layout_checks.rpt) ok, $$(grep -c '^miss ' $(LAYOUT_CHECKS_DIR)/layout_checks.rpt) miss, $$(grep -c '^skip ' $(LAYOUT_CHECKS_DIR)/layout_checks.rpt) skip, in $(LAYOUT_CHECKS_DIR)/layout_checks.rpt"; \
 	exit $$status
 
+# MACRO PATHS
+# The worst setup and hold slack of each macro's write and read paths at each corner in func, from which the plan
+# derives the macro clock schedule's bounds. A report without a row for each macro fails.
+MACRO_PATHS_DIR = $(LAYOUT_CHECKS_DIR)/macro-paths
+.PHONY: macro-paths
+macro-paths: $(addprefix macro-paths-,$(LAYOUT_CORNERS))
+	@cat $(foreach corner,$(LAYOUT_CORNERS),$(MACRO_PATHS_DIR)/$(corner).tsv)
+
+define macro_paths
+.PHONY: macro-paths-$(1)
+macro-paths-$(1):
+	@mkdir -p $(MACRO_PATHS_DIR)
+	@LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_SPEF=$(LAYOUT_SPEF) LAYOUT_SDC=$(SDC_FUNC) CORNER=$(1) \
+		CORNER_LIBS="$$(corner_libs_$(1))" $(PNR_CHECK) $(PROJECT_DIR)/scripts/report_macro_paths.tcl \
+		> $(MACRO_PATHS_DIR)/$(1).log 2>&1 || { tail -5 $(MACRO_PATHS_DIR)/$(1).log; exit 1; }
+	@awk -F '\t' '/^macro\t/ {head = 1} head && NF == 7' $(MACRO_PATHS_DIR)/$(1).log > $(MACRO_PATHS_DIR)/$(1).tsv
+	@test $$$$(wc -l < $(MACRO_PATHS_DIR)/$(1).tsv) -eq $(words $(BANK_MACROS) $(CONTEXT_MACROS) $(PARENT_MACROS) header) \
+		|| { tail -5 $(MACRO_PATHS_DIR)/$(1).log; echo "macro-paths-$(1): not one row for each of $(words $(BANK_MACROS) $(CONTEXT_MACROS) $(PARENT_MACROS)) macros"; exit 1; }
+endef
+$(foreach corner,$(LAYOUT_CORNERS),$(eval $(call macro_paths,$(corner))))
+
 # PLANTED FAULTS
 # Each bad input is made from the layout by a script in tests/cases. The check must exit nonzero and name the
 # expected item as a miss. The faulty databases are large, so they are removed once their check has failed.
@@ -96,6 +117,12 @@ layout-checks-fail:
 		LAYOUT_SDC=$(SDC_FUNC) CORNER=slow CORNER_LIBS="$(corner_libs_slow)" \
 		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_clocks.tcl,core_clk_macro_lead_least_slow_ps)
 	@rm -f $(LAYOUT_FAULTS_DIR)/macro_clock_late.odb
+	@$(call make_fault,macro_clock_early,LAYOUT_ODB=$(LAYOUT_ODB) FAULTY_ODB=$(LAYOUT_FAULTS_DIR)/macro_clock_early.odb \
+		$(PNR_CHECK) $(PROJECT_DIR)/tests/cases/layout_macro_clock_early.tcl)
+	@$(call expect_miss,macro_clock_early,LAYOUT_ODB=$(LAYOUT_FAULTS_DIR)/macro_clock_early.odb LAYOUT_SPEF=$(LAYOUT_SPEF) \
+		LAYOUT_SDC=$(SDC_FUNC) CORNER=fast CORNER_LIBS="$(corner_libs_fast)" \
+		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_clocks.tcl,core_clk_macro_lead_most_fast_ps)
+	@rm -f $(LAYOUT_FAULTS_DIR)/macro_clock_early.odb
 	@$(call make_fault,clock_leaf_weak,LAYOUT_ODB=$(LAYOUT_ODB) FAULTY_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb \
 		$(PNR_CHECK) $(PROJECT_DIR)/tests/cases/layout_clock_leaf_weak.tcl)
 	@$(call expect_miss,clock_leaf_weak,LAYOUT_ODB=$(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb LAYOUT_SPEF=$(LAYOUT_SPEF) \

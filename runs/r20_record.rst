@@ -121,3 +121,52 @@ bounds need a derivation from the read paths before the next record run.
 P has 16,089 repair and hold buffers, over the aim of 15,000: setup repair
 took fewer cells than in J (1,521 against 2,294) but the placement's fanout
 repair more (6,843 against 5,328).
+
+Macro path slacks of build P
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make macro-paths`` (``scripts/report_macro_paths.tcl``) read build P's
+final layout with its parasitics at the three corners in ``func``, and
+``make macro-paths-slow macro-paths-fast`` read its routed database with the
+parasitics that the ECO stage extracts from it (the threshold swap changes no
+wire). Worst slack of each macro, in ps, with the lead of its clock pins from
+the own clock check (``make layout-check-clocks-*``; the write clock of a
+register file for its inputs, the read clock for its outputs):
+
+====================== ======= ======= ======= ======= ======= ======= =======
+macro                  lead    input   lead    read    lead    read    input
+                       SS      setup   TT      hold    FF      hold    setup
+                               SS,             TT,             FF,     TT / FF,
+                               routed          final           routed  final
+====================== ======= ======= ======= ======= ======= ======= =======
+u_bank0_hi             54.4    119.3   34.0    200.6   22.6    192.2   286.9 / 392.9
+u_bank0_lo             54.1    117.9   34.0    236.1   22.8    226.0   260.2 / 353.2
+u_bank1_hi             61.5    116.4   38.7    184.1   25.8    178.2   285.5 / 381.1
+u_bank1_lo             65.0    113.4   42.2    202.0   29.3    190.6   255.2 / 346.7
+u_bank2_hi             64.2    118.0   44.3    235.2   33.0    204.5   267.0 / 366.6
+u_bank2_lo             60.3    119.7   40.4    200.3   29.2    191.6   288.6 / 399.6
+u_bank3_hi             60.5    121.0   40.8    205.1   29.7    189.6   286.5 / 406.6
+u_bank3_lo             64.3    118.5   44.6    175.3   33.5    167.5   304.1 / 414.7
+u_context_0 (w / r)    83.9    83.9    60.2    136.6   46.8    140.4   285.7 / 404.3
+u_context_1 (w / r)    83.2    83.4    58.0    135.0   44.5    140.0   287.5 / 406.2
+u_parent_hi            79.2    170.5   56.5    271.2   43.5    225.5   291.8 / 417.9
+u_parent_lo            74.7    172.0   52.0    121.0   39.0    132.4   292.6 / 417.7
+====================== ======= ======= ======= ======= ======= ======= =======
+
+A lead plus the slack that it takes from stays the same while only the lead
+moves, so each row gives the most lead that its macro bears. At SS, input
+setup against the ECO stage's 65 ps margin: 101.6 ps at ``u_context_1``'s
+write clock (83.2 + 83.4 - 65) is the least, over the bound of 85 ps that
+build J set. At TT and FF, input setup keeps more than 255 ps, and the read
+paths' hold against the 12 ps hold margin binds: 161.0 ps at TT and 159.4 ps
+at FF, both at ``u_parent_lo``. The plan's macro clock schedule now takes
+150 ps as the most lead at TT and FF. Its earlier 59 and 45 ps were the SS
+bound scaled by the tree's ratio between corners, which build P broke at
+``u_context_0``'s read clock (60.2 and 46.8 ps) with no path near a limit.
+
+With the new bounds ``make layout-check-clocks-slow layout-check-clocks-typical
+layout-check-clocks-fast`` passed on build P (most lead 84.1, 60.2 and 46.8 ps),
+and ``make layout-checks-fail`` caught each planted fault, the new one
+included: a bank's clock pin moved onto the clock port's net leads by
+186.3 ps at FF, over the 150 ps bound. ``make macro-paths-fast`` failed, as it
+must, when its parasitics file was missing.

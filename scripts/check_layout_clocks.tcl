@@ -48,12 +48,12 @@ set budgets {
 
 # MACRO CLOCK SCHEDULE
 # The macro clock pins of core_clk run ahead of the mean register by a lead, in ps. Its least value spares the hold
-# cells at the macro inputs and its largest keeps their setup. Skew is taken against the scheduled arrival, which is
-# the register mean less the planned lead.
+# cells at the macro inputs. Its largest keeps the setup of the macro inputs at SS and the hold of the macro read paths
+# at TT and FF. Skew is taken against the scheduled arrival, which is the register mean less the planned lead.
 set leads {
     slow {planned 63 least 28 most 85}
-    typical {planned 44 least 20 most 59}
-    fast {planned 33 least 15 most 45}
+    typical {planned 44 least 20 most 150}
+    fast {planned 33 least 15 most 150}
 }
 if {![dict exists $leads $corner]} {
     fail "core_clk_macro_lead_$corner none (the schedule has no such corner)"
