@@ -498,6 +498,17 @@ buffer drove the inputs of six of them at 99.2 ps at SS, over the
 clock-path limit (run r20), and a BUFx24 at 91.3 ps; halfway, the worst macro
 pin saw 66.5 ps at FF and 69.2 ps at TT.
 
+The halfway point can lie inside a macro or beside it. A row that ends at a
+macro's halo takes its supply through the M1 and M2 rails from the last M5
+strap before the halo, 5.4 um apart. In build P (run r20's record) the
+legalizer put the two buffers of the first pair of banks at such a row end,
+on one VSS rail, and sign-off's IR check read the block's worst VSS drop
+there: 12.0 mV (1.91%) against 8.6 mV for the next spot. The tree stage
+therefore moves a macro buffer along its row until it is at least one strap
+pitch clear of every macro's halo, so that a strap stands on each side of it,
+and moves a buffer that comes within two rows of another one four rows up,
+onto rails of its own (``flow/cts.tcl``).
+
 The lead at each corner is the register mean less the macro pin's latency:
 
 ======= ======= ===== ===== ==================== ==========================

@@ -67,6 +67,63 @@ proc leaf_buffers {net} {
     return $leaves
 }
 
+# MACRO BUFFER SPOTS
+# A row that ends at a macro's halo draws its supply through the M1 and M2 rails from the last M5 strap before the
+# halo. Two macro buffers at such a row end, on one VSS rail, made the worst IR drop of build P (run r20's record).
+# So a macro buffer stays at least one M5 strap pitch clear of each macro's halo along its row, which puts a strap
+# on each side of it, and a buffer that lands within two rows of another one moves four rows up, onto rails of its own.
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set macro_clearance [expr {round(($::env(MACRO_HALO) + $::env(STRAP_M5_PITCH)) * $dbu)}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set macro_buffer_spots {}
+proc clear_spot {buffer x y} {
+    set width [[$buffer getMaster] getWidth]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        # Spans of the buffer's row barred by the macros beside it, merged where they meet or overlap.
+        set spans {}
+        foreach box $::macro_boxes {
+            lassign $box x_min y_min x_max y_max
+            if {$y + $::row_height <= $y_min || $y >= $y_max} continue
+            lappend spans [list [expr {$x_min - $::macro_clearance - $width}] [expr {$x_max + $::macro_clearance}]]
+        }
+        set merged {}
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span low high
+            if {[llength $merged] && $low <= [lindex $merged end 1]} {
+                lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+            } else {
+                lappend merged $span
+            }
+        }
+        set moved 0
+        foreach span $merged {
+            lassign $span low high
+            if {$x > $low && $x < $high} {
+                set x [expr {$x - $low < $high - $x ? $low : $high}]
+                set moved 1
+            }
+        }
+        foreach spot $::macro_buffer_spots {
+            lassign $spot other_x other_y
+            if {abs($x - $other_x) < $::macro_clearance && abs($y - $other_y) < 2 * $::row_height} {
+                set y [expr {$other_y + 4 * $::row_height}]
+                set moved 1
+            }
+        }
+        if {!$moved} break
+    }
+    lappend ::macro_buffer_spots [list $x $y]
+    return [list $x $y]
+}
+
 set buffer_master [$db findMaster $::env(CTS_MACRO_BUFFER)]
 set branch_master [$db findMaster $::env(CTS_MACRO_BRANCH_BUFFER)]
 set index 0
@@ -120,7 +177,8 @@ foreach entry $macro_clocks {
     [$buffer findITerm Y] connect $out_net
     $iterm connect $out_net
     lassign [$branches_cell($tree_name) getLocation] branch_x branch_y
-    $buffer setLocation [expr {($branch_x + round($pin_x)) / 2}] [expr {($branch_y + round($pin_y)) / 2}]
+    $buffer setLocation {*}[clear_spot $buffer [expr {($branch_x + round($pin_x)) / 2}] \
+        [expr {($branch_y + round($pin_y)) / 2}]]
     $buffer setPlacementStatus PLACED
     incr index
 }
