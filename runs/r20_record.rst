@@ -103,6 +103,8 @@ M     J, BUFx24 branch buffers                      123,579  +80.4    +12.0  16,
 N     M, macro buffers halfway to the macro         123,837  +56.7    +12.1  not run  82.9, tree buffer
 P     N, tree built to 70 ps inside, setup aimed    122,922  +77.1    +12.1  16,089   75.0, tree buffer
       at 60 ps
+Q     P, macro buffers clear of the macros' row     123,756  +68.8    +12.0  16,959   76.4, tree buffer
+      ends (see below)
 ===== ============================================= ======== ======== ====== ======== ======================
 
 Setup is the flow's reading after routing. In N one path kept +56.7 ps,
