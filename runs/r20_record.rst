@@ -172,3 +172,47 @@ and ``make layout-checks-fail`` caught each planted fault, the new one
 included: a bank's clock pin moved onto the clock port's net leads by
 186.3 ps at FF, over the 150 ps bound. ``make macro-paths-fast`` failed, as it
 must, when its parasitics file was missing.
+
+Power and IR of build P, and build Q
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cplt.toml --only power,ir -j 4`` on build P (its own
+``--out``, the macro libraries copied from r20's build) passed both groups:
+power 73.80 mW (73.0 mW aim missed, 1.2's 73.97 mW kept), leakage at SS
+1.59 mW by ``make power-table``, VDD drop 1.09% and VSS drop 1.91% at peak.
+At 1.25 times the VSS drop is 2.39% against 1.2's 1.91%. The worst VSS node
+lay under ``clock_macro_buffer_0`` and ``_1`` (x = 93.74 um, y = 203.04 um):
+the two macro buffers of the first pair of banks, which the legalizer had put
+side by side at the east end of a row that stops at the halo of
+``u_bank0_hi``, on one VSS rail, about 4 um past the last M5 strap. Their 12.0 mV
+stood alone; the next worst VSS node read 8.6 mV at a leaf buffer.
+
+Build Q (commit e3ad629) keeps each macro buffer one strap pitch clear of
+every macro's halo along its row, and four rows away from another macro
+buffer that lands within two rows of it (plan, Macro clock schedule). The
+two buffers now stand 5 rows apart in the channel between the banks, with a
+strap on each side. Figures of build Q:
+
+- ``signoff run ... --only slack -j 4``: PASS, setup +67.0 ps at SS in
+  ``func`` (the worst path comes from the input ``rd_req_valid``), hold
+  +10.75 ps at FF. The flow's final report read +58.9 ps, at the output
+  ``rd_req_ready``: its constraints took another register as the ports'
+  reference (``u_parent_table/g_entry[4].entry_fail_left[1]``) than sign-off
+  did (``u_parent_table/g_entry[69].entry_stamp[1]``). The constraints pick
+  the register nearest the mean clock arrival over the corners that a session
+  has loaded, and the ECO stage loads one corner a session.
+- ``--only power,ir -j 4``: power passed; the run was stopped during IR to
+  free the machine for the record run. ``make power-table`` on it gives a
+  block total 0.08 mW above build P's (72.90 against 72.82 mW in the table's
+  own sum), leakage at SS 1.69 mW.
+- IR estimated by sign-off's own IR scripts from build P's run, pointed at
+  build Q's final DEF (new cells have no power in it): VDD 1.12%, VSS 1.35%
+  at peak, 1.40% and 1.69% at 1.25 times.
+- own layout checks (``make layout-checks``): 44 ok, 0 miss. Skew against the
+  schedule 43.2, 32.0 and 26.5 ps; most lead 83.8, 60.0 and 46.6 ps at
+  ``u_context_0``'s write clock; least lead 42.2, 28.9 and 21.3 ps; clock-pin
+  slew 76.4 ps at SS. ``make layout-checks-fail`` caught every planted fault.
+- 16,959 repair and hold buffers, 870 more than build P, nearly all in setup
+  repair (2,959 against 1,521): the aim of 15,000 is missed.
+
+Build Q went to the record run r21.
