@@ -61,12 +61,13 @@ or the testbench; the synthesized netlist is byte for byte 1.2's
 to A4). It is not signed off yet. The whole `--record` run r20 of commit
 161e1e3 ended in SIGNOFF PASS, but the own clock-pin slew check failed at
 the input of one macro clock buffer (99.2 ps at SS against 80 ps), so its
-record was not committed (`runs/r20_record.rst`). Commit 0b5dac2 builds the
-macro branches with BUFx24 cells and the macro buffers halfway to their
-macros, builds the tree to 70 ps inside, and aims setup repair at 60 ps. Its
-layout (build P) meets the clock-pin slew limit and the skew bar, but not the
-plan's most macro lead at TT and FF, whose bounds need a derivation of their
-own. The record and release runs are still to come.
+record was not committed (`runs/r20_record.rst`). Build P (commit 0b5dac2)
+met that limit with BUFx24 macro branches, macro buffers halfway to their
+macros and the tree built to 70 ps inside; its VSS drop at 1.25 times was
+2.39% at two macro buffers that the legalizer had put at a row end beside a
+bank. Build Q (commit e3ad629) keeps each macro buffer a strap pitch clear of
+the macros' halos and off another's rails; it went to the record run r21.
+The release run comes after it.
 
 - Every layout stage and the ECO stage read both modes' constraints as
   committed, the clock-path slew limit included. The tree builder aims its
@@ -77,8 +78,12 @@ own. The record and release runs are still to come.
   hold cells and 1,507 sat on macro inputs.
 - The macro clock pins lead the register mean by a schedule that the plan
   derives (`doc/plan.rst`, section Macro clock schedule): 63 ps planned at SS,
-  from 28 to 85 ps. The own clock check reads skew against the schedule and
-  checks the lead at each corner; a late macro clock is its planted fault.
+  from 28 to 85 ps, the most at SS from the macro inputs' setup and at TT and
+  FF (150 ps) from the read paths' hold, by `make macro-paths`. The own clock
+  check reads skew against the schedule and checks the lead at each corner; a
+  late and an early macro clock are its planted faults.
+- Macro buffers stand one M5 strap pitch clear of every macro's halo along
+  their row and off each other's rails (plan, same section).
 - Hold repair mends the missed ends alone, to 12 ps, with HB2 to HB4 cells,
   before and after setup repair; setup repair aims at 60 ps; hold repair may
   add at most 5% of the cells a call (plan, section Repair margins).
@@ -240,6 +245,7 @@ a link to a cache folder.
 | `make eco` | the ECO stage alone, on the routed database: threshold swap, fix table, database, DEF, netlist, SPEF and GDS |
 | `make power-table` | the sign-off power table summed by group of cells |
 | `make buffer-table` | the repair and hold buffers by what each serves, with area, and power from the sign-off power table (`BUFFER_STAGE=5_grt` or another saved stage to judge a change before routing) |
+| `make macro-paths` | the worst setup and hold slack of each macro's write and read paths at each corner in `func`, from which the plan bounds the macro clock lead (`LAYOUT_ODB` and `LAYOUT_SPEF` name another layout) |
 | `make signoff` | the flow to GDS, the whole sign-off run, then every own check |
 | `make own-checks` | floorplan and scan check, layout checks (clock-pin slew against the constraints' limit among them), four-state run, grant check, tag loop faults and cover count, BIST fault runs on the RTL and the final netlist, scan shift and memory BIST on the final netlist, views check and IR map, each with its planted-fault test, the ECO stage's refusal of a bad fix, and the buffer table with its two bad inputs |
 | `make views` | the hand-off views in `build/views/` |
@@ -262,14 +268,18 @@ CI took 13 min 37 s from a clean clone with an empty HOME (commit 0b5dac2;
 - Release 1.2, the signed-off release, was laid out to constraints without
   the clock-path slew limit (`runs/r16_clock_slew_layout.rst`). The sources
   of release 1.3 read the limit in every stage; 1.3 is not signed off yet.
-- Release 1.3 is not signed off. Build P of commit 0b5dac2 exceeds the
-  plan's most macro lead at TT (60.2 against 59 ps) and FF (46.8 against
-  45 ps); those bounds are scaled from SS and need a derivation from the read
-  paths' hold. It has 16,089 repair and hold buffers against the aim of
-  15,000; the 12 ps hold margin that the +8 ps bar needs costs about 1,900
-  hold cells (r19, builds H and K). r20's layout read 73.74 mW against the
-  aim of 73.0 mW and 2.40% of VDD drop at 1.25 times against 1.2's 1.95%, at
-  a macro clock buffer; no sign-off run has read build P.
+- Release 1.3 is not signed off: the record run r21 of build Q's commit
+  runs, and the release run follows it. Build Q has 16,959 repair and hold
+  buffers against the aim of 15,000 (setup repair 2,959, fanout repair 6,271
+  of which 1,186 drive `scan_en`); the 12 ps hold margin that the +8 ps bar
+  needs costs about 1,900 hold cells (r19, builds H and K). Its power, by
+  build P's sign-off run and the power table, is about 73.9 mW against the
+  aim of 73.0 mW (`runs/r20_record.rst`, after r20).
+- The layout stages and sign-off may take different registers as the ports'
+  reference (the register nearest the mean clock arrival over the corners a
+  session has loaded; the ECO stage loads one). On build Q the flow's final
+  report read +58.9 ps at the output `rd_req_ready` where sign-off read
+  +67.0 ps as the worst setup slack.
 - Mutant 107 survives and is equivalent: `queue_issued` never exceeds
   `queue_count`, so the term it forces is implied by `queue_issued != 0` in
   the same expression (`rtl/cplt_merge.sv`, lines 842 to 879). Mutant 109
