@@ -241,3 +241,14 @@ each run that decided something.
      - 122,403
      - core 80,622
      - r20_record.rst
+   * - r21
+     - a1b3cab
+     - whole ``--record`` run of build Q's layout: SIGNOFF FAIL on sign-off's slew check (the inverted ``test_mode`` net, 455 ps at SS), record not committed
+     - +67.0 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - sign-off drc passed (default draw)
+     - 123,756
+     - core 80,622
+     - r21_record.rst
