@@ -3,6 +3,9 @@ read_sdc $::env(FLOW_SDC_FUNC)
 # Scan enable is left free in layout, so that repair gives it a buffer tree and shift paths get hold repair.
 # Sign-off holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]
+# Test mode is left free as well. Repair leaves the nets that case analysis holds constant as they are, but sign-off
+# judges their slew: in run r21 the inverted test_mode net ran 250 um unbuffered to the reset gate, 455 ps at SS.
+unset_case_analysis [get_ports test_mode]
 
 source $::env(SETRC_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
