@@ -383,7 +383,11 @@ clone of commit 61b9cb5 into an empty build folder.
        committed. The tree builder aims its leaves at 32.6 ps
        (``CTS_SINK_SLEW``), since aimed at the limit it drove 62 ps edges and
        the tree stage added 1,972 more hold cells (build A, the r16 variant).
-     - r19 record, builds A to J
+       The repair sessions then free ``scan_en``, the chain inputs and
+       ``test_mode`` from case analysis, so that repair buffers their nets;
+       sign-off judges the slew of a net that case analysis holds constant
+       (r21 failed on one from ``test_mode``).
+     - r19 record, builds A to J; r21 record
    * - A2
      - 20,351 of the 125,709 routed cells were repair and hold buffers, and no
        record said what they serve.
@@ -392,8 +396,8 @@ clone of commit 61b9cb5 into an empty build folder.
        alone, runs before and after setup repair with HB2 to HB4 cells, and
        aims at a margin derived in the plan (12 ps); setup repair aims at
        the 60 ps bar. Build J of r19 has 15,497 against 20,351, build P
-       after r20 16,089, over the aim of 15,000.
-     - r19 record, builds F to K
+       after r20 16,089 and r21's layout 16,959, over the aim of 15,000.
+     - r19 record, builds F to K; r21 record, buffer table
    * - A3
      - The skew bar held registers and macro clock pins alike to 50 ps, which
        forbade a scheduled macro clock, so hold repair padded about 1,500
@@ -401,9 +405,10 @@ clone of commit 61b9cb5 into an empty build folder.
      - moderate
      - The macro clock pins lead the register mean by the plan's schedule
        (Macro clock schedule); the clock check reads skew against it and
-       checks the least and most lead at each corner. Build J kept 84 hold
-       cells on macro inputs.
-     - r19 record, builds F, G and J
+       checks the least and most lead at each corner, with bounds from each
+       macro's path slacks (``make macro-paths``). Build J kept 84 hold
+       cells on macro inputs, r21's layout 450.
+     - r19 record, builds F, G and J; r20 record, after r20; r21 record
    * - A4
      - ``tools/sim.mk`` held three copies of the copy, sed and rerun pattern,
        the simulator's threads were not pinned, and a filter in

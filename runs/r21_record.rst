@@ -101,3 +101,45 @@ Decision
 The record is not committed. ``flow/constraints.tcl`` leaves ``test_mode``
 free in the layout stages, and the next layout is built from the floorplan
 on; it needs a record run and a release run of its own.
+
+After r21
+---------
+
+Build R is the layout of ``flow/constraints.tcl`` with ``test_mode`` free,
+built from the floorplan on at eight threads into a folder of its own (16 min
+from the synthesized netlist, which is release 1.2's). Its flow reports:
+123,210 routed cells, setup +82.05 ps after routing and +61.19 ps in the
+final report, hold +12.05 ps. The buffer table has 17,250 repair and hold
+buffers: setup repair 4,553, fanout repair 4,351 (``scan_en`` 689), hold
+5,328 of which 585 at macro inputs.
+
+The own layout checks read 40 ok and 4 miss, all in the macro clock
+schedule::
+
+    miss core_clk_skew_slow_ps 63.3 <=50 (255.8 to 319.0 ps against the schedule over 34054 sinks, earliest u_buffer/u_bank3_hi/u_macro/clk, latest u_buffer/u_bank2_lo/u_macro/clk)
+    miss core_clk_macro_lead_most_slow_ps 98.1 <=85 (at u_buffer/u_bank3_hi/u_macro/clk, over 14 macro clock pins)
+    miss core_clk_skew_typical_ps 50.9 <=50 (193.3 to 244.2 ps against the schedule over 34054 sinks, earliest u_buffer/u_bank3_hi/u_macro/clk, latest u_buffer/u_bank2_lo/u_macro/clk)
+    miss core_clk_macro_lead_least_fast_ps 14.6 >=15 (at u_buffer/u_bank2_lo/u_macro/clk, register mean 185.1 ps)
+
+The tree stage hangs each macro buffer a fixed three levels above its nearest
+leaf, so the lead follows the delay of those levels in each new tree: from
+34.8 to 98.1 ps at SS in build R against 42.2 to 83.8 ps in build Q. The next
+step is to hang each macro buffer by the tree's arrival at the candidate nets,
+aiming at the planned lead, before the next record run.
+
+``signoff run signoff/cplt.toml --only electrical,slack -j 8`` on build R
+(its own ``--out``) no longer finds a slew over the limit, but fails one
+other electrical item, and setup misses the 60 ps bar::
+
+    FAIL  electrical   12 of 13 items passed, 1569 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: cpl_out_credit
+    PASS  slack        42 of 42 items passed, 1574 s
+    figures: period_ns=0.8888 setup_slack_ns=0.051501 hold_slack_ns=0.010371
+
+The output ``cpl_out_credit`` also feeds logic inside the block; in build R
+that net has no port buffer (1,499 port buffers against 1,500 in build Q).
+The worst setup path (+51.5 ps) is a read path from ``u_bank0_lo`` to
+``u_buffer/read_data[43]``, which loses what that bank's lead lacks. Build R
+is therefore no candidate either: the next layout needs the macro hang by
+arrival and a kept port buffer on ``cpl_out_credit``, and then the whole
+record run.

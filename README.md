@@ -66,8 +66,18 @@ met that limit with BUFx24 macro branches, macro buffers halfway to their
 macros and the tree built to 70 ps inside; its VSS drop at 1.25 times was
 2.39% at two macro buffers that the legalizer had put at a row end beside a
 bank. Build Q (commit e3ad629) keeps each macro buffer a strap pitch clear of
-the macros' halos and off another's rails; it went to the record run r21.
-The release run comes after it.
+the macros' halos and off another's rails. Its whole `--record` run r21 met
+every figure that 1.3 keeps (setup +67.0 ps, hold +10.8 ps, power 73.87 mW,
+IR 1.38% at peak) and passed every own check, but ended in SIGNOFF FAIL: one
+net from `test_mode`, which the layout stages held constant and so left
+unbuffered, reached 455 ps of slew at SS (`runs/r21_record.rst`). The layout
+stages now leave `test_mode` free, as they leave `scan_en`. That layout
+(build R) has no slew over the limit, but its macro leads run from 34.8 to
+98.1 ps at SS, so the own clock check fails, a read path from a bank has
++51.5 ps, and the output `cpl_out_credit`, which also feeds logic inside,
+lost its port buffer (r21 record, after r21). The next layout hangs each macro
+buffer by the tree's arrival instead of a fixed three levels and keeps that
+port buffer; it then needs a record run and a release run of its own.
 
 - Every layout stage and the ECO stage read both modes' constraints as
   committed, the clock-path slew limit included. The tree builder aims its
@@ -268,13 +278,16 @@ CI took 14 min 4 s from a clean clone with an empty HOME (commit f3cc071;
 - Release 1.2, the signed-off release, was laid out to constraints without
   the clock-path slew limit (`runs/r16_clock_slew_layout.rst`). The sources
   of release 1.3 read the limit in every stage; 1.3 is not signed off yet.
-- Release 1.3 is not signed off: the record run r21 of build Q's commit
-  runs, and the release run follows it. Build Q has 16,959 repair and hold
+- Release 1.3 is not signed off: the record run r21 failed sign-off's slew
+  check on one net (see above), and build R, with `test_mode` free in layout,
+  fails the own clock check, the 60 ps setup bar (+51.5 ps) and sign-off's
+  port-buffer item (`--only electrical,slack` run, r21 record). The layout of
+  the last commit is build R's. Build Q had 16,959 repair and hold
   buffers against the aim of 15,000 (setup repair 2,959, fanout repair 6,271
-  of which 1,186 drive `scan_en`); the 12 ps hold margin that the +8 ps bar
-  needs costs about 1,900 hold cells (r19, builds H and K). Its power, by
-  build P's sign-off run and the power table, is about 73.9 mW against the
-  aim of 73.0 mW (`runs/r20_record.rst`, after r20).
+  of which 1,186 drive `scan_en`), build R 17,250 (setup repair 4,553, fanout
+  repair 4,351); the 12 ps hold margin that the +8 ps bar needs costs about
+  1,900 hold cells (r19, builds H and K). r21 read 73.87 mW against the aim
+  of 73.0 mW.
 - The layout stages and sign-off may take different registers as the ports'
   reference (the register nearest the mean clock arrival over the corners a
   session has loaded; the ECO stage loads one). On build Q the flow's final
