@@ -136,10 +136,13 @@ other electrical item, and setup misses the 60 ps bar::
     PASS  slack        42 of 42 items passed, 1574 s
     figures: period_ns=0.8888 setup_slack_ns=0.051501 hold_slack_ns=0.010371
 
-The output ``cpl_out_credit`` also feeds logic inside the block; in build R
-that net has no port buffer (1,499 port buffers against 1,500 in build Q).
+``cpl_out_credit`` is an input port. The placement stage's port buffering
+put 704 input buffers in build R against 705 in build Q, and left that port
+out: from the placed netlist on, it drives an AND2x2 directly. In build Q its
+buffer ``input14067`` was there after placement (later sized to an HB2xp67
+by hold repair). Why the port buffering left it out in R was not found.
 The worst setup path (+51.5 ps) is a read path from ``u_bank0_lo`` to
 ``u_buffer/read_data[43]``, which loses what that bank's lead lacks. Build R
 is therefore no candidate either: the next layout needs the macro hang by
-arrival and a kept port buffer on ``cpl_out_credit``, and then the whole
+arrival and a buffer on every port, and then the whole
 record run.

@@ -74,10 +74,10 @@ unbuffered, reached 455 ps of slew at SS (`runs/r21_record.rst`). The layout
 stages now leave `test_mode` free, as they leave `scan_en`. That layout
 (build R) has no slew over the limit, but its macro leads run from 34.8 to
 98.1 ps at SS, so the own clock check fails, a read path from a bank has
-+51.5 ps, and the output `cpl_out_credit`, which also feeds logic inside,
-lost its port buffer (r21 record, after r21). The next layout hangs each macro
-buffer by the tree's arrival instead of a fixed three levels and keeps that
-port buffer; it then needs a record run and a release run of its own.
++51.5 ps, and the placement's port buffering left the input `cpl_out_credit`
+without a buffer (r21 record, after r21). The next layout hangs each macro
+buffer by the tree's arrival instead of a fixed three levels and buffers every
+port; it then needs a record run and a release run of its own.
 
 - Every layout stage and the ECO stage read both modes' constraints as
   committed, the clock-path slew limit included. The tree builder aims its
