@@ -11,8 +11,11 @@ set db [ord::get_db]
 # own that runs well ahead of the registers. Each then gets a buffer of its own beside the nearest leaf buffer of the
 # register tree, driven from the same net, so that it is clocked with the registers.
 set macro_clocks {}
+set macro_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     foreach pin $::env(MACRO_CLOCK_PINS) {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -72,17 +75,9 @@ proc leaf_buffers {net} {
 # halo. Two macro buffers at such a row end, on one VSS rail, made the worst IR drop of build P (run r20's record).
 # So a macro buffer stays at least one M5 strap pitch clear of each macro's halo along its row, which puts a strap
 # on each side of it, and a buffer that lands within two rows of another one moves four rows up, onto rails of its own.
-set dbu [$block getDbUnitsPerMicron]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-set macro_clearance [expr {round(($::env(MACRO_HALO) + $::env(STRAP_M5_PITCH)) * $dbu)}]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
+# The macros' boxes come from the walk over the instances at the top.
+set macro_clearance [expr {round(($::env(MACRO_HALO) + $::env(STRAP_M5_PITCH)) * [$block getDbUnitsPerMicron])}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set macro_buffer_spots {}
 proc clear_spot {buffer x y} {
     set width [[$buffer getMaster] getWidth]
