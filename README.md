@@ -339,5 +339,9 @@ CI took 12 min 59 s from a clean clone with an empty HOME (commit a197039;
 - `scripts/buffer_classes.py` reads netlists with a parser of its own, which
   reads the macros' concatenated buses, beside the simpler reader of
   `scripts/power_table.py`; the two classify the same group of buffers.
-- `signoff/pending` holds no row: nothing that the sign-off command judges
-  fails.
+- `signoff/pending` lists the known misses of the layout that the last
+  commit builds (build R), each with its figure and cause: sign-off's
+  port-buffer item at the input `cpl_out_credit`, and, under the project's
+  own keys, the own clock check's skew and macro lead, setup against the
+  60 ps bar, and the buffer and power aims. Releases 1.2, 1.1 and 1.0 were
+  signed off with the list empty.
