@@ -178,10 +178,15 @@ module cplt_tag_pool #(
   // freed by ingress as their last bytes arrive. The pick is registered and freed in the next cycle, so the
   // search stays off the allocate loop. A tag freed by merge in the same cycle is left out, so that the parent's
   // tag count falls once for it; ingress only frees a tag whose due count was not zero, which the sweep skips.
+  // A tag granted in the cycle before keeps its last owner and a due count of zero until the splitter initialises
+  // it in this cycle, so it is left out as well.
   always_comb begin
     sweep_match = '0;
     for (int t = 0; t < NUM_TAGS; t++) begin
       sweep_match[t] = !free_map[t] & (owner[t] == sweep_index) & (due[t] == 7'd0);
+    end
+    if (init_valid) begin
+      sweep_match[issue_tag] = 1'b0;
     end
     if (free_valid) begin
       sweep_match[free_tag] = 1'b0;
