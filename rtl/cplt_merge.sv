@@ -619,8 +619,10 @@ module cplt_merge
     next_probe.need_query = 1'b0;
     next_probe.queried    = 1'b0;
     next_probe.action     = ACTION_NONE;
-    // The fail record is checked ahead of the head tag, whose slot may already serve another read.
-    if (stage[3].ended) begin
+    // The fail record is checked ahead of the head tag, whose slot may already serve another read. A read with
+    // nothing left keeps its last tag as head until that tag is freed at the packet's last beat, so it has no
+    // work either.
+    if (stage[3].ended | (stage[3].left == 11'd0)) begin
       next_probe.action = ACTION_NONE;
     end else if (stage[3].failed & (stage[3].left <= stage[3].fail_left)) begin
       next_probe.action = ACTION_ERROR;
