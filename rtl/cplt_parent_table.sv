@@ -103,7 +103,7 @@ module cplt_parent_table
   logic [NUM_PARENTS-1:0] head_valid;
   logic [NUM_PARENTS-1:0] ended;
   logic [15:0]            stamp           [NUM_PARENTS];
-  logic [4:0]             tag_count       [NUM_PARENTS];
+  logic [6:0]             tag_count       [NUM_PARENTS];   // up to 65 pieces of a 4 KB read at MRRS 64
   logic [NUM_PARENTS-1:0] last_issued;
   logic [NUM_PARENTS-1:0] done;
   logic [NUM_PARENTS-1:0] failed;
@@ -168,7 +168,7 @@ module cplt_parent_table
   // has been released or ended, so a late completion of an old tag can never land in a new read on the slot.
   always_comb begin
     for (int i = 0; i < NUM_PARENTS; i++) begin
-      done[i] = !free_map[i] & last_issued[i] & (tag_count[i] == 5'd0) & (ended[i] | (left[i] == 11'd0));
+      done[i] = !free_map[i] & last_issued[i] & (tag_count[i] == 7'd0) & (ended[i] | (left[i] == 11'd0));
     end
   end
 
@@ -190,16 +190,16 @@ module cplt_parent_table
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_PARENTS; i++) begin
-      logic [4:0] count;
+      logic [6:0] count;
       count = tag_count[i];
       if (init_valid & (init_index == PARENT_BITS'(i))) begin
         count = '0;
       end
-      count = count + {4'b0, issue_valid & (issue_index == PARENT_BITS'(i))}
-                    - {4'b0, release_free_valid & (release_free_index == PARENT_BITS'(i))}
-                    - {4'b0, ingress_free_valid & (ingress_free_index == PARENT_BITS'(i))}
-                    - {4'b0, sweep_free_valid & (sweep_free_index == PARENT_BITS'(i))}
-                    - {4'b0, fail_free_valid & (fail_free_index == PARENT_BITS'(i))};
+      count = count + {6'b0, issue_valid & (issue_index == PARENT_BITS'(i))}
+                    - {6'b0, release_free_valid & (release_free_index == PARENT_BITS'(i))}
+                    - {6'b0, ingress_free_valid & (ingress_free_index == PARENT_BITS'(i))}
+                    - {6'b0, sweep_free_valid & (sweep_free_index == PARENT_BITS'(i))}
+                    - {6'b0, fail_free_valid & (fail_free_index == PARENT_BITS'(i))};
       tag_count[i] <= count;
     end
   end
