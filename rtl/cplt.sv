@@ -57,7 +57,9 @@ module cplt
   logic core_rst_n_sync;
   logic ring_rst_n_sync;
 
-  cplt_reset_sync u_core_reset_sync (
+  cplt_reset_sync #(
+    .ASSERT_ON_EDGE (1'b1)
+  ) u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),

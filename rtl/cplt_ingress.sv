@@ -227,9 +227,10 @@ module cplt_ingress
     end
   end
 
-  // Both come straight from flops, because the west output budget leaves no room for gates after them.
-  assign cpl_in_active = active;
-  assign cpl_in_credit = credit;
+  // Gated by the core reset, which is itself a register, so both fall at the first clock edge of a reset and
+  // not one cycle later with the flops behind them.
+  assign cpl_in_active = active & rst_n;
+  assign cpl_in_credit = credit & rst_n;
 
   // ROTATION
   // A completion that ends in the dwords below its start offset leaves a last partial line in the residue, so

@@ -951,7 +951,7 @@ module cplt_merge
     end
   end
 
-  // Gated by the synchronized reset, so a beat never shows on the pins once reset is asserted.
+  // Gated by the core reset, so no beat shows on the pins from the first clock edge of a reset.
   assign cpl_out_valid = out_valid & rst_n;
 
   // FREES

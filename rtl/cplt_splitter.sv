@@ -119,8 +119,8 @@ module cplt_splitter
   // REQUEST REGISTER
   assign accept       = rd_req_valid & ready;
   assign request_move = request_valid & (!piece_busy | (go & last_piece));
-  // Handshake outputs are also gated by the synchronized reset, so they fall as soon as reset is asserted and
-  // not only at the first clock edge of it.
+  // Handshake outputs are also gated by the core reset, which is itself a register, so they fall at the first
+  // clock edge of a reset and not one cycle later with the flops behind them.
   assign rd_req_ready = ready & rst_n;
   assign parent_take  = accept;
 
