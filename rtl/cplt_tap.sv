@@ -164,8 +164,10 @@ module cplt_tap (
   );
 
   // TEST DATA OUT
-  always_ff @(negedge tap_tck) begin
-    if (state == SHIFT_IR) begin
+  always_ff @(negedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      tap_tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
       tap_tdo <= instruction_shift[0];
     end else if (state == SHIFT_DR) begin
       tap_tdo <= data_shift[0];
