@@ -140,8 +140,10 @@ module cplt_tap (
   end
 
   // BIST REQUEST
-  // tap_trst_n clears the request directly as well, so a TAP reset stops BIST with tap_tck stopped.
-  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+  // Loaded on the falling edge in Update-DR and cleared on the falling edge in Test-Logic-Reset, as IEEE 1149.1
+  // updates a register's parallel output. tap_trst_n clears the request directly as well, so a TAP reset stops
+  // BIST with tap_tck stopped.
+  always_ff @(negedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       bist_request <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
