@@ -14,7 +14,7 @@ corner_libs_fast = $(FAST_LIBS) $(RVT_FAST_LIBS)
 mode_sdc_func = $(SDC_FUNC)
 mode_sdc_shift = $(PROJECT_DIR)/constraints/cplt_shift.sdc
 
-LAYOUT_CHECKS = slvt utilization $(addprefix clocks-,$(LAYOUT_CORNERS)) \
+LAYOUT_CHECKS = slvt utilization reset-paths $(addprefix clocks-,$(LAYOUT_CORNERS)) \
 	$(foreach mode,$(LAYOUT_MODES),$(addprefix clock-slew-$(mode)-,$(LAYOUT_CORNERS)))
 
 .PHONY: layout-checks layout-checks-fail $(addprefix layout-check-,$(LAYOUT_CHECKS))
@@ -34,6 +34,10 @@ layout-check-slvt:
 layout-check-utilization:
 	$(call run_layout_check,utilization,LAYOUT_START_DB=$(LAYOUT_START_DB) \
 		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_utilization.tcl)
+
+layout-check-reset-paths:
+	$(call run_layout_check,reset-paths,LAYOUT_ODB=$(LAYOUT_ODB) CORNER_LIBS="$(corner_libs_slow)" \
+		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_reset_paths.tcl)
 
 # Each corner is a session of its own, with the parasitics read once.
 define clock_checks
@@ -129,6 +133,11 @@ layout-checks-fail:
 		LAYOUT_SDC=$(SDC_FUNC) MODE=func CORNER=slow CORNER_LIBS="$(corner_libs_slow)" \
 		$(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_clock_slew.tcl,core_clk_pin_slew_func_slow_ps)
 	@rm -f $(LAYOUT_FAULTS_DIR)/clock_leaf_weak.odb
+	@$(call make_fault,reset_register_bypass,LAYOUT_ODB=$(LAYOUT_ODB) FAULTY_ODB=$(LAYOUT_FAULTS_DIR)/reset_register_bypass.odb \
+		$(PNR_CHECK) $(PROJECT_DIR)/tests/cases/layout_reset_register_bypass.tcl)
+	@$(call expect_miss,reset_register_bypass,LAYOUT_ODB=$(LAYOUT_FAULTS_DIR)/reset_register_bypass.odb \
+		CORNER_LIBS="$(corner_libs_slow)" $(PNR_CHECK) $(PROJECT_DIR)/scripts/check_layout_reset_paths.tcl,generation_reset_paths)
+	@rm -f $(LAYOUT_FAULTS_DIR)/reset_register_bypass.odb
 	@echo "each layout check failed on its bad input"
 
 # ECO FIX TABLE
