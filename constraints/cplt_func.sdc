@@ -86,7 +86,7 @@ set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n]
 # An asynchronous reset has no clock edge to hold against.
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# tap_trst_n is asynchronous. It clears the TAP controller directly and the rest of the TAP through its reset synchronizer, bounded to one tap_tck period.
+# tap_trst_n is asynchronous. It clears the TAP controller, the instruction register, the BIST request and tap_tdo directly and the rest of the TAP through its reset synchronizer, bounded to one tap_tck period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports tap_trst_n]
 # An asynchronous reset has no clock edge to hold against.
 set_false_path -hold -from [get_ports tap_trst_n]

@@ -75,7 +75,7 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
 # An asynchronous reset has no clock edge to hold against.
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# tap_trst_n is asynchronous and clears the TAP controller directly, bounded to one shift period.
+# tap_trst_n is asynchronous and clears the TAP controller, the instruction register, the BIST request and tap_tdo directly, bounded to one shift period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports tap_trst_n]
 # An asynchronous reset has no clock edge to hold against.
 set_false_path -hold -from [get_ports tap_trst_n]

@@ -65,14 +65,14 @@ reason = "test_mode holds the reset synchronizer outputs released while the chai
 [[crossing]]
 scheme = "other"
 from = ["tap_trst_n"]
-to = ["u_tap/state*", "u_tap/instruction*", "u_tap/bist_request*"]
-reason = "IEEE 1149.1 clears the TAP controller, the instruction register and the BIST request asynchronously, also with tap_tck stopped. TMS is held high across the release, so the controller stays in Test-Logic-Reset and the request stays low"
+to = ["u_tap/state*", "u_tap/instruction*", "u_tap/bist_request*", "u_tap/tap_tdo*"]
+reason = "IEEE 1149.1 clears the TAP controller, the instruction register, the BIST request and the test data output asynchronously, also with tap_tck stopped. TMS is held high across the release, so the controller stays in Test-Logic-Reset, the request stays low and tap_tdo stays low"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n", "tap_trst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a two-stage reset synchronizer on the domain's own clock"
+reason = "asserted asynchronously and released through a two-stage reset synchronizer on the domain's own clock; the core registers the synchronizer's output once more, so that the core also sees the assertion on a clock edge"
 
 [[crossing]]
 scheme = "synchroniser"
