@@ -145,7 +145,8 @@ A read is taken when ``rd_req_valid`` and ``rd_req_ready`` are both high.
 received its configuration from the ring after a reset, while no parent slot
 is free, and while memory BIST owns the macros. It may also be low for
 internal reasons at any time. ``rd_req_ready`` does not depend on
-``rd_req_valid`` in the same cycle.
+``rd_req_valid`` in the same cycle. ``rd_req_valid`` may fall before the read
+is taken.
 
 Each read takes a parent slot and is cut into sub-requests in address order.
 With ``start`` the address of the first byte not yet requested and ``end`` the
@@ -185,6 +186,7 @@ cycles, ``cpl_in_sop`` on the first, ``cpl_in_eop`` on the last (both on a
 single beat). The header is read with the first beat. Beat ``k`` carries
 payload bytes ``64k`` to ``64k + 63``, from byte lane 0. A completion with
 ``length`` 0 has one beat. A completion carries data only if its status is SC.
+An SC completion carries at least one dword.
 
 Completers split a sub-request only on 64-byte boundaries of the address, so
 no 64-byte line is shared between two completions. Completions for one tag
@@ -204,7 +206,8 @@ error status (UR, CA, any non-zero)             the tag fails; see errors below
 any completion for a tag of an ended parent     dropped, not counted; the tag is freed when nothing more is due
 ============================================== ===============================================
 
-The credit of a dropped beat is returned like any other.
+The first row that matches decides. The credit of a dropped beat is returned
+like any other.
 
 Completion egress
 -----------------
