@@ -488,7 +488,7 @@ What the top must provide
   operation, as the func constraints assume.
 - The partners' side of each interface as the specification states it. The
   fabric sends a beat only on a credit and a completion's beats in
-  consecutive cycles. The GPU port holds at most 32 egress credits ahead,
+  consecutive cycles. The GPU port holds MPS/64 to 32 egress credits ahead,
   counts its posted writes on ``cpl_out_pw_seq`` and answers a query in the
   next cycle. The switch owns completion timeout, since the block has no
   timers.

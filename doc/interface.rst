@@ -217,7 +217,9 @@ The GPU port grants beat credits with ``cpl_out_credit`` after it sees
 low. The port holds at most 32 credits granted beyond the beats it has
 received. The block sends a completion only when it holds a credit for each
 of its beats, and sends the beats in consecutive cycles (``cpl_out_valid`` is
-high from ``cpl_out_sop`` to ``cpl_out_eop`` without a gap).
+high from ``cpl_out_sop`` to ``cpl_out_eop`` without a gap). The port must be
+able to hold MPS/64 credits granted beyond the beats it has received (four at
+MPS 256). With fewer the block can wait for ever.
 
 Data is address-aligned. The first payload byte at address ``a`` is in byte
 lane ``a[5:0]`` of the first beat, and each later beat carries the next 64-byte
