@@ -51,7 +51,8 @@ run that exercises the fix.
      - serious
      - Each parent keeps a stamp sampled at the east edge no earlier than
        acceptance, covering all lines that a completion carries, and numbers
-       compare modulo 2^16 with fewer than 2^15 writes undelivered.
+       compare modulo 2^16 with the oldest undelivered write fewer than 2^15
+       numbers below the count.
      - pwo, ``make model``
    * - R5
      - Single-line completions that all fall in one bank overflow its
@@ -197,7 +198,8 @@ run that exercises the fix.
        compare as above a stamp that is 2^15 newer.
      - minor
      - None needed. The check holds with 2^15 undelivered writes, and the
-       specification already limits the port to fewer.
+       specification keeps the oldest undelivered write fewer than 2^15
+       numbers below the count, which excludes the case.
      - ``make model``
    * - M7
      - With a full write queue writing first, one line a cycle cannot

@@ -251,8 +251,9 @@ Posted-write order
 accepted for this path. When the port accepts a write, it gives the write the
 next number and shows that number on ``cpl_out_pw_seq`` from the next cycle
 on. Numbers compare modulo 2^16, and ``a`` is at or below ``b`` when
-``(b - a) mod 2^16 < 2^15``. The port holds fewer than 2^15 undelivered
-writes.
+``(b - a) mod 2^16 < 2^15``. The oldest undelivered write is fewer than 2^15
+numbers below ``cpl_out_pw_seq``, which may advance by more than one in a
+cycle.
 
 Each parent keeps as its stamp the latest ``cpl_out_pw_seq`` sample, taken for
 each completion that it receives no earlier than the cycle in which that
