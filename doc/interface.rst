@@ -280,16 +280,29 @@ any ingress completion whose data it carries has been delivered.
 Errors and late completions
 ---------------------------
 
-A completion with an error status makes its tag fail. Bytes of the parent read
-ahead of the failed sub-request are released as usual. Data that the failed tag
-received before the error and that has not been released yet is discarded. The
-error completion starts at the first byte of the failed sub-request that has
-not been released. This is the first byte of the sub-request when the release
-has not reached it, or the release address when lines of it had already left
-before the error arrived. Lines already fixed in a completion whose
-posted-write query was answered clear (or, with relaxed ordering, already
-committed to egress) when the error arrives still leave, and the error
-completion follows them.
+A completion with an error status makes its tag fail in the cycle in which its
+header is classified. With its first beat on the pins in cycle 0, that is
+cycle 3 when the ingress FIFO holds no beat ahead of it and does not pause. The
+FIFO passes one beat a cycle in arrival order, and pauses for one cycle after
+the last beat of a completion that touches more 64-byte lines than it has
+beats. Each cycle that the error's first beat waits behind other beats or a
+pause delays the failure by one cycle. Call the cycle of the failure ``f``.
+
+Bytes of the parent read ahead of the failed sub-request are released as
+usual. Lines of the failed sub-request leave after cycle ``f`` only in these
+egress completions:
+
+- a completion cut through from ingress and committed in cycle ``f + 1`` or
+  earlier, the cycle before its first beat is on the pins
+- a completion from the buffer committed in cycle ``f - 1`` or earlier
+
+With relaxed ordering clear, each of these had a clear answer on
+``cpl_out_pw_query_busy`` in cycle ``f`` or earlier. With relaxed ordering set,
+the commit of a completion from the buffer is not seen at the pins, so only its
+order before the error completion can be checked. Every other line of the
+failed sub-request is discarded, also one that the tag received before the
+error. The error completion follows these completions and starts at the first
+byte of the failed sub-request that has not been released.
 
 The block sends one error completion, a single beat with ``cpl_out_sop`` and
 ``cpl_out_eop``, ``length`` 0, ``status`` the received status, ``byte_count``
@@ -300,13 +313,14 @@ sent for it, and data still arriving for its tags is dropped without counting.
 
 A failed tag is freed at once and its generation advances. A later completion
 for the old wire tag is therefore dropped and counted. A tag of an ended
-parent is freed when no byte is due for it any more (or when it fails too),
-and its generation does not advance then, because no later completion can be
-due for it. Where several tags of one read fail, the earliest failed
-sub-request decides where the error completion starts, and its status is
-sent. The parent slot is freed only when the splitter has issued the last
-piece of the read and every tag that was issued for the read is free, so that
-a late completion of an old tag cannot land in a new read on the same slot.
+parent is freed when no byte is due for it any more, and its generation does
+not advance then. If it fails instead, it is freed at once and its generation
+advances, as for any failed tag. Where several tags of one read fail, the
+earliest failed sub-request decides where the error completion starts, and its
+status is sent. The parent slot is freed only when the splitter has issued the
+last piece of the read and every tag that was issued for the read is free, so
+that a late completion of an old tag cannot land in a new read on the same
+slot.
 
 Completion timeout is the switch's. It ends a lost sub-request by sending an
 error completion for its tag through the west port. The block has no timers.
