@@ -59,9 +59,10 @@ run that exercises the fix.
        two-entry write queue when reads always win, and ingress could not be
        stopped.
      - serious
-     - A full queue writes ahead of the read, and merge reads ahead into
-       staging. The bank index mixes in tag bits. The stages after the
-       ingress FIFO stall, and credits are returned only as beats leave it.
+     - A full queue writes ahead of the read, so it always has room for the
+       one line that ingress sends a cycle, and merge reads ahead into
+       staging. The bank index mixes in tag bits. Credits are returned only
+       as beats leave the ingress FIFO.
      - bankstress, ``make model``
    * - R6
      - A late completion for a tag that the switch had timed out, or one sent
@@ -206,8 +207,8 @@ run that exercises the fix.
        overflow the queue. The line register stall is therefore not needed to
        prevent an overflow.
      - minor
-     - None. The stall is kept as planned and costs a cycle only when a queue
-       is full.
+     - None needed. The RTL has no such stall, and ingress never waits for
+       the buffer.
      - bankstress, ``make model``
 
 Review before hand-off

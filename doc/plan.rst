@@ -80,8 +80,9 @@ The macros are single-port. A bank write waits in the bank's two-entry write
 queue while a read uses the bank, and a full queue takes the bank ahead of the
 read. A read of a line still in a queue is served from the queue. Merge reads
 one or two lines ahead into a staging buffer to keep egress from waiting
-inside a packet. When a queue is full, the ingress stages behind the FIFO
-stall. No beat is lost, because the FIFO holds every credited beat and a
+inside a packet. Because a full queue writes ahead of the read, it always has
+room for the one line that ingress sends a cycle, so ingress never waits for
+the buffer. No beat is lost, because the FIFO holds every credited beat and a
 credit returns only when its beat leaves the FIFO.
 
 Sizes and margins
