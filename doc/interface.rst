@@ -351,9 +351,11 @@ merge reads a line still in a write queue          served from the queue, with t
 two parents ready for egress in one cycle          order is free
 posted-write query against a write the port        the port's answer decides; the block releases only after a low
 accepts in the same cycle                          answer for a stamp that covers the completion's data
-ring write of CONFIG during traffic                reads taken after the core sees the new value use its MRRS;
-                                                   completions fixed after it use its MPS; either value may apply
-                                                   to work in flight around the change
+ring write of CONFIG during traffic                the core uses a written value at most 10 ``ring_clk`` cycles
+                                                   after the ring node samples the write's data word; reads taken
+                                                   after the core sees the new value use its MRRS; completions
+                                                   fixed after it use its MPS; either value may apply to work in
+                                                   flight around the change
 memory BIST start during traffic                   refused: BIST starts only when CONFIG.bist_enable is set and
                                                    the core is idle (no parent open, no beat in flight)
 read request while BIST runs                       ``rd_req_ready`` stays low
@@ -382,7 +384,10 @@ other   --          RO     0        reads 0, writes ignored
 ======= =========== ====== ======== ====================================================
 
 After a ring reset the core keeps its copy of CONFIG until the next CONFIG
-write.
+write. A ring reset during a CONFIG transfer to the core, or a core reset and
+a ring reset that overlap, leave the core with the old, the written or the
+reset value of CONFIG until the next CONFIG write, and ``rd_req_ready`` rises
+in every case.
 
 Register ring
 -------------
