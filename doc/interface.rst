@@ -428,19 +428,24 @@ BYPASS      0xF     1 bit       and every other code
 =========== ======= =========== =========================================
 
 In BIST, Capture-DR loads ``{1'b0, refused, running, done, fail[11:0]}`` (bit
-15 down to bit 0), and Update-DR sets the BIST request to bit 0 of the shifted
-value. The request is a level held on ``tap_tck``. While it is high, and
-CONFIG.bist_enable is set and the core is idle, the core runs March C- (w0;
-up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over every word of all
-12 macros at the core clock, and sets done with a fail bit for each macro
-that read a wrong word. A run is 2,560 accesses (the 128-word macros take part
-in the lower half of each sweep), and done is set at most 2,600 ``core_clk``
-cycles after the request rises. If the request rises while BIST may not
-start, refused is set and nothing runs. When the request falls, a run in
-progress stops, the core takes its macros back, and done, fail and refused
-clear. A TAP reset, or the TAP entering Test-Logic-Reset, clears the request.
-The macros belong to BIST until the request falls, also after done, and
-``rd_req_ready`` stays low until then.
+15 down to bit 0), and on the falling edge of ``tap_tck`` in Update-DR the
+BIST request takes bit 0 of the shifted value. The request is a level held on
+``tap_tck``. When it rises while CONFIG.bist_enable is set and the core is
+idle, the core runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+up r0) over every word of all 12 macros at the core clock, and sets done with
+a fail bit for each macro that read a wrong word. A run is 2,560 accesses (the
+128-word macros take part in the lower half of each sweep), and done is set at
+most 2,600 ``core_clk`` cycles after the request rises. If the request rises
+while BIST may not start, refused is set and nothing runs. The core reads
+``bist_enable`` and its idle state once, when it sees the request rise. A
+refused request starts no run until it falls and rises again, and clearing
+``bist_enable`` does not stop a run. A core reset stops a run, and a request
+still high when the core leaves reset counts as a new rise. When the request
+falls, a run in progress stops, the core takes its macros back, and done, fail
+and refused clear. ``tap_trst_n`` clears the request at once, and the falling
+edge of ``tap_tck`` in Test-Logic-Reset clears it too. The macros belong to
+BIST until the request falls, also after done, and ``rd_req_ready`` stays low
+until then.
 
 The status crosses from ``core_clk`` to ``tap_tck`` through a free-running
 handshake that moves only while ``tap_tck`` runs. A change of the status
