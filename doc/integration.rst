@@ -211,9 +211,11 @@ by a maximum delay with a written reason in ``constraints/``.
 Resets
 ======
 
-Each reset is active low, asserted asynchronously and released through a
-two-stage synchronizer on its clock. The minimum lengths come from the
-interface specification, section Resets.
+Each reset is active low, asserted asynchronously into a two-stage
+synchronizer on its clock and released through it. The core's synchronizer
+registers its output once more, so the core's outputs change only on rising
+edges of ``core_clk``, also when ``core_rst_n`` falls. The minimum lengths and
+the edges come from the interface specification, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -221,12 +223,12 @@ interface specification, section Resets.
 
    * - reset
      - minimum low
-     - clock at release
+     - clock during reset
      - after release
    * - ``core_rst_n``
      - 20 ns
      - ``core_clk`` running
-     - The core leaves reset on the second rising edge of ``core_clk``.
+     - The core leaves reset on the third rising edge of ``core_clk``.
        Ingress credits restart from zero, and ``rd_req_ready`` stays low
        until the ring node has sent CONFIG to the core again.
    * - ``ring_rst_n``
@@ -260,10 +262,12 @@ relation to its clock at the top, only its minimum length.
 Port budgets
 ============
 
-Each functional interface is registered at its die edge, with no logic
-between pin and register. Ready and credit outputs come straight from flops,
-and ready and credit inputs go straight into flops. The budgets are the
-specification's outside delays, set in ``constraints/``.
+Each functional interface is registered at its die edge. Inputs go straight
+into flops, and data, header and the other outputs come straight from flops.
+The ready, valid, credit and active outputs of the core come from a flop
+through one AND gate with the core reset register, so that they are low from
+the first clock edge of a core reset. The budgets are the specification's
+outside delays, set in ``constraints/``.
 
 ======================================== ===== ========== ============ ============ ==========
 ports                                    edge  clock      period (ps)  outside (ps) inside (ps)
@@ -483,7 +487,7 @@ What the top must provide
 - Its boundary registers timed to the port budgets above, with the block's
   clock latency from the Liberty views.
 - Resets of at least the minimum lengths, with ``core_clk`` and ``ring_clk``
-  running at release and TMS high while ``tap_trst_n`` rises.
+  running through their resets and TMS high while ``tap_trst_n`` rises.
 - ``scan_en``, ``test_mode`` and all ``scan_in`` low in functional
   operation, as the func constraints assume.
 - The partners' side of each interface as the specification states it. The

@@ -473,9 +473,13 @@ then.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer on the clock of its domain, which must be running. ``test_mode``
-holds the synchronizers' outputs inactive.
+Each reset is asserted asynchronously into a two-stage synchronizer on the
+clock of its domain and released through it. ``core_clk`` and ``ring_clk``
+must run from the assertion of their reset until their domain leaves reset.
+The core's synchronizer registers its output once more, so the core reset
+asserts and releases on a rising edge of ``core_clk``, and no core output
+changes between edges. ``test_mode`` holds the synchronizers' outputs
+inactive.
 
 =============== ================= ============================================================
 reset           minimum low time  what a reset of this domain alone does
@@ -483,7 +487,9 @@ reset           minimum low time  what a reset of this domain alone does
 ``core_rst_n``  20 ns             every core flop but the tag generations is cleared;
                                   ``cpl_in_active``, ``cpl_out_active``, ``rd_req_ready``,
                                   ``sub_req_valid``, ``cpl_out_valid``,
-                                  ``cpl_out_pw_query_valid`` and ``cpl_in_credit`` are low;
+                                  ``cpl_out_pw_query_valid`` and ``cpl_in_credit`` are low
+                                  from the first rising edge of ``core_clk`` after
+                                  ``core_rst_n`` falls;
                                   every open read and completion is lost; generations advance;
                                   afterwards ingress credits restart from zero, the ring
                                   node sends CONFIG again, and ``rd_req_ready`` stays low until
@@ -495,12 +501,14 @@ reset           minimum low time  what a reset of this domain alone does
                                   back
 =============== ================= ============================================================
 
-A domain leaves reset on the second rising edge of its clock after its reset
-pin rises, when the synchronizer releases. The first access may come in the
-next cycle. The ring node takes a word sampled on the third rising edge of
-``ring_clk`` after ``ring_rst_n`` rises, and a read request waits for
-``rd_req_ready``. The TAP state machine leaves reset as soon as
-``tap_trst_n`` rises, so TMS is sampled from the first ``tap_tck`` edge.
+The core leaves reset on the third rising edge of ``core_clk`` after
+``core_rst_n`` rises, and ``cpl_in_active`` and ``cpl_out_active`` rise on the
+next rising edge, the fourth. The ring leaves reset on the second rising edge
+of ``ring_clk`` after ``ring_rst_n`` rises, and the ring node takes a word
+sampled on the third. In each domain the first access may come in the cycle
+after it leaves reset, and a read request waits for ``rd_req_ready``. The TAP
+state machine leaves reset as soon as ``tap_trst_n`` rises, so TMS is sampled
+from the first ``tap_tck`` edge.
 
 Scan
 ----

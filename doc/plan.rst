@@ -291,11 +291,15 @@ clock        func period           shift period relation
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock in both
 modes. ``tap_tdo`` is launched on the falling edge of ``tap_tck``.
 
-Each reset is asserted asynchronously and released through a two-stage
-``cplt_reset_sync`` on the clock of its domain, which must be running. Core
-flops behind the synchronizer use synchronous reset, because the PDK has no
-scan flop with an asynchronous reset. The synchronized core reset is an
-ordinary timed path at 888.8 ps, buffered as a tree to every core flop.
+Each reset is asserted asynchronously into a two-stage ``cplt_reset_sync`` on
+the clock of its domain, which must be running, and released through it. The
+core's synchronizer registers its output once more, in a flop without a reset,
+so the core reset asserts and releases on a rising edge of ``core_clk``. The
+outputs gated by it then never change between edges, and the enable of the tag
+generations, which no reset clears, never sees an asynchronous reset. Core
+flops use synchronous reset, because the PDK has no scan flop with an
+asynchronous reset. The core reset is an ordinary timed path at 888.8 ps from
+that register, buffered as a tree to every core flop and to the output gates.
 ``tap_trst_n`` resets the TAP state machine and instruction register directly
 (DFFASRHQNx1), so the TAP resets with ``tap_tck`` stopped. Each reset input
 must reach its synchronizer within one period of its clock, which is set as a
@@ -306,7 +310,7 @@ follow from the slowest clock that each handshake involves. The core and ring
 resets last four ``ring_clk`` cycles (20 ns), so the far side of the
 configuration and status handshakes sees the reset through its two-stage
 synchronizer and one more cycle. That is more than 22 core cycles, well beyond
-the two release stages and the eight-cycle pipeline that a core reset clears.
+the three release stages and the eight-cycle pipeline that a core reset clears.
 The TAP reset lasts one ``tap_tck`` period (10 ns), and the core sees the BIST
 request fall within three core cycles (2.7 ns).
 
@@ -630,10 +634,13 @@ every port in shift                    all   10,000   4,000    5,973    5,879
 ====================================== ===== ======== ======== ======== ========
 
 Each interface is registered at its edge, in a column beside its pins (the
-north one in the splitter), with no logic between pin and register. Ready and
-credit outputs come straight from flops, and ready and credit inputs go
-straight into flops, which is why the sub-request output ends in a skid
-buffer.
+north one in the splitter). Inputs go straight into flops, which is why the
+sub-request output ends in a skid buffer. Data, header and the other outputs
+come straight from flops. The ready, valid, credit and active outputs of the
+core come from a flop through one AND gate with the core reset register, so
+that they are low from the first clock edge of a core reset. For these the
+left column covers the gate as well as the wire, and the path from the reset
+register through its tree to the gate is held to the same budget.
 
 Head-of-read pipeline
 ---------------------
