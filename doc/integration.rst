@@ -136,8 +136,13 @@ another. The shift constraints give each port 4.0 ns outside the block with a
 zero minimum, and time each scan port against all three clocks, because only
 the stitch decides which clock a chain belongs to. That leaves 5,973 ps of the
 period inside the block for the path from ``scan_in`` to the first flop and
-from the last flop through its ``scan_en`` gate to ``scan_out``. Sign-off met
-shift setup and hold at all corners (r17).
+from the last flop through its ``scan_en`` gate to ``scan_out``. The figure
+holds for the ``tap_tck`` chain as well, because every chain holds rising-edge
+flops only. The two flops on the falling edge of ``tap_tck``, ``tap_tdo`` and
+the BIST request, have an asynchronous clear and stay off the chains.
+``tap_tdo`` itself, launched on the falling edge, keeps the 973 ps of the port
+budget table in both modes. Sign-off met shift setup and hold at all corners
+(r17).
 
 The top therefore does not need a shift Liberty to time its chains. It times
 its side of each scan port to that budget in ``cplt_shift.sdc``, with its
@@ -278,7 +283,7 @@ ports                                    edge  clock      period (ps)  outside (
 ``ring_in_*``, ``ring_out_*``            south ring_clk   5,000        2,000        2,973
 ``tap_tms``, ``tap_tdi``                 south tap_tck    10,000       4,000        5,973
 ``tap_tdo``, falling-edge launch         south tap_tck    5,000        4,000        973
-every port in shift                      all   its clock  10,000       4,000        5,973
+every other port in shift                all   its clock  10,000       4,000        5,973
 ======================================== ===== ========== ============ ============ ==========
 
 An outside delay is counted from the clock edge as it arrives on average at
@@ -410,10 +415,11 @@ Because the chains are stitched by location after the first placement, the
 clock of each chain and the order of flops on it belong to the layout and not
 to the interface. The stitch writes the chain, clock and position of each
 flop with the layout (``4_cts.scan_chains.tsv`` in the flow
-results). The falling-edge ``tap_tdo`` flop is the first on the TAP chain.
-Fifteen flops stay off the chains (34,168 flops against 34,153 on chains,
-r10): the stages of the core, ring and TAP reset synchronizers, the TAP state
-machine and instruction register, and the BIST request flop.
+results). Sixteen flops stay off the chains, those with an asynchronous reset:
+the two stages of the core, ring and TAP reset synchronizers that the reset
+pin clears, the TAP state machine and instruction register, the BIST request
+flop and the ``tap_tdo`` flop. The third stage of the core reset synchronizer
+has no reset and is on a chain.
 
 The shift rate is 100 MHz, the 10 ns period of the shift constraints on all
 three clocks, and a load of the longest chain takes 896 cycles (8.96 us).

@@ -496,7 +496,8 @@ reset           minimum low time  what a reset of this domain alone does
                                   it has arrived
 ``ring_rst_n``  20 ns             ring registers return to reset values; the core keeps its
                                   CONFIG copy and traffic runs on
-``tap_trst_n``  10 ns             TAP state machine and instruction register reset; the BIST
+``tap_trst_n``  10 ns             TAP state machine and instruction register reset, and
+                                  ``tap_tdo`` is low, also with ``tap_tck`` stopped; the BIST
                                   request clears, a BIST run stops, the core takes its macros
                                   back
 =============== ================= ============================================================
@@ -516,6 +517,8 @@ Scan
 ``scan_en`` high shifts each chain by one bit per clock edge of the clock of
 that chain. Chains are stitched after placement, so the order of flops on a
 chain is not part of this interface. ``test_mode`` is high during shift and
-capture. The flops off the chains are those of the reset synchronizers, the
-TAP state machine and instruction register, and the BIST request flop, which
-``tap_trst_n`` clears asynchronously.
+capture. The flops off the chains are those with an asynchronous reset: the
+two stages of each reset synchronizer that the reset pin clears, the TAP state
+machine and instruction register, the BIST request flop and the ``tap_tdo``
+flop. The third stage of the core reset synchronizer has no reset and is on a
+chain.

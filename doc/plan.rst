@@ -289,7 +289,8 @@ clock        func period           shift period relation
 ============ ===================== ============ ============================
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock in both
-modes. ``tap_tdo`` is launched on the falling edge of ``tap_tck``.
+modes. ``tap_tdo`` and the BIST request are launched on the falling edge of
+``tap_tck``.
 
 Each reset is asserted asynchronously into a two-stage ``cplt_reset_sync`` on
 the clock of its domain, which must be running, and released through it. The
@@ -300,10 +301,11 @@ generations, which no reset clears, never sees an asynchronous reset. Core
 flops use synchronous reset, because the PDK has no scan flop with an
 asynchronous reset. The core reset is an ordinary timed path at 888.8 ps from
 that register, buffered as a tree to every core flop and to the output gates.
-``tap_trst_n`` resets the TAP state machine and instruction register directly
-(DFFASRHQNx1), so the TAP resets with ``tap_tck`` stopped. Each reset input
-must reach its synchronizer within one period of its clock, which is set as a
-maximum-delay constraint with a written reason.
+``tap_trst_n`` resets the TAP state machine and instruction register
+(DFFASRHQNx1), the BIST request and ``tap_tdo`` directly, so the TAP resets
+with ``tap_tck`` stopped. Each reset input must reach its synchronizer within
+one period of its clock, which is set as a maximum-delay constraint with a
+written reason.
 
 The minimum reset lengths in the interface specification, section Resets,
 follow from the slowest clock that each handshake involves. The core and ring
@@ -630,7 +632,7 @@ ring inputs                            south 5,000    2,000    2,973    2,948
 ring outputs                           south 5,000    2,000    2,973    2,879
 ``tap_tms``, ``tap_tdi``               south 10,000   4,000    5,973    5,948
 ``tap_tdo``, falling-edge launch       south 5,000    4,000    973      879
-every port in shift                    all   10,000   4,000    5,973    5,879
+every other port in shift              all   10,000   4,000    5,973    5,879
 ====================================== ===== ======== ======== ======== ========
 
 Each interface is registered at its edge, in a column beside its pins (the
@@ -897,18 +899,19 @@ ring and TAP have one chain each and the core 38. The chain count was raised
 from the planned 32 to 40, because the first synthesis counted 35,693 flops at
 256 tags, more than 30 core chains of at most 1,000 flops can hold. Chains are
 stitched by location after the first global placement, and none ends on the
-first stage of a synchronizer. The falling-edge ``tap_tdo`` flop is first on
-its chain, because a falling-edge flop behind a rising-edge one would lose the
-bit captured ahead of it. Chains in the east half use the south-east scan
-pins.
+first stage of a synchronizer. Every chain holds rising-edge flops only,
+because the two flops on the falling edge of ``tap_tck`` (``tap_tdo`` and the
+BIST request) have an asynchronous clear and stay off the chains. Chains in
+the east half use the south-east scan pins.
 
 Each ``scan_out`` is ANDed with ``scan_en`` and is therefore low in ``func``.
 ``test_mode`` holds the reset synchronizer outputs inactive in shift and
 capture. Each clock gate takes ``scan_en`` on its test enable, so that gated
-flops shift too. Only the 15 flops with an asynchronous reset stay off the
-chains: the two stages of each of the core, ring and TAP reset synchronizers,
-the four state flops and four instruction register flops of the TAP, and the
-BIST request flop.
+flops shift too. Only the 16 flops with an asynchronous reset stay off the
+chains: the two stages of each of the core, ring and TAP reset synchronizers
+that the reset pin clears, the four state flops and four instruction register
+flops of the TAP, the BIST request flop and the ``tap_tdo`` flop. The third
+stage of the core reset synchronizer has no reset and is on a chain.
 
 Memory BIST runs March C- (10 operations a word, about 2,600 cycles with the
 128-word macros alongside the 256-word ones) on all 12 macros at the core clock
