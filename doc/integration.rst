@@ -26,7 +26,10 @@ on the routed database has moved 93,986 cells, flops among them, to a higher
 threshold (the plan, section Clock tree buffers and the threshold plan). The
 netlist therefore holds RVT, LVT and SLVT cells, and timing at the top reads
 the kit's RVT libraries too. Figures that the layout change leaves alone keep
-their r10 source.
+their r10 source. Every run figure is thus of the RTL of releases 1.0 to 1.2,
+which synthesizes to one netlist. The text describes the RTL as it is now,
+which differs in the core reset, the TAP's falling-edge flops and the frees of
+tags and parent slots after errors.
 
 =============================== =================================================== ===============
 figure                          value                                               run

@@ -202,10 +202,12 @@ width to the bands at the sides.
 RTL freeze
 ~~~~~~~~~~
 
-RTL freeze is declared at commit ca21884, the last change under ``rtl/``.
-Later RTL changes need a reason from a report, a review finding or a failing
-test. At that RTL the synthesized netlist has 103,420 cells and 34,168 flops,
-and the rule above gives the outline, which is now fixed in the flow settings:
+RTL freeze is declared at commit ca21884. Later RTL changes need a reason
+from a report, a review finding or a failing test. Since then the RTL has
+gained the tag loop's assertions (c60f878) and the defect mends of commits
+21c637c to 56b3e28. At the freeze the synthesized netlist has 103,420 cells
+and 34,168 flops, and the rule above gives the outline, which is now fixed in
+the flow settings:
 
 =============== ============ ============ ============
 outline         width (um)   height (um)  area (um2)

@@ -55,10 +55,12 @@ command does not measure.
 
 ## Release 1.3, in progress
 
-Release 1.3 rebuilds the layout for area and power, with no change to the RTL
-or the testbench; the synthesized netlist is byte for byte 1.2's
-(`runs/r19_buffers_and_clock_schedule.rst`, `doc/design_review.rst`, rows A1
-to A4). It is not signed off yet. The whole `--record` run r20 of commit
+Release 1.3 rebuilds the layout for area and power and mends defects of the
+RTL (the first item below). The builds named here, up to build R, were made
+from 1.2's RTL and testbench, and their synthesized netlist is byte for byte
+1.2's (`runs/r19_buffers_and_clock_schedule.rst`, `doc/design_review.rst`,
+rows A1 to A4). The mended RTL has not been synthesized or laid out yet.
+Release 1.3 is not signed off. The whole `--record` run r20 of commit
 161e1e3 ended in SIGNOFF PASS, but the own clock-pin slew check failed at
 the input of one macro clock buffer (99.2 ps at SS against 80 ps), so its
 record was not committed (`runs/r20_record.rst`). Build P (commit 0b5dac2)
@@ -79,6 +81,16 @@ without a buffer (r21 record, after r21). The next layout hangs each macro
 buffer by the tree's arrival instead of a fixed three levels and buffers every
 port; it then needs a record run and a release run of its own.
 
+- RTL mends (commits 21c637c to 56b3e28). The core reset is registered once
+  more after its synchronizer, so every core output changes only on a rising
+  edge of `core_clk`, also when the reset asserts, and the core leaves reset
+  on the third rising edge after `core_rst_n` rises (interface specification,
+  section Resets). `tap_trst_n` clears `tap_tdo` at once, and the BIST
+  request changes on the falling edge of `tap_tck`. An ended read frees only
+  its own tags, each once, and sends nothing after the completion that reaches
+  its end: the sweep leaves out a tag that the splitter is still
+  initialising, a read with nothing left to release has no work for merge,
+  and a read's tag count holds the 65 pieces of the largest read.
 - Every layout stage and the ECO stage read both modes' constraints as
   committed, the clock-path slew limit included. The tree builder aims its
   leaves at 32.6 ps (`CTS_SINK_SLEW`), because aimed at the limit it drove
@@ -214,9 +226,11 @@ build folder, gave SIGNOFF PASS with nothing open, and every own check passed
 
 ## RTL freeze and outline
 
-RTL freeze is declared at commit ca21884, the last change under `rtl/`. The
-outline is fixed in `flow/settings.mk` at the freeze's 54.0% starting
-utilization, and the lock holds the die area as a goal:
+RTL freeze is declared at commit ca21884. The RTL has changed since only by
+the tag loop's assertions (c60f878), which leave the netlist as it was, and by
+the mends of release 1.3 (21c637c to 56b3e28). The outline is fixed in
+`flow/settings.mk` at the freeze's 54.0% starting utilization, and the lock
+holds the die area as a goal:
 
 | outline | width (um) | height (um) | area (um2) |
 |---|---|---|---|
@@ -281,13 +295,13 @@ CI took 13 min 38 s from a clean clone with an empty HOME (commit d825e00;
 - Release 1.3 is not signed off: the record run r21 failed sign-off's slew
   check on one net (see above), and build R, with `test_mode` free in layout,
   fails the own clock check, the 60 ps setup bar (+51.5 ps) and sign-off's
-  port-buffer item (`--only electrical,slack` run, r21 record). The layout of
-  the last commit is build R's. Build Q had 16,959 repair and hold
-  buffers against the aim of 15,000 (setup repair 2,959, fanout repair 6,271
-  of which 1,186 drive `scan_en`), build R 17,250 (setup repair 4,553, fanout
-  repair 4,351); the 12 ps hold margin that the +8 ps bar needs costs about
-  1,900 hold cells (r19, builds H and K). r21 read 73.87 mW against the aim
-  of 73.0 mW.
+  port-buffer item (`--only electrical,slack` run, r21 record). Build R, the
+  latest layout, is of 1.2's RTL, and the mended RTL has not been laid out.
+  Build Q had 16,959 repair and hold buffers against the aim of 15,000
+  (setup repair 2,959, fanout repair 6,271 of which 1,186 drive `scan_en`),
+  build R 17,250 (setup repair 4,553, fanout repair 4,351); the 12 ps hold
+  margin that the +8 ps bar needs costs about 1,900 hold cells (r19, builds
+  H and K). r21 read 73.87 mW against the aim of 73.0 mW.
 - The layout stages and sign-off may take different registers as the ports'
   reference (the register nearest the mean clock arrival over the corners a
   session has loaded; the ECO stage loads one). On build Q the flow's final
@@ -295,7 +309,7 @@ CI took 13 min 38 s from a clean clone with an empty HOME (commit d825e00;
   +67.0 ps as the worst setup slack.
 - Mutant 107 survives and is equivalent: `queue_issued` never exceeds
   `queue_count`, so the term it forces is implied by `queue_issued != 0` in
-  the same expression (`rtl/cplt_merge.sv`, lines 842 to 879). Mutant 109
+  the same expression (`rtl/cplt_merge.sv`, lines 844 to 881). Mutant 109
   (the BIST fail map gathering outside a run) still survives in sign-off's
   mutant check, which runs the twelve runs with the fault-free macro models.
   The BIST fault runs are the test of that logic: with the same change
@@ -339,8 +353,8 @@ CI took 13 min 38 s from a clean clone with an empty HOME (commit d825e00;
 - `scripts/buffer_classes.py` reads netlists with a parser of its own, which
   reads the macros' concatenated buses, beside the simpler reader of
   `scripts/power_table.py`; the two classify the same group of buffers.
-- `signoff/pending` lists the known misses of the layout that the last
-  commit builds (build R), each with its figure and cause: sign-off's
+- `signoff/pending` lists the known misses of build R, the latest layout,
+  which is of 1.2's RTL, each with its figure and cause: sign-off's
   port-buffer item at the input `cpl_out_credit`, and, under the project's
   own keys, the own clock check's skew and macro lead, setup against the
   60 ps bar, and the buffer and power aims. Releases 1.2, 1.1 and 1.0 were
