@@ -51,16 +51,18 @@ run that exercises the fix.
      - serious
      - Each parent keeps a stamp sampled at the east edge no earlier than
        acceptance, covering all lines that a completion carries, and numbers
-       compare modulo 2^16 with fewer than 2^15 writes undelivered.
+       compare modulo 2^16 with the oldest undelivered write fewer than 2^15
+       numbers below the count.
      - pwo, ``make model``
    * - R5
      - Single-line completions that all fall in one bank overflow its
        two-entry write queue when reads always win, and ingress could not be
        stopped.
      - serious
-     - A full queue writes ahead of the read, and merge reads ahead into
-       staging. The bank index mixes in tag bits. The stages after the
-       ingress FIFO stall, and credits are returned only as beats leave it.
+     - A full queue writes ahead of the read, so it always has room for the
+       one line that ingress sends a cycle, and merge reads ahead into
+       staging. The bank index mixes in tag bits. Credits are returned only
+       as beats leave the ingress FIFO.
      - bankstress, ``make model``
    * - R6
      - A late completion for a tag that the switch had timed out, or one sent
@@ -197,15 +199,16 @@ run that exercises the fix.
        compare as above a stamp that is 2^15 newer.
      - minor
      - None needed. The check holds with 2^15 undelivered writes, and the
-       specification already limits the port to fewer.
+       specification keeps the oldest undelivered write fewer than 2^15
+       numbers below the count, which excludes the case.
      - ``make model``
    * - M7
      - With a full write queue writing first, one line a cycle cannot
        overflow the queue. The line register stall is therefore not needed to
        prevent an overflow.
      - minor
-     - None. The stall is kept as planned and costs a cycle only when a queue
-       is full.
+     - None needed. The RTL has no such stall, and ingress never waits for
+       the buffer.
      - bankstress, ``make model``
 
 Review before hand-off

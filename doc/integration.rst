@@ -26,7 +26,10 @@ on the routed database has moved 93,986 cells, flops among them, to a higher
 threshold (the plan, section Clock tree buffers and the threshold plan). The
 netlist therefore holds RVT, LVT and SLVT cells, and timing at the top reads
 the kit's RVT libraries too. Figures that the layout change leaves alone keep
-their r10 source.
+their r10 source. Every run figure is thus of the RTL of releases 1.0 to 1.2,
+which synthesizes to one netlist. The text describes the RTL as it is now,
+which differs in the core reset, the TAP's falling-edge flops and the frees of
+tags and parent slots after errors.
 
 =============================== =================================================== ===============
 figure                          value                                               run
@@ -136,8 +139,13 @@ another. The shift constraints give each port 4.0 ns outside the block with a
 zero minimum, and time each scan port against all three clocks, because only
 the stitch decides which clock a chain belongs to. That leaves 5,973 ps of the
 period inside the block for the path from ``scan_in`` to the first flop and
-from the last flop through its ``scan_en`` gate to ``scan_out``. Sign-off met
-shift setup and hold at all corners (r17).
+from the last flop through its ``scan_en`` gate to ``scan_out``. The figure
+holds for the ``tap_tck`` chain as well, because every chain holds rising-edge
+flops only. The two flops on the falling edge of ``tap_tck``, ``tap_tdo`` and
+the BIST request, have an asynchronous clear and stay off the chains.
+``tap_tdo`` itself, launched on the falling edge, keeps the 973 ps of the port
+budget table in both modes. Sign-off met shift setup and hold at all corners
+(r17).
 
 The top therefore does not need a shift Liberty to time its chains. It times
 its side of each scan port to that budget in ``cplt_shift.sdc``, with its
@@ -211,9 +219,11 @@ by a maximum delay with a written reason in ``constraints/``.
 Resets
 ======
 
-Each reset is active low, asserted asynchronously and released through a
-two-stage synchronizer on its clock. The minimum lengths come from the
-interface specification, section Resets.
+Each reset is active low, asserted asynchronously into a two-stage
+synchronizer on its clock and released through it. The core's synchronizer
+registers its output once more, so the core's outputs change only on rising
+edges of ``core_clk``, also when ``core_rst_n`` falls. The minimum lengths and
+the edges come from the interface specification, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -221,12 +231,12 @@ interface specification, section Resets.
 
    * - reset
      - minimum low
-     - clock at release
+     - clock during reset
      - after release
    * - ``core_rst_n``
      - 20 ns
      - ``core_clk`` running
-     - The core leaves reset on the second rising edge of ``core_clk``.
+     - The core leaves reset on the third rising edge of ``core_clk``.
        Ingress credits restart from zero, and ``rd_req_ready`` stays low
        until the ring node has sent CONFIG to the core again.
    * - ``ring_rst_n``
@@ -260,10 +270,12 @@ relation to its clock at the top, only its minimum length.
 Port budgets
 ============
 
-Each functional interface is registered at its die edge, with no logic
-between pin and register. Ready and credit outputs come straight from flops,
-and ready and credit inputs go straight into flops. The budgets are the
-specification's outside delays, set in ``constraints/``.
+Each functional interface is registered at its die edge. Inputs go straight
+into flops, and data, header and the other outputs come straight from flops.
+The ready, valid, credit and active outputs of the core come from a flop
+through one AND gate with the core reset register, so that they are low from
+the first clock edge of a core reset. The budgets are the specification's
+outside delays, set in ``constraints/``.
 
 ======================================== ===== ========== ============ ============ ==========
 ports                                    edge  clock      period (ps)  outside (ps) inside (ps)
@@ -274,7 +286,7 @@ ports                                    edge  clock      period (ps)  outside (
 ``ring_in_*``, ``ring_out_*``            south ring_clk   5,000        2,000        2,973
 ``tap_tms``, ``tap_tdi``                 south tap_tck    10,000       4,000        5,973
 ``tap_tdo``, falling-edge launch         south tap_tck    5,000        4,000        973
-every port in shift                      all   its clock  10,000       4,000        5,973
+every other port in shift                all   its clock  10,000       4,000        5,973
 ======================================== ===== ========== ============ ============ ==========
 
 An outside delay is counted from the clock edge as it arrives on average at
@@ -406,10 +418,11 @@ Because the chains are stitched by location after the first placement, the
 clock of each chain and the order of flops on it belong to the layout and not
 to the interface. The stitch writes the chain, clock and position of each
 flop with the layout (``4_cts.scan_chains.tsv`` in the flow
-results). The falling-edge ``tap_tdo`` flop is the first on the TAP chain.
-Fifteen flops stay off the chains (34,168 flops against 34,153 on chains,
-r10): the stages of the core, ring and TAP reset synchronizers, the TAP state
-machine and instruction register, and the BIST request flop.
+results). Sixteen flops stay off the chains, those with an asynchronous reset:
+the two stages of the core, ring and TAP reset synchronizers that the reset
+pin clears, the TAP state machine and instruction register, the BIST request
+flop and the ``tap_tdo`` flop. The third stage of the core reset synchronizer
+has no reset and is on a chain.
 
 The shift rate is 100 MHz, the 10 ns period of the shift constraints on all
 three clocks, and a load of the longest chain takes 896 cycles (8.96 us).
@@ -483,12 +496,12 @@ What the top must provide
 - Its boundary registers timed to the port budgets above, with the block's
   clock latency from the Liberty views.
 - Resets of at least the minimum lengths, with ``core_clk`` and ``ring_clk``
-  running at release and TMS high while ``tap_trst_n`` rises.
+  running through their resets and TMS high while ``tap_trst_n`` rises.
 - ``scan_en``, ``test_mode`` and all ``scan_in`` low in functional
   operation, as the func constraints assume.
 - The partners' side of each interface as the specification states it. The
   fabric sends a beat only on a credit and a completion's beats in
-  consecutive cycles. The GPU port holds at most 32 egress credits ahead,
+  consecutive cycles. The GPU port holds MPS/64 to 32 egress credits ahead,
   counts its posted writes on ``cpl_out_pw_seq`` and answers a query in the
   next cycle. The switch owns completion timeout, since the block has no
   timers.

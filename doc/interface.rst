@@ -145,7 +145,8 @@ A read is taken when ``rd_req_valid`` and ``rd_req_ready`` are both high.
 received its configuration from the ring after a reset, while no parent slot
 is free, and while memory BIST owns the macros. It may also be low for
 internal reasons at any time. ``rd_req_ready`` does not depend on
-``rd_req_valid`` in the same cycle.
+``rd_req_valid`` in the same cycle. ``rd_req_valid`` may fall before the read
+is taken.
 
 Each read takes a parent slot and is cut into sub-requests in address order.
 With ``start`` the address of the first byte not yet requested and ``end`` the
@@ -185,6 +186,7 @@ cycles, ``cpl_in_sop`` on the first, ``cpl_in_eop`` on the last (both on a
 single beat). The header is read with the first beat. Beat ``k`` carries
 payload bytes ``64k`` to ``64k + 63``, from byte lane 0. A completion with
 ``length`` 0 has one beat. A completion carries data only if its status is SC.
+An SC completion carries at least one dword.
 
 Completers split a sub-request only on 64-byte boundaries of the address, so
 no 64-byte line is shared between two completions. Completions for one tag
@@ -204,7 +206,8 @@ error status (UR, CA, any non-zero)             the tag fails; see errors below
 any completion for a tag of an ended parent     dropped, not counted; the tag is freed when nothing more is due
 ============================================== ===============================================
 
-The credit of a dropped beat is returned like any other.
+The first row that matches decides. The credit of a dropped beat is returned
+like any other.
 
 Completion egress
 -----------------
@@ -214,7 +217,9 @@ The GPU port grants beat credits with ``cpl_out_credit`` after it sees
 low. The port holds at most 32 credits granted beyond the beats it has
 received. The block sends a completion only when it holds a credit for each
 of its beats, and sends the beats in consecutive cycles (``cpl_out_valid`` is
-high from ``cpl_out_sop`` to ``cpl_out_eop`` without a gap).
+high from ``cpl_out_sop`` to ``cpl_out_eop`` without a gap). The port must be
+able to hold MPS/64 credits granted beyond the beats it has received (four at
+MPS 256). With fewer the block can wait for ever.
 
 Data is address-aligned. The first payload byte at address ``a`` is in byte
 lane ``a[5:0]`` of the first beat, and each later beat carries the next 64-byte
@@ -246,8 +251,9 @@ Posted-write order
 accepted for this path. When the port accepts a write, it gives the write the
 next number and shows that number on ``cpl_out_pw_seq`` from the next cycle
 on. Numbers compare modulo 2^16, and ``a`` is at or below ``b`` when
-``(b - a) mod 2^16 < 2^15``. The port holds fewer than 2^15 undelivered
-writes.
+``(b - a) mod 2^16 < 2^15``. The oldest undelivered write is fewer than 2^15
+numbers below ``cpl_out_pw_seq``, which may advance by more than one in a
+cycle.
 
 Each parent keeps as its stamp the latest ``cpl_out_pw_seq`` sample, taken for
 each completion that it receives no earlier than the cycle in which that
@@ -274,16 +280,29 @@ any ingress completion whose data it carries has been delivered.
 Errors and late completions
 ---------------------------
 
-A completion with an error status makes its tag fail. Bytes of the parent read
-ahead of the failed sub-request are released as usual. Data that the failed tag
-received before the error and that has not been released yet is discarded. The
-error completion starts at the first byte of the failed sub-request that has
-not been released. This is the first byte of the sub-request when the release
-has not reached it, or the release address when lines of it had already left
-before the error arrived. Lines already fixed in a completion whose
-posted-write query was answered clear (or, with relaxed ordering, already
-committed to egress) when the error arrives still leave, and the error
-completion follows them.
+A completion with an error status makes its tag fail in the cycle in which its
+header is classified. With its first beat on the pins in cycle 0, that is
+cycle 3 when the ingress FIFO holds no beat ahead of it and does not pause. The
+FIFO passes one beat a cycle in arrival order, and pauses for one cycle after
+the last beat of a completion that touches more 64-byte lines than it has
+beats. Each cycle that the error's first beat waits behind other beats or a
+pause delays the failure by one cycle. Call the cycle of the failure ``f``.
+
+Bytes of the parent read ahead of the failed sub-request are released as
+usual. Lines of the failed sub-request leave after cycle ``f`` only in these
+egress completions:
+
+- a completion cut through from ingress and committed in cycle ``f + 1`` or
+  earlier, the cycle before its first beat is on the pins
+- a completion from the buffer committed in cycle ``f - 1`` or earlier
+
+With relaxed ordering clear, each of these had a clear answer on
+``cpl_out_pw_query_busy`` in cycle ``f`` or earlier. With relaxed ordering set,
+the commit of a completion from the buffer is not seen at the pins, so only its
+order before the error completion can be checked. Every other line of the
+failed sub-request is discarded, also one that the tag received before the
+error. The error completion follows these completions and starts at the first
+byte of the failed sub-request that has not been released.
 
 The block sends one error completion, a single beat with ``cpl_out_sop`` and
 ``cpl_out_eop``, ``length`` 0, ``status`` the received status, ``byte_count``
@@ -294,13 +313,14 @@ sent for it, and data still arriving for its tags is dropped without counting.
 
 A failed tag is freed at once and its generation advances. A later completion
 for the old wire tag is therefore dropped and counted. A tag of an ended
-parent is freed when no byte is due for it any more (or when it fails too),
-and its generation does not advance then, because no later completion can be
-due for it. Where several tags of one read fail, the earliest failed
-sub-request decides where the error completion starts, and its status is
-sent. The parent slot is freed only when the splitter has issued the last
-piece of the read and every tag that was issued for the read is free, so that
-a late completion of an old tag cannot land in a new read on the same slot.
+parent is freed when no byte is due for it any more, and its generation does
+not advance then. If it fails instead, it is freed at once and its generation
+advances, as for any failed tag. Where several tags of one read fail, the
+earliest failed sub-request decides where the error completion starts, and its
+status is sent. The parent slot is freed only when the splitter has issued the
+last piece of the read and every tag that was issued for the read is free, so
+that a late completion of an old tag cannot land in a new read on the same
+slot.
 
 Completion timeout is the switch's. It ends a lost sub-request by sending an
 error completion for its tag through the west port. The block has no timers.
@@ -331,9 +351,11 @@ merge reads a line still in a write queue          served from the queue, with t
 two parents ready for egress in one cycle          order is free
 posted-write query against a write the port        the port's answer decides; the block releases only after a low
 accepts in the same cycle                          answer for a stamp that covers the completion's data
-ring write of CONFIG during traffic                reads taken after the core sees the new value use its MRRS;
-                                                   completions fixed after it use its MPS; either value may apply
-                                                   to work in flight around the change
+ring write of CONFIG during traffic                the core uses a written value at most 10 ``ring_clk`` cycles
+                                                   after the ring node samples the write's data word; reads taken
+                                                   after the core sees the new value use its MRRS; completions
+                                                   fixed after it use its MPS; either value may apply to work in
+                                                   flight around the change
 memory BIST start during traffic                   refused: BIST starts only when CONFIG.bist_enable is set and
                                                    the core is idle (no parent open, no beat in flight)
 read request while BIST runs                       ``rd_req_ready`` stays low
@@ -362,7 +384,10 @@ other   --          RO     0        reads 0, writes ignored
 ======= =========== ====== ======== ====================================================
 
 After a ring reset the core keeps its copy of CONFIG until the next CONFIG
-write.
+write. A ring reset during a CONFIG transfer to the core, or a core reset and
+a ring reset that overlap, leave the core with the old, the written or the
+reset value of CONFIG until the next CONFIG write, and ``rd_req_ready`` rises
+in every case.
 
 Register ring
 -------------
@@ -403,19 +428,24 @@ BYPASS      0xF     1 bit       and every other code
 =========== ======= =========== =========================================
 
 In BIST, Capture-DR loads ``{1'b0, refused, running, done, fail[11:0]}`` (bit
-15 down to bit 0), and Update-DR sets the BIST request to bit 0 of the shifted
-value. The request is a level held on ``tap_tck``. While it is high, and
-CONFIG.bist_enable is set and the core is idle, the core runs March C- (w0;
-up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over every word of all
-12 macros at the core clock, and sets done with a fail bit for each macro
-that read a wrong word. A run is 2,560 accesses (the 128-word macros take part
-in the lower half of each sweep), and done is set at most 2,600 ``core_clk``
-cycles after the request rises. If the request rises while BIST may not
-start, refused is set and nothing runs. When the request falls, a run in
-progress stops, the core takes its macros back, and done, fail and refused
-clear. A TAP reset, or the TAP entering Test-Logic-Reset, clears the request.
-The macros belong to BIST until the request falls, also after done, and
-``rd_req_ready`` stays low until then.
+15 down to bit 0), and on the falling edge of ``tap_tck`` in Update-DR the
+BIST request takes bit 0 of the shifted value. The request is a level held on
+``tap_tck``. When it rises while CONFIG.bist_enable is set and the core is
+idle, the core runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+up r0) over every word of all 12 macros at the core clock, and sets done with
+a fail bit for each macro that read a wrong word. A run is 2,560 accesses (the
+128-word macros take part in the lower half of each sweep), and done is set at
+most 2,600 ``core_clk`` cycles after the request rises. If the request rises
+while BIST may not start, refused is set and nothing runs. The core reads
+``bist_enable`` and its idle state once, when it sees the request rise. A
+refused request starts no run until it falls and rises again, and clearing
+``bist_enable`` does not stop a run. A core reset stops a run, and a request
+still high when the core leaves reset counts as a new rise. When the request
+falls, a run in progress stops, the core takes its macros back, and done, fail
+and refused clear. ``tap_trst_n`` clears the request at once, and the falling
+edge of ``tap_tck`` in Test-Logic-Reset clears it too. The macros belong to
+BIST until the request falls, also after done, and ``rd_req_ready`` stays low
+until then.
 
 The status crosses from ``core_clk`` to ``tap_tck`` through a free-running
 handshake that moves only while ``tap_tck`` runs. A change of the status
@@ -443,9 +473,13 @@ then.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer on the clock of its domain, which must be running. ``test_mode``
-holds the synchronizers' outputs inactive.
+Each reset is asserted asynchronously into a two-stage synchronizer on the
+clock of its domain and released through it. ``core_clk`` and ``ring_clk``
+must run from the assertion of their reset until their domain leaves reset.
+The core's synchronizer registers its output once more, so the core reset
+asserts and releases on a rising edge of ``core_clk``, and no core output
+changes between edges. ``test_mode`` holds the synchronizers' outputs
+inactive.
 
 =============== ================= ============================================================
 reset           minimum low time  what a reset of this domain alone does
@@ -453,24 +487,29 @@ reset           minimum low time  what a reset of this domain alone does
 ``core_rst_n``  20 ns             every core flop but the tag generations is cleared;
                                   ``cpl_in_active``, ``cpl_out_active``, ``rd_req_ready``,
                                   ``sub_req_valid``, ``cpl_out_valid``,
-                                  ``cpl_out_pw_query_valid`` and ``cpl_in_credit`` are low;
+                                  ``cpl_out_pw_query_valid`` and ``cpl_in_credit`` are low
+                                  from the first rising edge of ``core_clk`` after
+                                  ``core_rst_n`` falls;
                                   every open read and completion is lost; generations advance;
                                   afterwards ingress credits restart from zero, the ring
                                   node sends CONFIG again, and ``rd_req_ready`` stays low until
                                   it has arrived
 ``ring_rst_n``  20 ns             ring registers return to reset values; the core keeps its
                                   CONFIG copy and traffic runs on
-``tap_trst_n``  10 ns             TAP state machine and instruction register reset; the BIST
+``tap_trst_n``  10 ns             TAP state machine and instruction register reset, and
+                                  ``tap_tdo`` is low, also with ``tap_tck`` stopped; the BIST
                                   request clears, a BIST run stops, the core takes its macros
                                   back
 =============== ================= ============================================================
 
-A domain leaves reset on the second rising edge of its clock after its reset
-pin rises, when the synchronizer releases. The first access may come in the
-next cycle. The ring node takes a word sampled on the third rising edge of
-``ring_clk`` after ``ring_rst_n`` rises, and a read request waits for
-``rd_req_ready``. The TAP state machine leaves reset as soon as
-``tap_trst_n`` rises, so TMS is sampled from the first ``tap_tck`` edge.
+The core leaves reset on the third rising edge of ``core_clk`` after
+``core_rst_n`` rises, and ``cpl_in_active`` and ``cpl_out_active`` rise on the
+next rising edge, the fourth. The ring leaves reset on the second rising edge
+of ``ring_clk`` after ``ring_rst_n`` rises, and the ring node takes a word
+sampled on the third. In each domain the first access may come in the cycle
+after it leaves reset, and a read request waits for ``rd_req_ready``. The TAP
+state machine leaves reset as soon as ``tap_trst_n`` rises, so TMS is sampled
+from the first ``tap_tck`` edge.
 
 Scan
 ----
@@ -478,6 +517,8 @@ Scan
 ``scan_en`` high shifts each chain by one bit per clock edge of the clock of
 that chain. Chains are stitched after placement, so the order of flops on a
 chain is not part of this interface. ``test_mode`` is high during shift and
-capture. The flops off the chains are those of the reset synchronizers, the
-TAP state machine and instruction register, and the BIST request flop, which
-``tap_trst_n`` clears asynchronously.
+capture. The flops off the chains are those with an asynchronous reset: the
+two stages of each reset synchronizer that the reset pin clears, the TAP state
+machine and instruction register, the BIST request flop and the ``tap_tdo``
+flop. The third stage of the core reset synchronizer has no reset and is on a
+chain.

@@ -80,8 +80,9 @@ The macros are single-port. A bank write waits in the bank's two-entry write
 queue while a read uses the bank, and a full queue takes the bank ahead of the
 read. A read of a line still in a queue is served from the queue. Merge reads
 one or two lines ahead into a staging buffer to keep egress from waiting
-inside a packet. When a queue is full, the ingress stages behind the FIFO
-stall. No beat is lost, because the FIFO holds every credited beat and a
+inside a packet. Because a full queue writes ahead of the read, it always has
+room for the one line that ingress sends a cycle, so ingress never waits for
+the buffer. No beat is lost, because the FIFO holds every credited beat and a
 credit returns only when its beat leaves the FIFO.
 
 Sizes and margins
@@ -201,10 +202,12 @@ width to the bands at the sides.
 RTL freeze
 ~~~~~~~~~~
 
-RTL freeze is declared at commit ca21884, the last change under ``rtl/``.
-Later RTL changes need a reason from a report, a review finding or a failing
-test. At that RTL the synthesized netlist has 103,420 cells and 34,168 flops,
-and the rule above gives the outline, which is now fixed in the flow settings:
+RTL freeze is declared at commit ca21884. Later RTL changes need a reason
+from a report, a review finding or a failing test. Since then the RTL has
+gained the tag loop's assertions (c60f878) and the defect mends of commits
+21c637c to 56b3e28. At the freeze the synthesized netlist has 103,420 cells
+and 34,168 flops, and the rule above gives the outline, which is now fixed in
+the flow settings:
 
 =============== ============ ============ ============
 outline         width (um)   height (um)  area (um2)
@@ -288,24 +291,30 @@ clock        func period           shift period relation
 ============ ===================== ============ ============================
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock in both
-modes. ``tap_tdo`` is launched on the falling edge of ``tap_tck``.
+modes. ``tap_tdo`` and the BIST request are launched on the falling edge of
+``tap_tck``.
 
-Each reset is asserted asynchronously and released through a two-stage
-``cplt_reset_sync`` on the clock of its domain, which must be running. Core
-flops behind the synchronizer use synchronous reset, because the PDK has no
-scan flop with an asynchronous reset. The synchronized core reset is an
-ordinary timed path at 888.8 ps, buffered as a tree to every core flop.
-``tap_trst_n`` resets the TAP state machine and instruction register directly
-(DFFASRHQNx1), so the TAP resets with ``tap_tck`` stopped. Each reset input
-must reach its synchronizer within one period of its clock, which is set as a
-maximum-delay constraint with a written reason.
+Each reset is asserted asynchronously into a two-stage ``cplt_reset_sync`` on
+the clock of its domain, which must be running, and released through it. The
+core's synchronizer registers its output once more, in a flop without a reset,
+so the core reset asserts and releases on a rising edge of ``core_clk``. The
+outputs gated by it then never change between edges, and the enable of the tag
+generations, which no reset clears, never sees an asynchronous reset. Core
+flops use synchronous reset, because the PDK has no scan flop with an
+asynchronous reset. The core reset is an ordinary timed path at 888.8 ps from
+that register, buffered as a tree to every core flop and to the output gates.
+``tap_trst_n`` resets the TAP state machine and instruction register
+(DFFASRHQNx1), the BIST request and ``tap_tdo`` directly, so the TAP resets
+with ``tap_tck`` stopped. Each reset input must reach its synchronizer within
+one period of its clock, which is set as a maximum-delay constraint with a
+written reason.
 
 The minimum reset lengths in the interface specification, section Resets,
 follow from the slowest clock that each handshake involves. The core and ring
 resets last four ``ring_clk`` cycles (20 ns), so the far side of the
 configuration and status handshakes sees the reset through its two-stage
 synchronizer and one more cycle. That is more than 22 core cycles, well beyond
-the two release stages and the eight-cycle pipeline that a core reset clears.
+the three release stages and the eight-cycle pipeline that a core reset clears.
 The TAP reset lasts one ``tap_tck`` period (10 ns), and the core sees the BIST
 request fall within three core cycles (2.7 ns).
 
@@ -625,14 +634,17 @@ ring inputs                            south 5,000    2,000    2,973    2,948
 ring outputs                           south 5,000    2,000    2,973    2,879
 ``tap_tms``, ``tap_tdi``               south 10,000   4,000    5,973    5,948
 ``tap_tdo``, falling-edge launch       south 5,000    4,000    973      879
-every port in shift                    all   10,000   4,000    5,973    5,879
+every other port in shift              all   10,000   4,000    5,973    5,879
 ====================================== ===== ======== ======== ======== ========
 
 Each interface is registered at its edge, in a column beside its pins (the
-north one in the splitter), with no logic between pin and register. Ready and
-credit outputs come straight from flops, and ready and credit inputs go
-straight into flops, which is why the sub-request output ends in a skid
-buffer.
+north one in the splitter). Inputs go straight into flops, which is why the
+sub-request output ends in a skid buffer. Data, header and the other outputs
+come straight from flops. The ready, valid, credit and active outputs of the
+core come from a flop through one AND gate with the core reset register, so
+that they are low from the first clock edge of a core reset. For these the
+left column covers the gate as well as the wire, and the path from the reset
+register through its tree to the gate is held to the same budget.
 
 Head-of-read pipeline
 ---------------------
@@ -889,18 +901,19 @@ ring and TAP have one chain each and the core 38. The chain count was raised
 from the planned 32 to 40, because the first synthesis counted 35,693 flops at
 256 tags, more than 30 core chains of at most 1,000 flops can hold. Chains are
 stitched by location after the first global placement, and none ends on the
-first stage of a synchronizer. The falling-edge ``tap_tdo`` flop is first on
-its chain, because a falling-edge flop behind a rising-edge one would lose the
-bit captured ahead of it. Chains in the east half use the south-east scan
-pins.
+first stage of a synchronizer. Every chain holds rising-edge flops only,
+because the two flops on the falling edge of ``tap_tck`` (``tap_tdo`` and the
+BIST request) have an asynchronous clear and stay off the chains. Chains in
+the east half use the south-east scan pins.
 
 Each ``scan_out`` is ANDed with ``scan_en`` and is therefore low in ``func``.
 ``test_mode`` holds the reset synchronizer outputs inactive in shift and
 capture. Each clock gate takes ``scan_en`` on its test enable, so that gated
-flops shift too. Only the 15 flops with an asynchronous reset stay off the
-chains: the two stages of each of the core, ring and TAP reset synchronizers,
-the four state flops and four instruction register flops of the TAP, and the
-BIST request flop.
+flops shift too. Only the 16 flops with an asynchronous reset stay off the
+chains: the two stages of each of the core, ring and TAP reset synchronizers
+that the reset pin clears, the four state flops and four instruction register
+flops of the TAP, the BIST request flop and the ``tap_tdo`` flop. The third
+stage of the core reset synchronizer has no reset and is on a chain.
 
 Memory BIST runs March C- (10 operations a word, about 2,600 cycles with the
 128-word macros alongside the 256-word ones) on all 12 macros at the core clock
