@@ -5,7 +5,17 @@ source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # REPAIR
+# Each port keeps the buffer that it has just been given, because sign-off wants a buffer at every port that
+# switches and the repairs below may fold it into the logic behind it or drop it. Clock ports get no buffer here.
 buffer_ports
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+    }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
