@@ -24,7 +24,7 @@ proc drop_unloaded {net} {
         }
         set inst [$driver getInst]
         set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-        if {[is_flop $inst] || [llength $inputs] != 1} {
+        if {[is_flop $inst] || [llength $inputs] != 1 || [[[lindex $inputs 0] getNet] isDoNotTouch]} {
             return
         }
         set upstream [[lindex $inputs 0] getNet]
@@ -75,7 +75,11 @@ dict for {chain flops} $chains {
         set order [concat [lreplace $order $at $at] [list [lindex $order $at]]]
     }
 
+    # The chain starts behind the port's buffer, which placement keeps.
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {[$net isDoNotTouch]} {
+        set net [[[[lindex [$net getITerms] 0] getInst] findITerm Y] getNet]
+    }
     set position 0
     foreach flop $order {
         set input [$flop findITerm SI]
