@@ -252,3 +252,14 @@ each run that decided something.
      - 123,756
      - core 80,622
      - r21_record.rst
+   * - r22
+     - 14d2cbd (tests failing) and d25466d (build S)
+     - the RTL repair: tests on the old and the mended RTL, reset-path check, crossings, build S to the final layout with sign-off electrical and slack
+     - +63.8 (sign-off, build S)
+     - 0
+     - +11.5 (sign-off, build S)
+     - 0
+     - router 0
+     - 127,090 (build S)
+     - core 80,622
+     - r22_rtl_repair.rst
