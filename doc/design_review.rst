@@ -421,3 +421,84 @@ clone of commit 61b9cb5 into an empty build folder.
        and compiles use ``SIM_THREADS``, and the filter is gone with A1.
      - ``make sim-xcheck-fails sim-grant-fails sim-tag-loop-fails
        sim-bist-faults-fails`` (CI)
+
+Review of the RTL repair
+------------------------
+
+The defect mends of commits 21c637c to 56b3e28, the placement's kept port
+buffers and the scan order behind them were read again, with cases worked
+cycle by cycle through the RTL and build S of run r22. Nothing was simulated
+for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - test or run
+   * - C1
+     - A read ends on UR of one tag while its other tags have all their data
+       (due 0). The sweep starts and frees them one a cycle. An error
+       completion for one of them, classified one or two cycles before the
+       sweep frees it, fails it, and the fail path frees it two cycles after
+       the classification. The sweep leaves a tag out only in the cycle of
+       the fail free, so the tag is freed twice: the parent's tag count wraps
+       to 127 and the slot is never freed again, or the tag is granted anew
+       and freed under the new piece. Ingress's own free of an ended read's
+       tag can race a fail the same way. The case needs an error completion
+       for a tag whose data have all arrived, which only a switch timeout
+       that races the last data gives. The fault predates the repair.
+     - moderate
+     - Open. Leave a tag whose failure is in flight (classified, not yet
+       freed) out of the sweep, count every free in merge's failed-tag
+       bookkeeping, and let the classification see sweep, ingress and fail
+       frees as it sees merge frees; then an errors-run case with the error
+       timed to each cycle of the sweep.
+     - none yet
+   * - C2
+     - The core reset register samples the second stage's asynchronous
+       fall, so a fall in its setup window can leave it metastable, and it
+       drives the output gates within the port budget, not a whole cycle.
+       Build S also put it last on chain 16.
+     - minor
+     - None in the RTL: the outputs must be low from the first edge after the
+       reset arrives, which leaves one register. The interface specification
+       (Resets) states the metastable window. Its place at the end of chain 16
+       adds the load of that chain's ``scan_out`` gate, which ``scan_en``
+       holds off in func.
+     - interface specification, Resets
+   * - C3
+     - The reset edges were stated from the pin, but the pin may take up to a
+       ``core_clk`` period to reach the synchronizer, so at the pin the
+       outputs may fall on the second edge and the core leave reset on the
+       fourth.
+     - minor
+     - The interface specification counts the edges from the reset's arrival
+       at the synchronizer and says that at the pin each may come a cycle
+       later. The testbench, with no wire delay, checks the exact edges.
+     - resets run
+   * - C4
+     - A UR for a tag whose data were all committed to egress, arriving
+       before the packet's last beat, sends no error completion: merge finds
+       no work for a read with nothing left. The specification asked for one.
+     - minor
+     - The behaviour is kept, because an error completion after the one that
+       reached the read's end would be unexpected at the GPU, and the
+       specification (Errors and late completions) now says so. No testbench
+       case sends such an error yet.
+     - none yet
+
+Cases that did not fail: the port budgets with the AND gate (the plan's left
+column, and build S's slack), the reset register's fan-out, a transfer at the
+assertion edge, the release order, a core reset during a BIST run, a CONFIG
+transfer or a status handshake, two resets with a short gap, a read with
+nothing left needing a head-tag free, the sweep's exclusion for a tag granted
+in its own sweep cycle or to the ended read itself, every per-read count
+against the 65-piece read, the TAP's falling-edge request against IEEE 1149.1
+with its synchronizer and status snapshot, the scan chains (16 flops off, no
+falling-edge flop on a chain), and the kept port buffers with hold repair
+behind them. The instruction register still updates on the rising edge that
+leaves Update-IR rather than on the falling edge in it, which no port shows.

@@ -310,6 +310,9 @@ the bytes of the read not yet released, ``lower_addr`` bits 6:0 of the first
 of them, ``ep`` clear and data don't-care. It takes one credit and no
 posted-write query. The parent read has then ended. No further completion is
 sent for it, and data still arriving for its tags is dropped without counting.
+A failure that arrives after every byte of the read has been committed to
+egress sends no error completion, and the read ends with its last data
+completion.
 
 A failed tag is freed at once and its generation advances. A later completion
 for the old wire tag is therefore dropped and counted. A tag of an ended
@@ -478,7 +481,11 @@ clock of its domain and released through it. ``core_clk`` and ``ring_clk``
 must run from the assertion of their reset until their domain leaves reset.
 The core's synchronizer registers its output once more, so the core reset
 asserts and releases on a rising edge of ``core_clk``, and no core output
-changes between edges. ``test_mode`` holds the synchronizers' outputs
+changes between edges. That register samples an asynchronous fall, so a fall
+in its setup window can leave it metastable for part of the first cycle.
+Edges below are counted from the reset's arrival at the synchronizer. The pin
+may take up to one ``core_clk`` period to reach it, so at the pin each edge may
+come one cycle later. ``test_mode`` holds the synchronizers' outputs
 inactive.
 
 =============== ================= ============================================================
