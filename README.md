@@ -271,7 +271,7 @@ a link to a cache folder.
 | `make buffer-table` | the repair and hold buffers by what each serves, with area, and power from the sign-off power table (`BUFFER_STAGE=5_grt` or another saved stage to judge a change before routing) |
 | `make macro-paths` | the worst setup and hold slack of each macro's write and read paths at each corner in `func`, from which the plan bounds the macro clock lead (`LAYOUT_ODB` and `LAYOUT_SPEF` name another layout) |
 | `make signoff` | the flow to GDS, the whole sign-off run, then every own check |
-| `make own-checks` | floorplan and scan check, layout checks (clock-pin slew against the constraints' limit among them), four-state run, grant check, tag loop faults and cover count, BIST fault runs on the RTL and the final netlist, scan shift and memory BIST on the final netlist, views check and IR map, each with its planted-fault test, the ECO stage's refusal of a bad fix, and the buffer table with its two bad inputs |
+| `make own-checks` | floorplan and scan check, layout checks (clock-pin slew against the constraints' limit, and no path from a reset pin through an asynchronous clear to the tag generations or an output, among them), four-state run, grant check, tag loop faults and cover count, BIST fault runs on the RTL and the final netlist, scan shift and memory BIST on the final netlist, views check and IR map, each with its planted-fault test, the ECO stage's refusal of a bad fix, and the buffer table with its two bad inputs |
 | `make views` | the hand-off views in `build/views/` |
 | `make ir-map` | the IR map and its table from the sign-off run's results |
 | `make worst-paths` | the worst paths of each mode from the sign-off run's layout and parasitics |
