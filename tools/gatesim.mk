@@ -130,6 +130,6 @@ sim-xcheck-fails:
 	@if $(MAKE) -C $(XCHECK_FAULT_DIR) sim-xcheck BUILD_DIR=$(XCHECK_FAULT_DIR)/build > $(XCHECK_FAULT_DIR)/make.log 2>&1; then \
 		cat $(XCHECK_FAULT_DIR)/make.log; echo "sim-xcheck passed the RTL without the reset"; exit 1; \
 	fi
-	@grep -E 'control output unknown after reset: .*query x' $(XCHECK_FAULT_DIR)/make.log \
+	@grep -E '(core in reset|control output unknown after reset): .*query x' $(XCHECK_FAULT_DIR)/make.log \
 		|| { tail -20 $(XCHECK_FAULT_DIR)/make.log; echo "sim-xcheck failed, but not on the query output"; exit 1; }
 	@echo "sim-xcheck failed on the RTL without the reset of cpl_out_pw_query_valid"
