@@ -263,3 +263,14 @@ each run that decided something.
      - 127,090 (build S)
      - core 80,622
      - r22_rtl_repair.rst
+   * - r23
+     - 5904c09
+     - whole ``--record`` run of the mended RTL: SIGNOFF PASS; own checks failed on the macro lead at FF (14.9 ps, pending) and on the wording rule of a planted-fault target (mended in a9d846b)
+     - +63.8 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 0
+     - sign-off drc passed (default draw)
+     - 127,090
+     - core 80,622
+     - r23_record.rst
