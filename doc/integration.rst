@@ -12,37 +12,34 @@ at 1.125 GHz, the register ring at 200 MHz and the TAP at up to 100 MHz.
 
 The behaviour at the ports and registers is defined in the interface
 specification, and the sizes and budgets are derived in the plan. These notes
-add what the chip needs to place, connect, time and test the block. Figures
-come from run r17 unless a row names another run. Run r17 is one
-``make signoff`` with ``--record`` from a clean checkout of commit 588ee2a, the
-sources of release 1.2. It rebuilt the release 1.1 layout exactly (the same
-final DEF as the release 1.1 run r15), so every figure below holds for both
-releases. The release run of 1.2, r18 (``--release`` from a clean checkout of
-commit 2e0a6cf, whose sources are 588ee2a's), rebuilt that DEF again and
-measured the same figures; the pin order page and the IR map name r18. Release
-1.1 keeps the RTL, floorplan, pins and power grid of release 1.0 (b64d089,
-runs r10 and r11). Its clock tree has buffers sized by load, and an ECO stage
-on the routed database has moved 93,986 cells, flops among them, to a higher
-threshold (the plan, section Clock tree buffers and the threshold plan). The
-netlist therefore holds RVT, LVT and SLVT cells, and timing at the top reads
-the kit's RVT libraries too. Figures that the layout change leaves alone keep
-their r10 source. Every run figure is thus of the RTL of releases 1.0 to 1.2,
-which synthesizes to one netlist. The text describes the RTL as it is now,
-which differs in the core reset, the TAP's falling-edge flops and the frees of
-tags and parent slots after errors.
+add what the chip needs to place, connect, time and test the block.
+
+Figures come from run r23 unless a row names another run. Run r23 is the
+whole record run of the mended RTL, one ``make signoff`` with ``--record``
+from a clean clone of commit 5904c09 into an empty build folder, on
+2026-12-26. It is not a release, and release 1.2 remains commit 2e0a6cf with
+its run r18. The run rebuilt the layout of build S of run r22 (the same
+final DEF), and sign-off passed in all 28 groups. Two of our own checks
+failed: the clock check on one item (see Clocks), and the self-test of the
+four-state run, which did not accept the reset check's message as catching
+its planted fault. The macro clock pins run ahead of the registers (the plan,
+section Macro clock schedule), and an ECO stage on the routed database moved
+99,787 cells, flops among them, to a higher threshold (the plan, section Clock
+tree buffers and the threshold plan). The netlist therefore holds RVT, LVT
+and SLVT cells, and timing at the top reads the kit's RVT libraries too.
 
 =============================== =================================================== ===============
 figure                          value                                               run
 =============================== =================================================== ===============
 die                             315.360 x 263.520 um                                fixed outline
 core                            311.040 x 259.200 um                                fixed outline
-standard cells, routed          125,709, without fillers, decaps and taps           r17
-flops                           34,168, of which 28,475 RVT                         r17
+standard cells, routed          127,090, without fillers, decaps and taps           r23
+flops                           34,425, of which 29,925 RVT                         r23
 macros                          8 ``fakeram7_256x256``, 2 ``fakeram7_128x64`` and 2
                                 ``fakeregfile_128x64``
-signal pins                     1,661                                               r10
-func setup and hold slack       +61.8 ps and +8.0 ps (sign-off)                     r17
-peak-workload power, SS         73.97 mW (sign-off power check, estimate)           r17
+signal pins                     1,661                                               r23
+func setup and hold slack       +63.8 ps and +11.5 ps (sign-off)                    r23
+peak-workload power, SS         74.70 mW (sign-off power check, estimate)           r23
 =============================== =================================================== ===============
 
 Hand-off views
@@ -86,7 +83,7 @@ Hand-off views
 
 The GDS contains the macros only as the abstracts read from their LEF,
 because the PDK has no drawn layout for the three macro types. The GDS merge
-of r10 lists ``fakeram7_128x64``, ``fakeram7_256x256`` and
+of r23 lists ``fakeram7_128x64``, ``fakeram7_256x256`` and
 ``fakeregfile_128x64`` as its only cells without a drawn layout. The chip-level
 merge must supply them.
 
@@ -98,9 +95,9 @@ libraries. Times are in ps and loads in fF.
 ====== ======= =========== ====================
 view   supply  temperature run
 ====== ======= =========== ====================
-SS     0.63 V  100 C       r10 (library header)
-TT     0.70 V  25 C        r10 (library header)
-FF     0.77 V  0 C         r10 (library header)
+SS     0.63 V  100 C       r23 (library header)
+TT     0.70 V  25 C        r23 (library header)
+FF     0.77 V  0 C         r23 (library header)
 ====== ======= =========== ====================
 
 The constraint views are written by the timing tool on the final database
@@ -121,8 +118,8 @@ views include macro paths.
 The views are written from the layout after the ECO stage and its fill, and
 each corner's Liberty is timed with the kit's RVT libraries of that corner
 beside the LVT and SLVT ones. ``make views-check`` checks the views against the
-design. In r17, and again in r18, it built and passed all the views listed
-above, and failed on each of its 17 planted faults.
+design. In r23 it built and passed all the views listed above, and failed on
+each of its 15 planted faults.
 
 Liberty for func alone
 ----------------------
@@ -132,7 +129,7 @@ The func constraints hold ``scan_en``, ``test_mode`` and ``scan_in`` at 0 by
 case analysis, which also holds each ``scan_out`` at 0 through its
 ``scan_en`` gate. The func views therefore give ``scan_in``, ``scan_en`` and
 ``test_mode`` a capacitance and no arc, and mark each ``scan_out`` as
-constant 0 (r10).
+constant 0 (r23).
 
 In shift the chains run at 10 ns, and no chain passes from one clock to
 another. The shift constraints give each port 4.0 ns outside the block with a
@@ -145,13 +142,13 @@ flops only. The two flops on the falling edge of ``tap_tck``, ``tap_tdo`` and
 the BIST request, have an asynchronous clear and stay off the chains.
 ``tap_tdo`` itself, launched on the falling edge, keeps the 973 ps of the port
 budget table in both modes. Sign-off met shift setup and hold at all corners
-(r17).
+(r23).
 
 The top therefore does not need a shift Liberty to time its chains. It times
 its side of each scan port to that budget in ``cplt_shift.sdc``, with its
 edge placed at the clock arrival of the block, which the func views carry.
 The clock trees are the same in both modes, and the clock-pin slew check
-reads the same figures in func and shift (r10). A shift Liberty would add
+reads the same figures in func and shift (r23). A shift Liberty would add
 only arcs from the scan ports to the first and last flops of each chain, and
 the budget already bounds these.
 
@@ -164,29 +161,39 @@ Clocks
 
 The three clocks enter at the south edge: ``core_clk`` in the middle at x =
 128.5 um on M5, ``ring_clk`` at x = 9.6 um on M5 and ``tap_tck`` at x =
-29.3 um on M7 (r10, unchanged since). ``core_clk`` drives one tree over the
-whole die. Its sinks include the 14 clock pins of the 12 macros, which are balanced with the
-registers and have no insertion offset. The ring and TAP trees are local to
-the south-west corner. The trees are built to at most 400 ps of insertion
-delay and 50 ps of skew at each corner (the plan, section Clock tree).
+29.3 um on M7 (r23). ``core_clk`` drives one tree over the whole die. Its
+sinks include the 14 clock pins of the 12 macros, which are scheduled ahead
+of the registers by a planned lead of 63 ps at SS, 44 ps at TT and 33 ps at
+FF (the plan, section Macro clock schedule). The ring and TAP trees are local
+to the south-west corner. The trees are built to at most 400 ps of insertion
+delay and 50 ps of skew against the schedule at each corner (the plan,
+section Clock tree).
 
 The table gives the arrival at the sinks from the clock pin, as our clock
-check reads it on the routed layout with its parasitics. Insertion is the
-latest arrival and skew is the latest less the earliest.
+check reads it on the final layout with its parasitics. Insertion is the
+latest arrival. For skew each register counts at its arrival and each macro
+clock pin at its arrival plus the planned lead. The scheduled column gives the
+earliest and latest of these, and skew is their difference.
 
-============ ====== ====== ============= =========== ========= =============================== ====
-clock        sinks  corner earliest (ps) latest (ps) skew (ps) latest sink                     run
-============ ====== ====== ============= =========== ========= =============================== ====
-``core_clk`` 34,054 SS     294.3         331.0       36.6      buffer read data register       r17
-``core_clk`` 34,054 TT     226.2         255.5       29.4      bank 1 macro, bits 255:0        r17
-``core_clk`` 34,054 FF     186.9         215.4       28.5      bank 1 macro, bits 255:0        r17
-``ring_clk`` 62     SS     49.6          50.9        1.4       ring status register            r17
-``ring_clk`` 62     TT     37.7          39.2        1.4       ring status register            r17
-``ring_clk`` 62     FF     31.4          32.9        1.5       CONFIG acknowledge synchronizer r17
-``tap_tck``  66     SS     91.5          92.4        0.9       TAP status register             r17
-``tap_tck``  66     TT     69.1          70.3        1.2       TAP status register             r17
-``tap_tck``  66     FF     57.3          58.5        1.2       TAP status register             r17
-============ ====== ====== ============= =========== ========= =============================== ====
+============ ====== ====== ============== ========================== ============== ========= ====
+clock        sinks  corner insertion (ps) latest sink                scheduled (ps) skew (ps) run
+============ ====== ====== ============== ========================== ============== ========= ====
+``core_clk`` 34,311 SS     322.5          merge repeat data register 278.0 to 323.4 45.5      r23
+``core_clk`` 34,311 TT     248.9          merge repeat data register 213.0 to 251.2 38.2      r23
+``core_clk`` 34,311 FF     208.9          tag pool entry register    177.1 to 211.9 34.9      r23
+``ring_clk`` 62     SS     47.0           ring output data register  46.5 to 47.0   0.6       r23
+``ring_clk`` 62     TT     36.3           ring status snapshot       35.6 to 36.3   0.6       r23
+``ring_clk`` 62     FF     30.8           ring status snapshot       30.0 to 30.8   0.8       r23
+``tap_tck``  66     SS     102.2          TAP data shift register    99.3 to 102.2  2.9       r23
+``tap_tck``  66     TT     76.6           TAP data shift register    74.5 to 76.6   2.1       r23
+``tap_tck``  66     FF     62.5           TAP data shift register    60.9 to 62.5   1.6       r23
+============ ====== ====== ============== ========================== ============== ========= ====
+
+The macro clock pins lead the register mean by 38.3 to 83.2 ps at SS, 23.6
+to 61.8 ps at TT and 14.9 to 49.8 ps at FF (r23). The least lead at FF, at
+``u_buffer/u_bank1_lo``, misses the plan's 15 ps by 0.1 ps, so our clock
+check failed on that item. That bound only spares hold cells at the macro
+inputs, and sign-off met hold at every corner.
 
 Because the Liberty views carry the clock latency, timing at the top finds
 the block registers without this table. The views check reads these figures
@@ -195,13 +202,13 @@ at the first clock and data transition of each table, with outputs at 5 fF:
 ========================================= ======== ======== ======== ====
 figure (ps)                               SS       TT       FF       run
 ========================================= ======== ======== ======== ====
-``core_clk`` latency, min                 265.4    208.2    174.7    r17
-``core_clk`` latency, max                 333.4    259.1    219.4    r17
-``cpl_out_valid`` clock to output, min    609.4    454.6    354.4    r17
-``cpl_out_valid`` clock to output, max    672.2    479.8    385.6    r17
-``cpl_in_valid`` setup                    17.3     2.2      -5.5     r17
-``cpl_in_valid`` hold                     198.7    161.6    143.8    r17
-``core_clk`` minimum period               834.1    699.1    653.8    r17
+``core_clk`` latency, min                 188.7    152.4    132.9    r23
+``core_clk`` latency, max                 323.1    251.1    213.2    r23
+``cpl_out_valid`` clock to output, min    578.6    423.6    337.4    r23
+``cpl_out_valid`` clock to output, max    630.0    475.7    387.5    r23
+``cpl_in_valid`` setup                    45.8     13.3     -0.2     r23
+``cpl_in_valid`` hold                     186.0    150.7    135.8    r23
+``core_clk`` minimum period               824.5    685.1    634.2    r23
 ========================================= ======== ======== ======== ====
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on all clocks in both
@@ -209,8 +216,8 @@ modes. Because ``tap_tdo`` is launched on the falling edge of ``tap_tck``, the
 duty cycle of ``tap_tck`` enters its budget. Both modes limit the slew at every pin of
 the clock trees to 80 ps (``set_max_transition -clock_path``, derived in the
 plan, section Clock-path slew limit), and the written SDCs carry the limit.
-The worst pin of ``core_clk`` is at 74.4 ps at SS, 65.7 ps at TT and 62.8 ps at
-FF (r17). The top's tree should hold the block's clock pin to the same limit.
+The worst pin of ``core_clk`` is at 73.9 ps at SS, 63.9 ps at TT and 60.0 ps at
+FF (r23). The top's tree should hold the block's clock pin to the same limit.
 
 The three clocks are asynchronous to one another in both modes. The block
 declares no clock groups, and each path from one clock to another is bounded
@@ -305,7 +312,7 @@ the mean arrival (the plan, section Clock tree).
 Block timing drives each input from ``BUFx4_ASAP7_75t_L`` and loads each
 output with 5 fF. The Liberty views give each input its capacitance and each
 output its delay tables by load, with a maximum load of 92.16 fF on each
-output at all three corners (r10).
+output at all three corners (r23).
 
 Pins, sides and layers
 ======================
@@ -319,19 +326,19 @@ order below lists each pin with its position, and
 ===== ========================================================== ===== ====== =========== ====
 edge  interfaces                                                 pins  layers pitch (um)  run
 ===== ========================================================== ===== ====== =========== ====
-west  completion ingress                                         613   M4, M6 0.288       r10
-north read requests, sub-requests                                260   M5, M7 0.128       r10
-east  completion egress, posted-write order                      663   M4, M6 0.256       r10
-south ring, TAP, ``scan_en``, ``test_mode``, chains 0 to 19      83    M5, M7 0.256       r10
-south ``core_clk``, ``core_rst_n``                               2     M5, M7 0.256       r10
-south chains 20 to 39                                            40    M5, M7 0.256       r10
+west  completion ingress                                         613   M4, M6 0.288       r23
+north read requests, sub-requests                                260   M5, M7 0.128       r23
+east  completion egress, posted-write order                      663   M4, M6 0.256       r23
+south ring, TAP, ``scan_en``, ``test_mode``, chains 0 to 19      83    M5, M7 0.256       r23
+south ``core_clk``, ``core_rst_n``                               2     M5, M7 0.256       r23
+south chains 20 to 39                                            40    M5, M7 0.256       r23
 ===== ========================================================== ===== ====== =========== ====
 
 The pitch is the step from one pin to the next, and each layer holds a pin
 every second step. The north pins are placed at the west end of the edge,
 over the splitter, and the south-west group lies within the west band under
 the ring node and TAP. The scan ports of chains 20 to 39 are placed between
-the south macro row and the keep-out (x = 243.8 to 253.7 um, r10), because
+the south macro row and the keep-out (x = 243.8 to 253.7 um, r23), because
 the chains are numbered from west to east.
 
 Power connection
@@ -351,10 +358,10 @@ which VDD has the 14 bumps, was not analysed.
 =================== ==================================================================== ====
 layer               straps                                                               run
 =================== ==================================================================== ====
-M9                  under each bump column, two VDD straps west of it and two VSS straps r10
+M9                  under each bump column, two VDD straps west of it and two VSS straps r23
                     east of it, 2.0 um wide and 2.2 um apart, centred 2.1 and 6.3 um
                     from the column, 12 straps a rail
-M8                  a VDD and a VSS strap every 12.5 um, 2.0 um wide, VDD centred at     r10
+M8                  a VDD and a VSS strap every 12.5 um, 2.0 um wide, VDD centred at     r23
                     y = 15.5 um and VSS at y = 19.5 um plus multiples of 12.5 um, 20
                     straps a rail
 =================== ==================================================================== ====
@@ -362,7 +369,7 @@ M8                  a VDD and a VSS strap every 12.5 um, 2.0 um wide, VDD centre
 The four straps of a column lie within the 16 um pad of its bump, and each
 bump must connect to the two M9 straps of its rail. Sign-off fed each rail
 at three points along both of its straps under each pad of that rail
-(90 VDD and 84 VSS points, r10). The LEF abstract gives both M8 and M9 straps
+(90 VDD and 84 VSS points, r23). The LEF abstract gives both M8 and M9 straps
 as VDD and VSS pins, so the top can join the grid on either layer. It
 obstructs M1 to M7 and the implant layers over the die except the keep-out,
 and puts no obstruction on M8 and M9, which carry only the straps.
@@ -374,17 +381,17 @@ crosses it. The abstract leaves it open, so that the top places the monitor
 and routes to it there. The monitor bump feeds only the monitor and is not a
 source for the block grid.
 
-The static IR analysis of r17 held the bump feed points at 0.630 V and put
-the peak-workload power of the power check in the grid, about 117 mA a rail
-(147 mA at 1.25 times peak). The table gives the drop within the block, from
+The static IR analysis of r23 held the bump feed points at 0.630 V and put
+the peak-workload power of the power check in the grid, about 119 mA a rail
+(148 mA at 1.25 times peak). The table gives the drop within the block, from
 the M9 feed points to the worst cell (see the Static IR drop map):
 
 ==== ============= ========== =============== ============== ======================== ====
 rail at peak (mV)  at peak    1.25 x peak     1.25 x peak    left for the top at      run
                    (%)        (mV)            (%)            1.25 x peak (mV)
 ==== ============= ========== =============== ============== ======================== ====
-VDD  9.82          1.56       12.28           1.95           6.62                     r17
-VSS  9.62          1.53       12.03           1.91           6.87                     r17
+VDD  7.41          1.18       9.26            1.47           9.64                     r23
+VSS  8.48          1.35       10.60           1.68           8.30                     r23
 ==== ============= ========== =============== ============== ======================== ====
 
 The limit is 3% of the supply per rail at 1.25 times peak power, 18.90 mV.
@@ -408,10 +415,10 @@ with ``scan_en`` and is therefore low in func.
 ============ ============ ====== =============================== ====
 chains       clock        count  flops                           run
 ============ ============ ====== =============================== ====
-3            ``ring_clk`` 1      60                              r10
-7            ``tap_tck``  1      55                              r10
-the other 38 ``core_clk`` 38     895 on 10 chains, 896 on 28     r10
-all                       40     34,153                          r10
+3            ``ring_clk`` 1      60                              r23
+13           ``tap_tck``  1      54                              r23
+the other 38 ``core_clk`` 38     902 on 19 chains, 903 on 19     r23
+all                       40     34,409                          r23
 ============ ============ ====== =============================== ====
 
 Because the chains are stitched by location after the first placement, the
@@ -425,9 +432,9 @@ flop and the ``tap_tdo`` flop. The third stage of the core reset synchronizer
 has no reset and is on a chain.
 
 The shift rate is 100 MHz, the 10 ns period of the shift constraints on all
-three clocks, and a load of the longest chain takes 896 cycles (8.96 us).
+three clocks, and a load of the longest chain takes 903 cycles (9.03 us).
 The scan shift run on the final netlist shifted 1,000 bits through each of
-the 40 chains with the expected length and polarity (own checks, r10). The
+the 40 chains with the expected length and polarity (own checks, r23). The
 macros are not on the chains and are tested by memory BIST.
 
 Memory BIST through the TAP
@@ -469,7 +476,7 @@ value it waits for, also after a reset during which ``tap_tck`` stood still.
 Memory BIST passed on the final netlist with fail map ``000`` from eight
 random start states, which start each stage of the status handshake at 0 and
 at 1, and from all-unknown flops with each reset at its minimum length and
-``tap_tck`` running through them (own checks, r10).
+``tap_tck`` running through them (own checks, r23).
 
 Register ring
 =============
@@ -523,9 +530,8 @@ all-unknown start they are cleared only if ``tap_tck`` runs through the core
 and TAP resets. A chip-level simulation should therefore toggle it there, or
 start from random values.
 
-Sign-off leaves some checks to the chip. In r10 and r11 the DRC deck ran on
-173 of the 864 windows of the die. Six further seeds on the same GDS brought
-this to 451 windows, and the other 413 were not checked. The PDK has no
+Sign-off leaves some checks to the chip. In r23 the DRC deck ran on 173 of
+the 864 windows of the die, and the other 691 were not checked. The PDK has no
 antenna rules. Because the PDK has no LVS deck, LVS traced the GDS
 metal to the cell pins with the macros as black boxes. The equivalence check
 compared the netlist with the RTL with ``scan_en`` at 0 only.
