@@ -7,97 +7,87 @@ under those tags in a 64 KB buffer, and sends them back to the GPU in address
 order, behind earlier posted writes. It is one flat ASAP7 block at 1.125 GHz
 with 12 SRAM macros and its own power grid.
 
-![Routed layout of release 1.2 (run r18)](doc/layout_small.png)
+![Routed layout of run r23, the mended RTL](doc/layout_small.png)
 
 ## Targets and results
 
-Every figure comes from run r18, the release run of 1.2, unless the row
-says otherwise: one `make signoff SIGNOFF_ARGS="-j 8 --release"` from a
-fresh clone of commit 2e0a6cf into an empty build folder, alone on the
-machine. It gave SIGNOFF PASS with the release bars (29 passed, nothing
-open, every figure equal to its record) and passed every own check
-(`runs/r18_release.rst`, 2 h 53 min). Commit 2e0a6cf holds the sources of
-588ee2a and the sign-off record that the whole `--record` run r17 wrote from
-them (`runs/r17_record.rst`); r17 built the same final DEF and measured the
-same figures. Own checks are the project's scripts for what the sign-off
-command does not measure.
+Every figure comes from run r23 unless the row says otherwise: one `make
+signoff SIGNOFF_ARGS="-j 8 --record"` from a fresh clone of commit 5904c09
+into an empty build folder, alone on the machine (`runs/r23_record.rst`, 1 h
+43 min). It is the first whole run of the RTL as mended in release 1.3 (see
+below). Sign-off gave SIGNOFF PASS (28 passed) and wrote `runs/signoff.csv`.
+Every own check passed except the least macro clock lead at FF (14.9 ps
+against 15 ps, listed in `signoff/pending`) and the four-state check's
+planted-fault target, which refused a correct failure for its wording and
+passed once its rule was mended (a9d846b). Own checks are the project's
+scripts for what the sign-off command does not measure. Release 1.2 (commit
+2e0a6cf, run r18) is the signed-off release; its figures are in the r18
+record.
 
-| target | limit | measured in r18 (release 1.2, commit 2e0a6cf) |
+| target | limit | measured in r23 (commit 5904c09) |
 |---|---|---|
-| func setup and hold, SS, TT and FF | slack >= 0 | met at every corner; setup +61.8 ps at SS, hold +8.0 ps at FF (sign-off slack, 42 of 42 items) |
-| setup and hold kept for releases 1.1 and 1.2 | setup >= +60 ps at SS, hold >= +8 ps at FF, in func | +61.8 ps and +8.03 ps (1.0: +67.9 ps and +8.7 ps) |
-| power at the peak workload, SS, sign-off | <= 75 mW (release 1.1 aim) | 73.97 mW (1.0: 78.76 mW) |
-| leakage at SS, sign-off power table | <= 1.8 mW (release 1.1 aim) | 1.49 mW (1.0: 3.66 mW), `make power-table` |
+| func setup and hold, SS, TT and FF | slack >= 0 | met at every corner; setup +63.8 ps at SS, hold +11.5 ps at FF (sign-off slack, 42 of 42 items) |
+| setup and hold kept since release 1.1 | setup >= +60 ps at SS, hold >= +8 ps at FF, in func | +63.8 ps and +11.50 ps (1.2: +61.8 ps and +8.03 ps) |
+| power at the peak workload, SS, sign-off | <= 75 mW (release 1.1 aim) | 74.70 mW (1.2: 73.97 mW, 1.0: 78.76 mW) |
+| leakage at SS, sign-off power table | <= 1.8 mW (release 1.1 aim) | 1.77 mW (1.2: 1.49 mW), `make power-table` |
 | shift mode, all clocks at 10 ns | met | met at every corner (sign-off slack) |
-| one-cycle tag allocate-and-mark loop | one tag a cycle | 1,024 back-to-back grants with no bubble in the r64 run, and the bench fails on a planted one-cycle bubble (`make sim-grant`, `make sim-grant-fails`); the loop's slack at SS is +154.2 ps, free map to free map (`make worst-paths` on r18, as on r17; r10 read +216.7 ps before the ECO stage) |
-| tag loop at the last tag | a freed tag is granted to a waiting piece in the next cycle | 768 grants of a tag freed while every other was held, each checked by the RTL's assertions, in the workload run; 4,129 over the twelve runs; a late free and a skipped take each fail the workload run (`make tag-loop-count`, `make sim-tag-loop-fails`) |
-| memory BIST sees each macro's faults | exactly the faulty macro's fail bit, and STATUS bit 4 | 31 of 31 fault runs on the RTL and 31 of 31 on the final netlist (stuck-at-0 and stuck-at-1 in all 12 macros, a transition and a decoder fault per macro type, a coupling fault); every run fails with the fail map gathering outside a run (`make sim-bist-faults`, `make gatesim-bist-faults`, `make sim-bist-faults-fails`) |
-| clock-path slew, every tree pin, both modes | <= 80 ps (constraints) | core_clk 74.4 ps SS, 65.7 ps TT, 62.8 ps FF (own check); sign-off electrical 13 of 13 items |
+| one-cycle tag allocate-and-mark loop | one tag a cycle | 1,024 back-to-back grants with no bubble in the r64 run, and the bench fails on a planted one-cycle bubble (`make sim-grant`, `make sim-grant-fails`); the loop's slack at SS is +122.8 ps, free map to free map (`make worst-paths`; 1.2: +154.2 ps) |
+| tag loop at the last tag | a freed tag is granted to a waiting piece in the next cycle | 768 grants of a tag freed while every other was held, each checked by the RTL's assertions, in the workload run; 3,786 over the twelve runs; a late free and a skipped take each fail the workload run (`make tag-loop-count`, `make sim-tag-loop-fails`) |
+| memory BIST sees each macro's faults | exactly the faulty macro's fail bit, and STATUS bit 4 | 31 of 31 fault runs on the RTL and 31 of 31 on the final netlist; every run fails with the fail map gathering outside a run (`make sim-bist-faults`, `make gatesim-bist-faults`, `make sim-bist-faults-fails`) |
+| clock-path slew, every tree pin, both modes | <= 80 ps (constraints) | core_clk 73.9 ps SS, 63.9 ps TT, 60.0 ps FF (own check); sign-off electrical 13 of 13 items |
 | slew, capacitance, port buffers | sign-off limits | met (electrical, 13 of 13 items) |
-| core_clk insertion delay, every corner | <= 400 ps | 331.0 ps SS, 255.5 ps TT, 215.4 ps FF (own check) |
-| clock skew, each tree, every corner | <= 50 ps | core_clk 36.6 ps SS, ring_clk 1.4 ps, tap_tck 0.9 ps (own check) |
-| static IR drop at peak power | <= 2.4% (3% at 1.25 times); release 1.2 keeps 1.1's 1.95% and 1.91% at 1.25 times | VDD 1.56%, VSS 1.53%; at 1.25 times 1.95% (12.28 mV) and 1.91% (12.03 mV), equal to 1.1's (sign-off ir, `doc/ir_map.rst`). VDD at 1.25 times stays 0.06 mV over 1.0's 12.22 mV, as in 1.1 |
+| core_clk insertion delay, every corner | <= 400 ps | 322.5 ps SS, 248.9 ps TT, 208.9 ps FF (own check) |
+| clock skew against the macro clock schedule, each tree, every corner | <= 50 ps | core_clk 45.5 ps SS, 38.2 ps TT, 34.9 ps FF; at SS ring_clk 0.6 ps, tap_tck 2.9 ps (own check) |
+| macro clock lead over the register mean | 28 to 85 ps at SS, 20 to 150 ps at TT, 15 to 150 ps at FF (plan, Macro clock schedule) | 38.3 to 83.2 ps SS, 23.6 to 61.8 ps TT, 14.9 to 49.8 ps FF: misses at FF by 0.1 ps (own check, pending) |
+| static IR drop at peak power | <= 2.4% (3% at 1.25 times) | VDD 1.18%, VSS 1.35%; at 1.25 times 1.47% (9.26 mV) and 1.68% (10.60 mV) (sign-off ir, `doc/ir_map.rst`; 1.2: 1.95% and 1.91%) |
 | the ECO changes only the base layers | `[frozen]` | logic, placement, pins, pin order, outline, ports and clock tree kept, M1 to M9 and V1 to V9 unchanged (sign-off frozen, 25 of 25 items) |
 | die area | <= 83,104 um2 | 83,104 um2 (315.360 x 263.520 um, sign-off goal) |
-| starting utilization | 54% | 54.0% (own check) |
-| SLVT share of cells | <= 28% | 4.4% (own check) |
-| DRC | no marker beyond the stock rules | passed on the default draw of 173 of the 864 windows (sign-off drc, r17 and r18), and on the draws of seeds 2 and 3 (`--only drc --seed N` on r17's GDS, 173 windows each, which equals r18's but for time stamps) |
+| starting utilization | 54% | 54.3% (own check) |
+| SLVT share of cells | <= 28% | 7.4% (own check) |
+| DRC | no marker beyond the stock rules | passed on the default draw of 173 of the 864 windows (sign-off drc); seeds 2 and 3 were not run on this GDS |
 | routing | no router violation, no overflow | 0 and 0; sign-off routing 6 of 6 items |
 | scan shift through every chain, final netlist | every chain shifts | 40 of 40 chains (own check) |
 | memory BIST on the final netlist, fault-free | passes | from eight random starts and from all-unknown flops (own check) |
-| no control output unknown after reset | four-state run | passes; fails on its planted fault (own check) |
+| no control output unknown after reset | four-state run | passes; fails on its planted fault (own check, with the rule of a9d846b) |
+| no asynchronous reset into the tag generations or an output | no path | 0 paths to the 384 generation flops and 0 to the 834 outputs but `tap_tdo` (own layout check); 1 path each on the placed design of 14d2cbd |
 | head-of-read latency, pin to pin | <= 8 cycles | 7 (bench) |
 | sustained throughput, scaled to 256 tags | >= 99% | 101.4% (76.04% at 192 tags, bench) |
 | tag count | 192 to 256 | 192 |
-| cells | about 96,000 planned, at most 1.5 times | 103,420 synthesized, 125,709 routed |
+| cells | about 96,000 planned, at most 1.5 times | 105,317 synthesized, 127,090 placed |
 | RTL coverage | 90% lines and branches | 99.5% lines, 98.6% branches (sign-off coverage) |
 | mutants caught | 85% of all, 70% of control | 100% (30 of 30), 90% (18 of 20) (sign-off mutants) |
 
 ## Release 1.3, in progress
 
-Release 1.3 rebuilds the layout for area and power and mends defects of the
-RTL (the first item below). The builds named here, up to build R, were made
-from 1.2's RTL and testbench, and their synthesized netlist is byte for byte
-1.2's (`runs/r19_buffers_and_clock_schedule.rst`, `doc/design_review.rst`,
-rows A1 to A4). The mended RTL has not been synthesized or laid out yet.
-Release 1.3 is not signed off. The whole `--record` run r20 of commit
-161e1e3 ended in SIGNOFF PASS, but the own clock-pin slew check failed at
-the input of one macro clock buffer (99.2 ps at SS against 80 ps), so its
-record was not committed (`runs/r20_record.rst`). Build P (commit 0b5dac2)
-met that limit with BUFx24 macro branches, macro buffers halfway to their
-macros and the tree built to 70 ps inside; its VSS drop at 1.25 times was
-2.39% at two macro buffers that the legalizer had put at a row end beside a
-bank. Build Q (commit e3ad629) keeps each macro buffer a strap pitch clear of
-the macros' halos and off another's rails. Its whole `--record` run r21 met
-every figure that 1.3 keeps (setup +67.0 ps, hold +10.8 ps, power 73.87 mW,
-IR 1.38% at peak) and passed every own check, but ended in SIGNOFF FAIL: one
-net from `test_mode`, which the layout stages held constant and so left
-unbuffered, reached 455 ps of slew at SS (`runs/r21_record.rst`). The layout
-stages now leave `test_mode` free, as they leave `scan_en`. That layout
-(build R) has no slew over the limit, but its macro leads run from 34.8 to
-98.1 ps at SS, so the own clock check fails, a read path from a bank has
-+51.5 ps, and the placement's port buffering left the input `cpl_out_credit`
-without a buffer (r21 record, after r21). The next layout hangs each macro
-buffer by the tree's arrival instead of a fixed three levels and buffers every
-port; it then needs a record run and a release run of its own.
+Release 1.3 mends seven defects of the RTL that were seen at its ports, and
+rebuilds the layout for area and power. It is not signed off: run r23 passed
+sign-off, but the least macro clock lead at FF misses its bound by 0.1 ps, the
+aims of 15,000 repair and hold buffers (18,566) and 73.0 mW (74.70 mW) are
+missed (`signoff/pending`), and no `--release` run has been made. The
+layout aims stay deferred while the RTL repair is signed off.
 
-- RTL mends (commits 21c637c to 56b3e28). The core reset is registered once
-  more after its synchronizer, so every core output changes only on a rising
-  edge of `core_clk`, also when the reset asserts, and the core leaves reset
-  on the third rising edge after `core_rst_n` rises (interface specification,
-  section Resets). `tap_trst_n` clears `tap_tdo` at once, and the BIST
-  request changes on the falling edge of `tap_tck`. An ended read frees only
-  its own tags, each once, and sends nothing after the completion that reaches
-  its end: the sweep leaves out a tag that the splitter is still
-  initialising, a read with nothing left to release has no work for merge,
-  and a read's tag count holds the 65 pieces of the largest read.
+- RTL mends (commits 21c637c to 56b3e28, `runs/r22_rtl_repair.rst`). The
+  core reset is registered once more after its synchronizer, so every core
+  output changes only on a rising edge of `core_clk`, also when the reset
+  asserts, and the core leaves reset on the third rising edge after
+  `core_rst_n` rises (interface specification, section Resets).
+  `tap_trst_n` clears `tap_tdo` at once, and the BIST request changes on the
+  falling edge of `tap_tck`. An ended read frees only its own tags, each once,
+  and sends nothing after the completion that reaches its end: the sweep
+  leaves out a tag that the splitter is still initialising, a read with
+  nothing left to release has no work for merge, and a read's tag count holds
+  the 65 pieces of the largest read. Each mend has a testbench case that
+  fails on the RTL of 14d2cbd, and the own layout check of reset paths shows
+  what simulation cannot (a torn tag generation).
+- The placement keeps every port's buffer through the repairs, and each scan
+  chain starts behind its input's buffer (r22 record).
 - Every layout stage and the ECO stage read both modes' constraints as
   committed, the clock-path slew limit included. The tree builder aims its
   leaves at 32.6 ps (`CTS_SINK_SLEW`), because aimed at the limit it drove
   62 ps edges and the tree stage added 1,972 more hold cells.
 - `make buffer-table` classes the repair and hold buffers by what each serves
-  (`scripts/buffer_classes.py`). Release 1.2 had 20,351, of which 9,369 were
-  hold cells and 1,507 sat on macro inputs.
+  (`scripts/buffer_classes.py`). Release 1.2 had 20,351, r23 has 18,566, of
+  which 917 sit on macro inputs (1,507 in 1.2).
 - The macro clock pins lead the register mean by a schedule that the plan
   derives (`doc/plan.rst`, section Macro clock schedule): 63 ps planned at SS,
   from 28 to 85 ps, the most at SS from the macro inputs' setup and at TT and
@@ -113,6 +103,10 @@ port; it then needs a record run and a release run of its own.
   layout.
 - The simulator's rules make every planted-fault RTL copy with one function
   and pin the simulator's threads (`tools/README.rst`).
+- Earlier runs of release 1.3's layout, all of release 1.2's RTL: r20 passed
+  sign-off but failed the own clock-pin slew check at a macro buffer; r21
+  failed sign-off's slew check on a net from `test_mode`, which the layout
+  stages now leave free (`runs/r20_record.rst`, `runs/r21_record.rst`).
 
 ## Release 1.2
 
@@ -146,11 +140,10 @@ final DEF exactly. It closes verification and constraint gaps
   The layout stages read the constraints without it (`runs/r16_clock_slew_layout.rst`).
 - Records: one whole `--record` run of 588ee2a (r17) wrote
   `runs/signoff.csv`, committed as 476a21b. The release run r18 of 2e0a6cf
-  compared every one of its 20 figures and found each equal. The worst-path
-  report, the IR map, the pin order page and the views come from r18's
-  layout, which is r17's (`runs/r18_release.rst`). Commits after 2e0a6cf
-  change only the run label of the generated pages and its default in the
-  Makefile, the records and documents.
+  compared every one of its 20 figures and found each equal. Release 1.2's
+  worst-path report, IR map, pin order page and views come from r18's
+  layout, which is r17's (`runs/r18_release.rst`); the pages in the tree now
+  come from r23. `runs/signoff.csv` now holds r23's record.
 
 ## Release 1.1
 
@@ -281,8 +274,8 @@ a link to a cache folder.
 | `make model` | the protocol models (needs Rumur) |
 
 The sign-off command is the project's sign-off, and only its SIGNOFF PASS
-signs the block off. The whole sign-off run took 2 h 12 min on eight cores
-in r18 (2 h 4 min in r17), most of it in the timing audit, the DRC windows
+signs the block off. The whole sign-off run took 1 h 18 min on eight cores
+in r23 (2 h 12 min in r18), most of it in the timing audit, the DRC windows
 and the mutants, so CI runs the function checks and the early sign-off only.
 CI took 13 min 38 s from a clean clone with an empty HOME (commit d825e00;
 12 min 59 s at a197039), with the function checks beside the flow.
@@ -290,18 +283,28 @@ CI took 13 min 38 s from a clean clone with an empty HOME (commit d825e00;
 ## Open items
 
 - Release 1.2, the signed-off release, was laid out to constraints without
-  the clock-path slew limit (`runs/r16_clock_slew_layout.rst`). The sources
-  of release 1.3 read the limit in every stage; 1.3 is not signed off yet.
-- Release 1.3 is not signed off: the record run r21 failed sign-off's slew
-  check on one net (see above), and build R, with `test_mode` free in layout,
-  fails the own clock check, the 60 ps setup bar (+51.5 ps) and sign-off's
-  port-buffer item (`--only electrical,slack` run, r21 record). Build R, the
-  latest layout, is of 1.2's RTL, and the mended RTL has not been laid out.
-  Build Q had 16,959 repair and hold buffers against the aim of 15,000
-  (setup repair 2,959, fanout repair 6,271 of which 1,186 drive `scan_en`),
-  build R 17,250 (setup repair 4,553, fanout repair 4,351); the 12 ps hold
-  margin that the +8 ps bar needs costs about 1,900 hold cells (r19, builds
-  H and K). r21 read 73.87 mW against the aim of 73.0 mW.
+  the clock-path slew limit (`runs/r16_clock_slew_layout.rst`), and has the
+  seven RTL defects that release 1.3 mends. The sources of release 1.3 read
+  the limit in every stage.
+- Release 1.3 is not signed off. Run r23 of the mended RTL passed sign-off,
+  but its least macro clock lead at FF is 14.9 ps against 15 ps: the tree
+  stage hangs each macro buffer a fixed three levels above its nearest leaf,
+  so the lead follows that tree's level delays. It has 18,566 repair and hold
+  buffers against the aim of 15,000 (fanout repair 4,623, setup repair
+  4,602) and reads 74.70 mW against the aim of 73.0 mW. These layout aims are
+  deferred; a `--release` run and the DRC draws of seeds 2 and 3 follow once
+  they are met.
+- A tag whose failure races the sweep of its ended read can be freed twice
+  (`doc/design_review.rst`, row C1, moderate, open): the parent's tag count
+  then wraps and the slot is lost, or the tag is granted anew and freed under
+  its new piece. It needs an error completion for a tag whose data have all
+  arrived, which only a switch timeout racing the last data gives. The fault
+  predates release 1.3 and has no testbench case yet. Row C4's case (a
+  failure after every byte of a read was committed sends no error
+  completion) has no testbench case either.
+- The core reset register samples an asynchronous fall, so a fall in its
+  setup window can leave the reset-table outputs metastable for part of the
+  first cycle (row C2).
 - The layout stages and sign-off may take different registers as the ports'
   reference (the register nearest the mean clock arrival over the corners a
   session has loaded; the ECO stage loads one). On build Q the flow's final
@@ -322,16 +325,9 @@ CI took 13 min 38 s from a clean clone with an empty HOME (commit d825e00;
 - The tag loop's assertions run on the RTL only; the netlist runs have the
   port check, which stops before the last tag. The counts come from a
   Verilator build, because the simulator prints no cover counts.
-- IR: the drop on VDD at 1.25 times peak power is 12.28 mV (1.95%), 0.06 mV
-  over 1.0's 12.22 mV (1.94%), at the same place beside a macro clock buffer
-  at the north edge (x = 73.0 um, y = 254.6 um). Release 1.2 keeps 1.1's
-  figure. The limit (3% at 1.25 times) holds. A fix would have to lower the
-  current near that corner or strengthen the grid there.
-- Hold at FF keeps the bar of +8 ps by 0.03 ps (+8.03 ps). The worst ends are
-  scan-chain paths from one flop's QN to the next one's SI. The launching flop
-  of the worst one stayed LVT: the ECO's choose step did not keep a swap for
-  it, and its log does not say whether the slack was under the margin or the
-  swap was taken back.
+- In release 1.2 the drop on VDD at 1.25 times peak power is 12.28 mV
+  (1.95%), 0.06 mV over 1.0's 12.22 mV, and hold at FF keeps the +8 ps bar by
+  0.03 ps on scan-chain paths (r18). r23 reads 9.26 mV (1.47%) and +11.5 ps.
 - The ECO stage's margins rest on a sample: on the r11 layout its reading of
   setup at SS lay 1.5 to 3.8 ps under sign-off's on five ends, and its reading
   of hold at FF 2.6 to 3.8 ps over sign-off's on five ends.
@@ -347,15 +343,13 @@ CI took 13 min 38 s from a clean clone with an empty HOME (commit d825e00;
   `tb/netlist_start_probe.sv`, used only by `make gatesim-bist`, reads flops
   inside the netlist by name.
 - DRC judges samples: the default draw and seeds 2 and 3, 173 of the 864
-  windows each, passed on the 1.2 GDS (r17; the default draw again in r18).
-  How many windows the three draws share was not counted on this GDS, and the
-  other windows were never checked.
+  windows each, passed on the 1.2 GDS (r17; the default draw again in r18),
+  and the default draw on r23's. How many windows the draws share was not
+  counted, and the other windows were never checked.
 - `scripts/buffer_classes.py` reads netlists with a parser of its own, which
   reads the macros' concatenated buses, beside the simpler reader of
   `scripts/power_table.py`; the two classify the same group of buffers.
-- `signoff/pending` lists the known misses of build R, the latest layout,
-  which is of 1.2's RTL, each with its figure and cause: sign-off's
-  port-buffer item at the input `cpl_out_credit`, and, under the project's
-  own keys, the own clock check's skew and macro lead, setup against the
-  60 ps bar, and the buffer and power aims. Releases 1.2, 1.1 and 1.0 were
-  signed off with the list empty.
+- `signoff/pending` lists the misses of r23, each with its figure and cause,
+  under the project's own keys: the macro lead at FF and the buffer and power
+  aims. Sign-off itself has no row. Releases 1.2, 1.1 and 1.0 were signed off
+  with the list empty.
