@@ -277,8 +277,8 @@ The sign-off command is the project's sign-off, and only its SIGNOFF PASS
 signs the block off. The whole sign-off run took 1 h 18 min on eight cores
 in r23 (2 h 12 min in r18), most of it in the timing audit, the DRC windows
 and the mutants, so CI runs the function checks and the early sign-off only.
-CI took 13 min 38 s from a clean clone with an empty HOME (commit d825e00;
-12 min 59 s at a197039), with the function checks beside the flow.
+CI took 12 min 49 s from a clean clone with an empty HOME (commit 3283980;
+13 min 38 s at d825e00), with the function checks beside the flow.
 
 ## Open items
 
