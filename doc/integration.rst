@@ -530,8 +530,10 @@ all-unknown start they are cleared only if ``tap_tck`` runs through the core
 and TAP resets. A chip-level simulation should therefore toggle it there, or
 start from random values.
 
-Sign-off leaves some checks to the chip. In r23 the DRC deck ran on 173 of
-the 864 windows of the die, and the other 691 were not checked. The PDK has no
+Sign-off leaves some checks to the chip. On r23's GDS the DRC deck ran on
+three draws of 173 of the 864 windows of the die (the default and seeds 2 and
+3), and found no marker beyond the stock rules. How many windows the draws
+share was not counted, and the other windows were not checked. The PDK has no
 antenna rules. Because the PDK has no LVS deck, LVS traced the GDS
 metal to the cell pins with the macros as black boxes. The equivalence check
 compared the netlist with the RTL with ``scan_en`` at 0 only.

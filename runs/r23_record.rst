@@ -117,8 +117,15 @@ unchanged) and the layout pictures, committed in 6bdaf54.
 Not run
 -------
 
-No ``--release`` run of this commit was made, and the DRC draws of seeds 2
-and 3 were not run on its GDS. The macro lead at FF, the buffer aim and the
+No ``--release`` run of this commit was made. After the run, ``signoff run
+signoff/cplt.toml --only drc --seed N -j 3`` in the clone, each with its own
+``--out`` and the two side by side, passed the draws of seeds 2 and 3 on r23's
+GDS (173 windows each, 42 min each)::
+
+    PASS  drc          3 of 3 items passed, 2530 s
+            note: the deck ran on 173 of the die's 864 windows; --seed draws others
+
+The macro lead at FF, the buffer aim and the
 power aim of release 1.3 stay open in ``signoff/pending``; the review finding
 C1 (a tag's failure racing the sweep of its ended read) is open in the design
 review.

@@ -44,7 +44,7 @@ record.
 | die area | <= 83,104 um2 | 83,104 um2 (315.360 x 263.520 um, sign-off goal) |
 | starting utilization | 54% | 54.3% (own check) |
 | SLVT share of cells | <= 28% | 7.4% (own check) |
-| DRC | no marker beyond the stock rules | passed on the default draw of 173 of the 864 windows (sign-off drc); seeds 2 and 3 were not run on this GDS |
+| DRC | no marker beyond the stock rules | passed on the default draw of 173 of the 864 windows (sign-off drc), and on the draws of seeds 2 and 3 (`--only drc --seed N` on r23's GDS, 173 windows each) |
 | routing | no router violation, no overflow | 0 and 0; sign-off routing 6 of 6 items |
 | scan shift through every chain, final netlist | every chain shifts | 40 of 40 chains (own check) |
 | memory BIST on the final netlist, fault-free | passes | from eight random starts and from all-unknown flops (own check) |
@@ -292,8 +292,7 @@ CI took 12 min 49 s from a clean clone with an empty HOME (commit 3283980;
   so the lead follows that tree's level delays. It has 18,566 repair and hold
   buffers against the aim of 15,000 (fanout repair 4,623, setup repair
   4,602) and reads 74.70 mW against the aim of 73.0 mW. These layout aims are
-  deferred; a `--release` run and the DRC draws of seeds 2 and 3 follow once
-  they are met.
+  deferred; a `--release` run follows once they are met.
 - A tag whose failure races the sweep of its ended read can be freed twice
   (`doc/design_review.rst`, row C1, moderate, open): the parent's tag count
   then wraps and the slot is lost, or the tag is granted anew and freed under
@@ -343,9 +342,9 @@ CI took 12 min 49 s from a clean clone with an empty HOME (commit 3283980;
   `tb/netlist_start_probe.sv`, used only by `make gatesim-bist`, reads flops
   inside the netlist by name.
 - DRC judges samples: the default draw and seeds 2 and 3, 173 of the 864
-  windows each, passed on the 1.2 GDS (r17; the default draw again in r18),
-  and the default draw on r23's. How many windows the draws share was not
-  counted, and the other windows were never checked.
+  windows each, passed on the 1.2 GDS (r17; the default draw again in r18)
+  and on r23's. How many windows the draws share was not counted, and the
+  other windows were never checked.
 - `scripts/buffer_classes.py` reads netlists with a parser of its own, which
   reads the macros' concatenated buses, beside the simpler reader of
   `scripts/power_table.py`; the two classify the same group of buffers.
