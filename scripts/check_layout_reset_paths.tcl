@@ -24,6 +24,16 @@ proc path_count {from to} {
     return [llength [find_timing_paths -from $from -to $to -unconstrained -group_path_count 1]]
 }
 
+# An item that must find no path from the reset ports; a path found is reported in full.
+proc no_reset_path {item to text} {
+    set paths [path_count $::reset_ports $to]
+    puts [format "%s %s %d 0 (paths from the reset ports to %s)" [expr {$paths ? "miss" : "ok"}] $item $paths $text]
+    if {$paths} {
+        report_checks -from $::reset_ports -to $to -unconstrained -group_path_count 1 -fields {net}
+    }
+    return [expr {$paths != 0}]
+}
+
 proc flop_data_pins {pattern} {
     set pins {}
     foreach inst [$::block getInsts] {
@@ -56,23 +66,12 @@ if {![llength $generation_pins]} {
     puts "miss generation_reset_paths none 0 (no tag generation flop found)"
     exit 1
 }
-set paths [path_count $reset_ports $generation_pins]
-puts [format "%s generation_reset_paths %d 0 (paths from the reset ports to the D pins of %d generation flops)" \
-    [expr {$paths ? "miss" : "ok"}] $paths [llength $generation_pins]]
-if {$paths} {
-    report_checks -from $reset_ports -to $generation_pins -unconstrained -group_path_count 1 -fields {net}
-    set status 1
-}
+set status [expr {$status | [no_reset_path generation_reset_paths $generation_pins \
+    "the D pins of [llength $generation_pins] generation flops"]}]
 
 # OUTPUTS
 # Every output but tap_tdo, which tap_trst_n clears asynchronously as IEEE 1149.1 asks, changes only on a clock
 # edge.
 set outputs [lsearch -all -inline -not -exact [get_ports -filter "direction == output"] [get_ports tap_tdo]]
-set paths [path_count $reset_ports $outputs]
-puts [format "%s output_reset_paths %d 0 (paths from the reset ports to %d outputs without tap_tdo)" \
-    [expr {$paths ? "miss" : "ok"}] $paths [llength $outputs]]
-if {$paths} {
-    report_checks -from $reset_ports -to $outputs -unconstrained -group_path_count 1 -fields {net}
-    set status 1
-}
+set status [expr {$status | [no_reset_path output_reset_paths $outputs "[llength $outputs] outputs without tap_tdo"]}]
 exit $status
