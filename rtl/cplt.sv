@@ -149,6 +149,8 @@ module cplt
   logic                   parent_ended;
   logic                   fail_valid;
   logic [TAG_BITS-1:0]    fail_tag;
+  logic                   failing_valid;
+  logic [TAG_BITS-1:0]    failing_tag;
   logic                   fail_free_valid;
   logic [TAG_BITS-1:0]    fail_free_tag;
   logic [PARENT_BITS-1:0] fail_free_parent;
@@ -164,6 +166,7 @@ module cplt
   logic                   sweep_start;
   logic [PARENT_BITS-1:0] sweep_parent;
   logic                   sweep_free_valid;
+  logic [TAG_BITS-1:0]    sweep_free_tag;
   logic [PARENT_BITS-1:0] sweep_free_parent;
   logic                   sweep_busy;
   logic                   write_valid;
@@ -320,11 +323,14 @@ module cplt
     .free_tag           (tag_free_tag),
     .ingress_free_valid (ingress_free_valid),
     .ingress_free_tag   (ingress_free_tag),
+    .failing_valid      (failing_valid),
+    .failing_tag        (failing_tag),
     .fail_free_valid    (fail_free_valid),
     .fail_free_tag      (fail_free_tag),
     .sweep_start        (sweep_start),
     .sweep_parent       (sweep_parent),
     .sweep_free_valid   (sweep_free_valid),
+    .sweep_free_tag     (sweep_free_tag),
     .sweep_free_parent  (sweep_free_parent),
     .sweep_busy         (sweep_busy)
   );
@@ -452,6 +458,8 @@ module cplt
     .update_fail        (tag_update_fail),
     .free_valid         (tag_free_valid),
     .free_tag           (tag_free_tag),
+    .sweep_free_valid   (sweep_free_valid),
+    .sweep_free_tag     (sweep_free_tag),
     .ingress_free_valid (ingress_free_valid),
     .ingress_free_tag   (ingress_free_tag),
     .ingress_free_parent (ingress_free_parent),
@@ -583,6 +591,8 @@ module cplt
     .tag_free_valid            (tag_free_valid),
     .tag_free_tag              (tag_free_tag),
     .tag_free_parent           (tag_free_parent),
+    .failing_valid             (failing_valid),
+    .failing_tag               (failing_tag),
     .fail_free_valid           (fail_free_valid),
     .fail_free_tag             (fail_free_tag),
     .fail_free_parent          (fail_free_parent),

@@ -34,6 +34,8 @@ module cplt_ingress
   output logic                   update_fail,
   input  logic                   free_valid,
   input  logic [TAG_BITS-1:0]    free_tag,
+  input  logic                   sweep_free_valid,
+  input  logic [TAG_BITS-1:0]    sweep_free_tag,
   output logic                   ingress_free_valid,
   output logic [TAG_BITS-1:0]    ingress_free_tag,
   output logic [PARENT_BITS-1:0] ingress_free_parent,
@@ -139,6 +141,8 @@ module cplt_ingress
   logic [7:0]    bypass_tag;
   logic [6:0]    bypass_due;
   logic [1:0]    bypass_generation;
+  logic          bypass_freed;
+  logic          freed_now;
   logic [6:0]    due_now;
   logic [1:0]    generation_now;
   logic          header_now;
@@ -285,12 +289,16 @@ module cplt_ingress
 
   // CLASSIFICATION
   // The completion just before may have updated the same tag after this one read its state, so its result is
-  // bypassed for one cycle.
+  // bypassed for one cycle. A tag freed after the state was read, by merge, the sweep or the completion just
+  // before, is no longer open: a failure must not free it a second time.
   assign header_now     = assemble_valid & assemble_sop;
   assign due_now        = (bypass_valid & (bypass_tag == assemble_tag[7:0])) ? bypass_due : assemble_due;
   assign generation_now = (bypass_valid & (bypass_tag == assemble_tag[7:0])) ? bypass_generation : assemble_generation;
-  assign tag_valid      = assemble_open & !assemble_freed & !(free_valid & (free_tag == assemble_tag[7:0]))
-                          & (assemble_tag[9:8] == generation_now);
+  assign freed_now      = assemble_freed
+                          | (free_valid & (free_tag == assemble_tag[7:0]))
+                          | (sweep_free_valid & (sweep_free_tag == assemble_tag[7:0]))
+                          | (bypass_valid & bypass_freed & (bypass_tag == assemble_tag[7:0]));
+  assign tag_valid      = assemble_open & !freed_now & (assemble_tag[9:8] == generation_now);
   assign status_ok      = assemble_status == 3'd0;
   assign too_long       = status_ok & (assemble_length > due_now);
   assign counted_drop   = header_now & (!tag_valid | too_long);
@@ -328,6 +336,7 @@ module cplt_ingress
     bypass_tag        <= assemble_tag[7:0];
     bypass_due        <= update_due;
     bypass_generation <= generation_now + {1'b0, fail_now};
+    bypass_freed      <= ingress_free_valid;
   end
 
   assign query_request      = store_now & !context_word.attr[1];
@@ -398,7 +407,8 @@ module cplt_ingress
       assemble_status     <= rotate_status;
       assemble_ep         <= rotate_ep;
       assemble_tag        <= rotate_tag;
-      assemble_freed      <= free_valid & (free_tag == rotate_tag[7:0]);
+      assemble_freed      <= (free_valid & (free_tag == rotate_tag[7:0]))
+                             | (sweep_free_valid & (sweep_free_tag == rotate_tag[7:0]));
       assemble_open       <= tag_open;
       assemble_generation <= tag_generation;
       assemble_due        <= tag_due;

@@ -86,6 +86,8 @@ module cplt_merge
   output logic                   tag_free_valid,
   output logic [TAG_BITS-1:0]    tag_free_tag,
   output logic [PARENT_BITS-1:0] tag_free_parent,
+  output logic                   failing_valid,
+  output logic [TAG_BITS-1:0]    failing_tag,
   output logic                   fail_free_valid,
   output logic [TAG_BITS-1:0]    fail_free_tag,
   output logic [PARENT_BITS-1:0] fail_free_parent,
@@ -1025,6 +1027,9 @@ module cplt_merge
     fail_free_tag    <= failed_tag;
     fail_free_parent <= failed_parent;
   end
+
+  assign failing_valid = failed_valid;
+  assign failing_tag   = failed_tag;
 
   assign sweep_start  = probe_commit & (commit.action == ACTION_ERROR);
   assign sweep_parent = commit.parent;

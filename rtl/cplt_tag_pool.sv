@@ -55,6 +55,8 @@ module cplt_tag_pool #(
   input  logic [7:0] free_tag,
   input  logic       ingress_free_valid,
   input  logic [7:0] ingress_free_tag,
+  input  logic       failing_valid,
+  input  logic [7:0] failing_tag,
   input  logic       fail_free_valid,
   input  logic [7:0] fail_free_tag,
 
@@ -62,6 +64,7 @@ module cplt_tag_pool #(
   input  logic       sweep_start,
   input  logic [6:0] sweep_parent,
   output logic       sweep_free_valid,
+  output logic [7:0] sweep_free_tag,
   output logic [6:0] sweep_free_parent,
   output logic       sweep_busy
 );
@@ -178,8 +181,9 @@ module cplt_tag_pool #(
   // freed by ingress as their last bytes arrive. The pick is registered and freed in the next cycle, so the
   // search stays off the allocate loop. A tag freed by merge in the same cycle is left out, so that the parent's
   // tag count falls once for it; ingress only frees a tag whose due count was not zero, which the sweep skips.
-  // A tag granted in the cycle before keeps its last owner and a due count of zero until the splitter initialises
-  // it in this cycle, so it is left out as well.
+  // A tag whose failure ingress classifies in this cycle, or merge takes in this cycle, is left out too, since merge
+  // frees it in the cycle after it takes the failure. A tag granted in the cycle before keeps its last owner and a due count of
+  // zero until the splitter initialises it in this cycle, so it is left out as well.
   always_comb begin
     sweep_match = '0;
     for (int t = 0; t < NUM_TAGS; t++) begin
@@ -190,6 +194,12 @@ module cplt_tag_pool #(
     end
     if (free_valid) begin
       sweep_match[free_tag] = 1'b0;
+    end
+    if (update_valid & update_fail) begin
+      sweep_match[update_tag] = 1'b0;
+    end
+    if (failing_valid) begin
+      sweep_match[failing_tag] = 1'b0;
     end
     if (fail_free_valid) begin
       sweep_match[fail_free_tag] = 1'b0;
@@ -228,6 +238,7 @@ module cplt_tag_pool #(
     sweep_grant[sweep_pick] = sweep_free_valid;
   end
 
+  assign sweep_free_tag    = sweep_pick;
   assign sweep_free_parent = sweep_index;
   assign sweep_busy        = sweep_active | sweep_free_valid;
 
