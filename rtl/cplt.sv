@@ -460,6 +460,8 @@ module cplt
     .free_tag           (tag_free_tag),
     .sweep_free_valid   (sweep_free_valid),
     .sweep_free_tag     (sweep_free_tag),
+    .init_valid         (tag_init_valid),
+    .init_tag           (issue_tag),
     .ingress_free_valid (ingress_free_valid),
     .ingress_free_tag   (ingress_free_tag),
     .ingress_free_parent (ingress_free_parent),

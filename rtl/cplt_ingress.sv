@@ -36,6 +36,8 @@ module cplt_ingress
   input  logic [TAG_BITS-1:0]    free_tag,
   input  logic                   sweep_free_valid,
   input  logic [TAG_BITS-1:0]    sweep_free_tag,
+  input  logic                   init_valid,
+  input  logic [TAG_BITS-1:0]    init_tag,
   output logic                   ingress_free_valid,
   output logic [TAG_BITS-1:0]    ingress_free_tag,
   output logic [PARENT_BITS-1:0] ingress_free_parent,
@@ -112,6 +114,7 @@ module cplt_ingress
   logic [2:0]    rotate_status;
   logic          rotate_ep;
   logic [9:0]    rotate_tag;
+  logic          rotate_issued;
   logic [511:0]  rotated;
   logic          rotated_clock;
 
@@ -270,6 +273,7 @@ module cplt_ingress
       rotate_status     <= head.status;
       rotate_ep         <= head.ep;
       rotate_tag        <= head.tag;
+      rotate_issued     <= init_valid & (init_tag == head.tag[7:0]);
     end
   end
 
@@ -290,7 +294,8 @@ module cplt_ingress
   // CLASSIFICATION
   // The completion just before may have updated the same tag after this one read its state, so its result is
   // bypassed for one cycle. A tag freed after the state was read, by merge, the sweep or the completion just
-  // before, is no longer open: a failure must not free it a second time.
+  // before, is no longer open: a failure must not free it a second time. A tag issued anew while its context or
+  // state was read keeps a sub-request too young for any completion, so this one is stale and dropped as well.
   assign header_now     = assemble_valid & assemble_sop;
   assign due_now        = (bypass_valid & (bypass_tag == assemble_tag[7:0])) ? bypass_due : assemble_due;
   assign generation_now = (bypass_valid & (bypass_tag == assemble_tag[7:0])) ? bypass_generation : assemble_generation;
@@ -408,7 +413,8 @@ module cplt_ingress
       assemble_ep         <= rotate_ep;
       assemble_tag        <= rotate_tag;
       assemble_freed      <= (free_valid & (free_tag == rotate_tag[7:0]))
-                             | (sweep_free_valid & (sweep_free_tag == rotate_tag[7:0]));
+                             | (sweep_free_valid & (sweep_free_tag == rotate_tag[7:0]))
+                             | rotate_issued | (init_valid & (init_tag == rotate_tag[7:0]));
       assemble_open       <= tag_open;
       assemble_generation <= tag_generation;
       assemble_due        <= tag_due;
