@@ -261,6 +261,7 @@ module cplt_merge
   logic                   failed_valid;
   logic [TAG_BITS-1:0]    failed_tag;
   logic [PARENT_BITS-1:0] failed_parent;
+  logic [QUEUE_DEPTH-1:0] failed_match;
   logic [QUEUE_DEPTH-1:0] failed_hit;
   logic                   failed_freed;
   logic                   queue_clock [QUEUE_DEPTH];
@@ -991,12 +992,21 @@ module cplt_merge
   end
 
   // FAILED TAGS
-  // A failed tag is freed one cycle after its error is taken, unless a queued packet still reads its slot; that
-  // packet then frees it with its last beat. A tag freed by a cut-through decision needs no second free.
+  // A failed tag is freed one cycle after its error is taken, unless a queued packet or free still names its slot;
+  // the youngest of those then frees it as it leaves, and the older ones leave without a free. A tag freed by a
+  // cut-through decision needs no second free.
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      failed_hit[i] = failed_valid & ({1'b0, 2'(i) - queue_head} < queue_count) & (queue[i].action == ACTION_PACKET)
-                      & (queue[i].tag == failed_tag) & !(dequeue & (queue_head == 2'(i)));
+      failed_match[i] = failed_valid & ({1'b0, 2'(i) - queue_head} < queue_count) & (queue[i].action != ACTION_ERROR)
+                        & (queue[i].tag == failed_tag) & !(dequeue & (queue_head == 2'(i)));
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      failed_hit[i] = failed_match[i];
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        if (failed_match[j] & ((2'(j) - queue_head) > (2'(i) - queue_head))) begin
+          failed_hit[i] = 1'b0;
+        end
+      end
     end
   end
 
