@@ -452,12 +452,9 @@ for this review.
        for a tag whose data have all arrived, which only a switch timeout
        that races the last data gives. The fault predates the repair.
      - moderate
-     - Open. Leave a tag whose failure is in flight (classified, not yet
-       freed) out of the sweep, count every free in merge's failed-tag
-       bookkeeping, and let the classification see sweep, ingress and fail
-       frees as it sees merge frees; then an errors-run case with the error
-       timed to each cycle of the sweep.
-     - none yet
+     - Mended in a8af57f, with the other pairs of free paths (Review of the
+       tag frees, rows D1 to D4).
+     - errors run, failure races
    * - C2
      - The core reset register samples the second stage's asynchronous
        fall, so a fall in its setup window can leave it metastable, and it
@@ -502,3 +499,69 @@ with its synchronizer and status snapshot, the scan chains (16 flops off, no
 falling-edge flop on a chain), and the kept port buffers with hold repair
 behind them. The instruction register still updates on the rising edge that
 leaves Update-IR rather than on the falling edge in it, which no port shows.
+
+Review of the tag frees
+-----------------------
+
+Every pair of the four paths that free a tag (merge, failure, sweep and
+ingress), and each of them against the classification of a completion, was
+worked cycle by cycle through the RTL of 3db5d39. Each case found was then
+built in the errors run, which fails on that RTL and passes on the mended
+one. The plan (Tag frees) gives the rule that keeps each pair apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - Row C1: the sweep frees a tag in the cycle in which, or the cycle
+       after which, a failure for it is classified. The classification did
+       not see sweep frees, and the sweep left a failed tag out only in the
+       cycle of its fail free.
+     - moderate
+     - a8af57f. The classification counts a tag freed by the sweep in its
+       lookup or classification cycle as free, and the sweep leaves out a tag
+       whose failure is classified or taken by merge in its pick cycle.
+     - errors run, failure races alone and loaded
+   * - D2
+     - Ingress frees an ended read's tag as its last bytes arrive, and a
+       failure for the same tag is classified in the next cycle. The bypass
+       gave the failure the new due count but not the free, so the tag
+       failed and was freed again.
+     - moderate
+     - a8af57f. The bypass carries the free as well.
+     - errors run, failure races after the last line, loaded
+   * - D3
+     - A tag freed by the sweep is taken at once by a waiting read, and a
+       late failure for the old piece is classified in the next two cycles.
+       Its context was read before the new piece's was written, so the
+       failure freed the new piece's tag under the old parent, and the slot
+       was issued twice.
+     - moderate
+     - ee91cae. A completion whose tag was taken by a new piece while its
+       context or tag state was read is dropped and counted.
+     - errors run, failure races loaded
+   * - D4
+     - A failure for a tag whose packets are still queued marked every
+       queued packet of the tag, and each freed it as it left. A queued free
+       of a finished head tag was not marked, so it freed the tag after the
+       fail free.
+     - moderate
+     - a6faf76. Queued packets and frees are both marked, and only the
+       youngest of them frees the tag.
+     - errors run, failure after the last data (MPS 256 and next piece)
+
+Pairs that did not fail: merge against the sweep (the error completion is
+committed only with nothing queued and no cut-through in progress, and an
+ended read gets no new work), ingress against the sweep (ingress frees only a
+tag with bytes due, the sweep only one with none), ingress against merge
+(ingress frees only tags of an ended read), a failure against an earlier
+failure (the generation), and a cut-through free against a failure (the fail
+record reaches the cut-through decision a cycle after the failure, and a
+decision made before then frees the tag in time for merge to skip its fail
+free).

@@ -315,15 +315,18 @@ egress sends no error completion, and the read ends with its last data
 completion.
 
 A failed tag is freed at once and its generation advances. A later completion
-for the old wire tag is therefore dropped and counted. A tag of an ended
-parent is freed when no byte is due for it any more, and its generation does
-not advance then. If it fails instead, it is freed at once and its generation
-advances, as for any failed tag. Where several tags of one read fail, the
-earliest failed sub-request decides where the error completion starts, and its
-status is sent. The parent slot is freed only when the splitter has issued the
-last piece of the read and every tag that was issued for the read is free, so
-that a late completion of an old tag cannot land in a new read on the same
-slot.
+for the old wire tag is therefore dropped and counted. A tag of an ended parent
+is freed when no byte is due for it any more, and its generation does not
+advance then. If it fails instead, it is freed at once and its generation
+advances, as for any failed tag. The tags that have nothing due when the read
+ends are freed one a cycle, lowest slot first, the first in the cycle before
+the error completion is on the pins. A failure for one of them fails it if the
+failure's cycle comes before the cycle of that free, and is dropped and counted
+otherwise. Where several tags of one read fail, the earliest failed sub-request
+decides where the error completion starts, and its status is sent. The parent
+slot is freed only when the splitter has issued the last piece of the read and
+every tag that was issued for the read is free, so that a late completion of an
+old tag cannot land in a new read on the same slot.
 
 Completion timeout is the switch's. It ends a lost sub-request by sending an
 error completion for its tag through the west port. The block has no timers.
@@ -339,6 +342,14 @@ a new sub-request on the same slot, unless four or more core resets or error
 frees of that slot happen while it is in flight. The start value of the flops
 after power-up is arbitrary and shows as unknown in a four-state simulation.
 
+A slot freed without an error keeps its generation, so a late failure for its
+old sub-request matches a new sub-request on the slot. Call the failure's cycle
+``f``, as in Errors and late completions. The failure fails the new
+sub-request if that sub-request took the slot in cycle ``f - 4`` or earlier.
+If it took the slot later, no completion can yet be due for it, and the
+failure is dropped and counted. With ``sub_req_ready`` high, a sub-request is
+on the north pins two cycles after it takes its slot.
+
 Where requests meet on one resource
 -----------------------------------
 
@@ -347,6 +358,10 @@ case                                               outcome
 ================================================== ===============================================================
 two completions for one tag                        must arrive in address order; each is stored at its own lines
 completion for a tag, in the cycle its slot frees  the completion sees the slot as freed: dropped and counted
+failure for a tag of an ended read, in the cycles  failed if it comes before the tag's free, otherwise dropped
+around the tag's free                              and counted; the tag is freed once either way
+completion for a slot just taken by a new          dropped and counted (see Tag generation)
+sub-request
 a new read needs a tag in the cycle one frees      the freed tag is free from the next cycle
 two lines for one bank in one cycle                cannot happen at the write side: one line is written a cycle
 bank write and merge read in one cycle             the read goes first unless the bank's write queue is full

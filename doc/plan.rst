@@ -724,6 +724,58 @@ slack against 888.8 ps                       184     estimate
 The scan flop costs about 16 ps against DFFHQNx1 (setup 25.9 against 12.0 ps,
 clock to QN 94.3 against 92.6 ps), and the loop keeps a fifth of the period.
 
+Tag frees
+---------
+
+Four paths free a tag. Each free also takes one off the parent's tag count,
+so every tag must be freed once, by one path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - path
+     - frees
+     - when the tag enters the free map
+   * - merge
+     - a piece's tag with the last beat of its last packet, at a cut-through
+       decision, or by a queued free of a finished head tag whose next piece
+       has its tag
+     - the cycle after the decision
+   * - failure
+     - the tag of an error completion classified in cycle ``f``
+     - cycle ``f + 2``, or as the youngest queued packet or free of the tag
+       leaves
+   * - sweep
+     - after a read's error completion is committed, each open tag of the
+       read with nothing due
+     - one a cycle, picked a cycle ahead
+   * - ingress
+     - a tag of an ended read whose last due bytes arrive
+     - the cycle after the classification
+
+Ingress reads a completion's tag state in the cycle before classification.
+The pairs are kept apart as follows:
+
+- Classification. A tag that merge or the sweep frees in either of those two
+  cycles, or that ingress frees for the completion just before, counts as
+  free, so the completion is dropped and counted and cannot fail the tag
+  again. A failure in those cycles advances the generation, which the
+  classification sees through its one-cycle bypass.
+- Failure and sweep. The sweep leaves out a tag whose failure is classified
+  in the same cycle, taken by merge in that cycle, or freed in that cycle.
+- Failure and merge. A merge free decided in the cycle that merge takes the
+  failure, or in the cycle before, stands in for the failure's free. Where
+  packets or a free of the tag are still queued, only the youngest of them
+  frees it, as it leaves.
+- Sweep and merge. The error completion is committed only with no packet or
+  free queued, no cut-through in progress and no sweep running, and an ended
+  read gets no new packet, free or cut-through.
+- Ingress and sweep. Ingress frees a tag whose due count was not zero, and
+  the sweep only tags with nothing due.
+- Ingress and merge. Ingress frees only tags of an ended read, for which
+  merge decides no more frees.
+
 Throughput
 ----------
 
