@@ -100,3 +100,13 @@ set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks tap_tck]
 # The clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tap_tck]
+
+# Ring to TAP. No logic joins the two clocks, but the scan ports are timed against both, bounded to one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -to [get_clocks tap_tck]
+# The clocks are asynchronous, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks tap_tck]
+
+# TAP to ring, bounded to one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks tap_tck] -to [get_clocks ring_clk]
+# The clocks are asynchronous, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks ring_clk]
