@@ -14,32 +14,40 @@ The behaviour at the ports and registers is defined in the interface
 specification, and the sizes and budgets are derived in the plan. These notes
 add what the chip needs to place, connect, time and test the block.
 
-Figures come from run r23 unless a row names another run. Run r23 is the
-whole record run of the mended RTL, one ``make signoff`` with ``--record``
-from a clean clone of commit 5904c09 into an empty build folder, on
-2026-12-26. It is not a release, and release 1.2 remains commit 2e0a6cf with
-its run r18. The run rebuilt the layout of build S of run r22 (the same
-final DEF), and sign-off passed in all 28 groups. Two of our own checks
-failed: the clock check on one item (see Clocks), and the self-test of the
-four-state run, which did not accept the reset check's message as catching
-its planted fault. The macro clock pins run ahead of the registers (the plan,
-section Macro clock schedule), and an ECO stage on the routed database moved
-99,787 cells, flops among them, to a higher threshold (the plan, section Clock
-tree buffers and the threshold plan). The netlist therefore holds RVT, LVT
-and SLVT cells, and timing at the top reads the kit's RVT libraries too.
+Figures come from runs r24 and r25, and each row or sentence names its run.
+Both ran ``make signoff`` with ``--record`` on the RTL with the mended tag
+frees, each from a clean clone into an empty build folder, on 2026-12-26.
+Neither is a release, and release 1.2 remains commit 2e0a6cf with its run r18.
+
+Run r24 of commit 6efec74 built the layout and the views and ran our own
+checks. Its sign-off was stopped for lack of memory after 19 groups had
+passed, and the slack group had failed one hold item in shift, from the
+``ring_clk`` flop at the end of chain 3 to ``scan_out[3]`` against the
+``tap_tck`` budget. Commit 361c9b5 gives the pair ``ring_clk`` and ``tap_tck``
+in shift the one-period bound and no hold check that the other pairs of clocks
+have. Run r25 of that commit rebuilt the same final DEF, and sign-off passed
+in all 28 groups. Layout figures and those of our own checks therefore come
+from r24, and sign-off figures from r25. Our own checks in r24 passed except
+the clock check, which missed three items (see Clocks).
+
+The macro clock pins run ahead of the registers (the plan, section Macro clock
+schedule), and an ECO stage on the routed database moved 98,540 cells, flops
+among them, to a higher threshold (the plan, section Clock tree buffers and
+the threshold plan). The netlist therefore holds RVT, LVT and SLVT cells, and
+timing at the top reads the kit's RVT libraries too.
 
 =============================== =================================================== ===============
 figure                          value                                               run
 =============================== =================================================== ===============
 die                             315.360 x 263.520 um                                fixed outline
 core                            311.040 x 259.200 um                                fixed outline
-standard cells, routed          127,090, without fillers, decaps and taps           r23
-flops                           34,425, of which 29,925 RVT                         r23
+standard cells, routed          126,309, without fillers, decaps and taps           r24
+flops                           34,427, of which 29,934 RVT                         r24
 macros                          8 ``fakeram7_256x256``, 2 ``fakeram7_128x64`` and 2
                                 ``fakeregfile_128x64``
-signal pins                     1,661                                               r23
-func setup and hold slack       +63.8 ps and +11.5 ps (sign-off)                    r23
-peak-workload power, SS         74.70 mW (sign-off power check, estimate)           r23
+signal pins                     1,661                                               r24
+func setup and hold slack       +61.4 ps and +11.2 ps (sign-off)                    r25
+peak-workload power, SS         73.95 mW (sign-off power check, estimate)           r25
 =============================== =================================================== ===============
 
 Hand-off views
@@ -83,7 +91,7 @@ Hand-off views
 
 The GDS contains the macros only as the abstracts read from their LEF,
 because the PDK has no drawn layout for the three macro types. The GDS merge
-of r23 lists ``fakeram7_128x64``, ``fakeram7_256x256`` and
+of r25 lists ``fakeram7_128x64``, ``fakeram7_256x256`` and
 ``fakeregfile_128x64`` as its only cells without a drawn layout. The chip-level
 merge must supply them.
 
@@ -95,9 +103,9 @@ libraries. Times are in ps and loads in fF.
 ====== ======= =========== ====================
 view   supply  temperature run
 ====== ======= =========== ====================
-SS     0.63 V  100 C       r23 (library header)
-TT     0.70 V  25 C        r23 (library header)
-FF     0.77 V  0 C         r23 (library header)
+SS     0.63 V  100 C       r24 (library header)
+TT     0.70 V  25 C        r24 (library header)
+FF     0.77 V  0 C         r24 (library header)
 ====== ======= =========== ====================
 
 The constraint views are written by the timing tool on the final database
@@ -118,7 +126,7 @@ views include macro paths.
 The views are written from the layout after the ECO stage and its fill, and
 each corner's Liberty is timed with the kit's RVT libraries of that corner
 beside the LVT and SLVT ones. ``make views-check`` checks the views against the
-design. In r23 it built and passed all the views listed above, and failed on
+design. In r24 it built and passed all the views listed above, and failed on
 each of its 15 planted faults.
 
 Liberty for func alone
@@ -129,7 +137,7 @@ The func constraints hold ``scan_en``, ``test_mode`` and ``scan_in`` at 0 by
 case analysis, which also holds each ``scan_out`` at 0 through its
 ``scan_en`` gate. The func views therefore give ``scan_in``, ``scan_en`` and
 ``test_mode`` a capacitance and no arc, and mark each ``scan_out`` as
-constant 0 (r23).
+constant 0 (r24).
 
 In shift the chains run at 10 ns, and no chain passes from one clock to
 another. The shift constraints give each port 4.0 ns outside the block with a
@@ -142,13 +150,13 @@ flops only. The two flops on the falling edge of ``tap_tck``, ``tap_tdo`` and
 the BIST request, have an asynchronous clear and stay off the chains.
 ``tap_tdo`` itself, launched on the falling edge, keeps the 973 ps of the port
 budget table in both modes. Sign-off met shift setup and hold at all corners
-(r23).
+(r25).
 
 The top therefore does not need a shift Liberty to time its chains. It times
 its side of each scan port to that budget in ``cplt_shift.sdc``, with its
 edge placed at the clock arrival of the block, which the func views carry.
 The clock trees are the same in both modes, and the clock-pin slew check
-reads the same figures in func and shift (r23). A shift Liberty would add
+reads the same figures in func and shift (r24). A shift Liberty would add
 only arcs from the scan ports to the first and last flops of each chain, and
 the budget already bounds these.
 
@@ -161,7 +169,7 @@ Clocks
 
 The three clocks enter at the south edge: ``core_clk`` in the middle at x =
 128.5 um on M5, ``ring_clk`` at x = 9.6 um on M5 and ``tap_tck`` at x =
-29.3 um on M7 (r23). ``core_clk`` drives one tree over the whole die. Its
+29.3 um on M7 (r24). ``core_clk`` drives one tree over the whole die. Its
 sinks include the 14 clock pins of the 12 macros, which are scheduled ahead
 of the registers by a planned lead of 63 ps at SS, 44 ps at TT and 33 ps at
 FF (the plan, section Macro clock schedule). The ring and TAP trees are local
@@ -178,22 +186,35 @@ earliest and latest of these, and skew is their difference.
 ============ ====== ====== ============== ========================== ============== ========= ====
 clock        sinks  corner insertion (ps) latest sink                scheduled (ps) skew (ps) run
 ============ ====== ====== ============== ========================== ============== ========= ====
-``core_clk`` 34,311 SS     322.5          merge repeat data register 278.0 to 323.4 45.5      r23
-``core_clk`` 34,311 TT     248.9          merge repeat data register 213.0 to 251.2 38.2      r23
-``core_clk`` 34,311 FF     208.9          tag pool entry register    177.1 to 211.9 34.9      r23
-``ring_clk`` 62     SS     47.0           ring output data register  46.5 to 47.0   0.6       r23
-``ring_clk`` 62     TT     36.3           ring status snapshot       35.6 to 36.3   0.6       r23
-``ring_clk`` 62     FF     30.8           ring status snapshot       30.0 to 30.8   0.8       r23
-``tap_tck``  66     SS     102.2          TAP data shift register    99.3 to 102.2  2.9       r23
-``tap_tck``  66     TT     76.6           TAP data shift register    74.5 to 76.6   2.1       r23
-``tap_tck``  66     FF     62.5           TAP data shift register    60.9 to 62.5   1.6       r23
+``core_clk`` 34,313 SS     353.4          tag pool entry register    299.3 to 361.0 61.7      r24
+``core_clk`` 34,313 TT     273.5          tag pool entry register    231.5 to 280.1 48.6      r24
+``core_clk`` 34,313 FF     231.4          tag pool entry register    193.9 to 235.5 41.6      r24
+``ring_clk`` 62     SS     45.7           ring output data register  45.1 to 45.7   0.6       r24
+``ring_clk`` 62     TT     34.8           ring output data register  34.2 to 34.8   0.6       r24
+``ring_clk`` 62     FF     29.1           ring output data register  28.5 to 29.1   0.6       r24
+``tap_tck``  66     SS     164.2          TAP status snapshot        160.0 to 164.2 4.2       r24
+``tap_tck``  66     TT     128.4          TAP status snapshot        120.5 to 128.4 8.0       r24
+``tap_tck``  66     FF     108.7          TAP status snapshot        99.7 to 108.7  9.0       r24
 ============ ====== ====== ============== ========================== ============== ========= ====
 
-The macro clock pins lead the register mean by 38.3 to 83.2 ps at SS, 23.6
-to 61.8 ps at TT and 14.9 to 49.8 ps at FF (r23). The least lead at FF, at
-``u_buffer/u_bank1_lo``, misses the plan's 15 ps by 0.1 ps, so our clock
-check failed on that item. That bound only spares hold cells at the macro
-inputs, and sign-off met hold at every corner.
+The macro clock pins lead the register mean by 32.6 to 94.3 ps at SS, 20.6
+to 69.2 ps at TT and 13.9 to 55.5 ps at FF (r24). Our clock check fails on
+three items of this layout:
+
+- the skew at SS is 61.7 ps against 50 ps, and both of its ends are macro
+  clock pins (``u_buffer/u_bank2_hi`` earliest, ``u_buffer/u_bank3_hi``
+  latest)
+- the most lead at SS, at ``u_buffer/u_bank2_hi``, is 94.3 ps against the
+  plan's 85 ps
+- the least lead at FF, at ``u_buffer/u_bank3_hi``, is 13.9 ps against the
+  plan's 15 ps.
+
+All three come from the macro schedule. The tree stage hangs each macro
+buffer a fixed three levels above its nearest leaf, and the new synthesis and
+placement gave those levels other delays. The 85 ps bound keeps margin on the
+setup of the macro inputs, and the 15 ps bound only spares hold cells at the
+macro inputs. Sign-off met setup and hold in both modes at every corner
+(r25).
 
 Because the Liberty views carry the clock latency, timing at the top finds
 the block registers without this table. The views check reads these figures
@@ -202,13 +223,13 @@ at the first clock and data transition of each table, with outputs at 5 fF:
 ========================================= ======== ======== ======== ====
 figure (ps)                               SS       TT       FF       run
 ========================================= ======== ======== ======== ====
-``core_clk`` latency, min                 188.7    152.4    132.9    r23
-``core_clk`` latency, max                 323.1    251.1    213.2    r23
-``cpl_out_valid`` clock to output, min    578.6    423.6    337.4    r23
-``cpl_out_valid`` clock to output, max    630.0    475.7    387.5    r23
-``cpl_in_valid`` setup                    45.8     13.3     -0.2     r23
-``cpl_in_valid`` hold                     186.0    150.7    135.8    r23
-``core_clk`` minimum period               824.5    685.1    634.2    r23
+``core_clk`` latency, min                 220.0    176.3    152.8    r24
+``core_clk`` latency, max                 366.9    282.9    238.6    r24
+``cpl_out_valid`` clock to output, min    597.0    444.7    355.6    r24
+``cpl_out_valid`` clock to output, max    630.5    483.3    402.4    r24
+``cpl_in_valid`` setup                    -3.6     -15.1    -17.2    r24
+``cpl_in_valid`` hold                     192.5    159.2    141.9    r24
+``core_clk`` minimum period               824.8    691.4    637.6    r24
 ========================================= ======== ======== ======== ====
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on all clocks in both
@@ -216,8 +237,8 @@ modes. Because ``tap_tdo`` is launched on the falling edge of ``tap_tck``, the
 duty cycle of ``tap_tck`` enters its budget. Both modes limit the slew at every pin of
 the clock trees to 80 ps (``set_max_transition -clock_path``, derived in the
 plan, section Clock-path slew limit), and the written SDCs carry the limit.
-The worst pin of ``core_clk`` is at 73.9 ps at SS, 63.9 ps at TT and 60.0 ps at
-FF (r23). The top's tree should hold the block's clock pin to the same limit.
+The worst pin of ``core_clk`` is at 74.0 ps at SS, 68.8 ps at TT and 66.0 ps at
+FF (r24). The top's tree should hold the block's clock pin to the same limit.
 
 The three clocks are asynchronous to one another in both modes. The block
 declares no clock groups, and each path from one clock to another is bounded
@@ -312,7 +333,7 @@ the mean arrival (the plan, section Clock tree).
 Block timing drives each input from ``BUFx4_ASAP7_75t_L`` and loads each
 output with 5 fF. The Liberty views give each input its capacitance and each
 output its delay tables by load, with a maximum load of 92.16 fF on each
-output at all three corners (r23).
+output at all three corners, except ``sub_req_hdr[50]`` with 23.04 fF (r24).
 
 Pins, sides and layers
 ======================
@@ -326,19 +347,19 @@ order below lists each pin with its position, and
 ===== ========================================================== ===== ====== =========== ====
 edge  interfaces                                                 pins  layers pitch (um)  run
 ===== ========================================================== ===== ====== =========== ====
-west  completion ingress                                         613   M4, M6 0.288       r23
-north read requests, sub-requests                                260   M5, M7 0.128       r23
-east  completion egress, posted-write order                      663   M4, M6 0.256       r23
-south ring, TAP, ``scan_en``, ``test_mode``, chains 0 to 19      83    M5, M7 0.256       r23
-south ``core_clk``, ``core_rst_n``                               2     M5, M7 0.256       r23
-south chains 20 to 39                                            40    M5, M7 0.256       r23
+west  completion ingress                                         613   M4, M6 0.288       r24
+north read requests, sub-requests                                260   M5, M7 0.128       r24
+east  completion egress, posted-write order                      663   M4, M6 0.256       r24
+south ring, TAP, ``scan_en``, ``test_mode``, chains 0 to 19      83    M5, M7 0.256       r24
+south ``core_clk``, ``core_rst_n``                               2     M5, M7 0.256       r24
+south chains 20 to 39                                            40    M5, M7 0.256       r24
 ===== ========================================================== ===== ====== =========== ====
 
 The pitch is the step from one pin to the next, and each layer holds a pin
 every second step. The north pins are placed at the west end of the edge,
 over the splitter, and the south-west group lies within the west band under
 the ring node and TAP. The scan ports of chains 20 to 39 are placed between
-the south macro row and the keep-out (x = 243.8 to 253.7 um, r23), because
+the south macro row and the keep-out (x = 243.8 to 253.7 um, r24), because
 the chains are numbered from west to east.
 
 Power connection
@@ -358,10 +379,10 @@ which VDD has the 14 bumps, was not analysed.
 =================== ==================================================================== ====
 layer               straps                                                               run
 =================== ==================================================================== ====
-M9                  under each bump column, two VDD straps west of it and two VSS straps r23
+M9                  under each bump column, two VDD straps west of it and two VSS straps r24
                     east of it, 2.0 um wide and 2.2 um apart, centred 2.1 and 6.3 um
                     from the column, 12 straps a rail
-M8                  a VDD and a VSS strap every 12.5 um, 2.0 um wide, VDD centred at     r23
+M8                  a VDD and a VSS strap every 12.5 um, 2.0 um wide, VDD centred at     r24
                     y = 15.5 um and VSS at y = 19.5 um plus multiples of 12.5 um, 20
                     straps a rail
 =================== ==================================================================== ====
@@ -369,7 +390,7 @@ M8                  a VDD and a VSS strap every 12.5 um, 2.0 um wide, VDD centre
 The four straps of a column lie within the 16 um pad of its bump, and each
 bump must connect to the two M9 straps of its rail. Sign-off fed each rail
 at three points along both of its straps under each pad of that rail
-(90 VDD and 84 VSS points, r23). The LEF abstract gives both M8 and M9 straps
+(90 VDD and 84 VSS points, r24). The LEF abstract gives both M8 and M9 straps
 as VDD and VSS pins, so the top can join the grid on either layer. It
 obstructs M1 to M7 and the implant layers over the die except the keep-out,
 and puts no obstruction on M8 and M9, which carry only the straps.
@@ -381,17 +402,17 @@ crosses it. The abstract leaves it open, so that the top places the monitor
 and routes to it there. The monitor bump feeds only the monitor and is not a
 source for the block grid.
 
-The static IR analysis of r23 held the bump feed points at 0.630 V and put
-the peak-workload power of the power check in the grid, about 119 mA a rail
-(148 mA at 1.25 times peak). The table gives the drop within the block, from
+The static IR analysis of r24 held the bump feed points at 0.630 V and put
+the peak-workload power of the power check in the grid, about 117 mA a rail
+(147 mA at 1.25 times peak). The table gives the drop within the block, from
 the M9 feed points to the worst cell (see the Static IR drop map):
 
 ==== ============= ========== =============== ============== ======================== ====
 rail at peak (mV)  at peak    1.25 x peak     1.25 x peak    left for the top at      run
                    (%)        (mV)            (%)            1.25 x peak (mV)
 ==== ============= ========== =============== ============== ======================== ====
-VDD  7.41          1.18       9.26            1.47           9.64                     r23
-VSS  8.48          1.35       10.60           1.68           8.30                     r23
+VDD  7.24          1.15       9.05            1.44           9.85                     r24
+VSS  7.82          1.24       9.78            1.55           9.12                     r24
 ==== ============= ========== =============== ============== ======================== ====
 
 The limit is 3% of the supply per rail at 1.25 times peak power, 18.90 mV.
@@ -415,10 +436,10 @@ with ``scan_en`` and is therefore low in func.
 ============ ============ ====== =============================== ====
 chains       clock        count  flops                           run
 ============ ============ ====== =============================== ====
-3            ``ring_clk`` 1      60                              r23
-13           ``tap_tck``  1      54                              r23
-the other 38 ``core_clk`` 38     902 on 19 chains, 903 on 19     r23
-all                       40     34,409                          r23
+3            ``ring_clk`` 1      60                              r24
+13           ``tap_tck``  1      54                              r24
+the other 38 ``core_clk`` 38     902 on 17 chains, 903 on 21     r24
+all                       40     34,411                          r24
 ============ ============ ====== =============================== ====
 
 Because the chains are stitched by location after the first placement, the
@@ -434,7 +455,7 @@ has no reset and is on a chain.
 The shift rate is 100 MHz, the 10 ns period of the shift constraints on all
 three clocks, and a load of the longest chain takes 903 cycles (9.03 us).
 The scan shift run on the final netlist shifted 1,000 bits through each of
-the 40 chains with the expected length and polarity (own checks, r23). The
+the 40 chains with the expected length and polarity (own checks, r24). The
 macros are not on the chains and are tested by memory BIST.
 
 Memory BIST through the TAP
@@ -476,7 +497,7 @@ value it waits for, also after a reset during which ``tap_tck`` stood still.
 Memory BIST passed on the final netlist with fail map ``000`` from eight
 random start states, which start each stage of the status handshake at 0 and
 at 1, and from all-unknown flops with each reset at its minimum length and
-``tap_tck`` running through them (own checks, r23).
+``tap_tck`` running through them (own checks, r24).
 
 Register ring
 =============
@@ -530,12 +551,11 @@ all-unknown start they are cleared only if ``tap_tck`` runs through the core
 and TAP resets. A chip-level simulation should therefore toggle it there, or
 start from random values.
 
-Sign-off leaves some checks to the chip. On r23's GDS the DRC deck ran on
-three draws of 173 of the 864 windows of the die (the default and seeds 2 and
-3), and found no marker beyond the stock rules. How many windows the draws
-share was not counted, and the other windows were not checked. The PDK has no
-antenna rules. Because the PDK has no LVS deck, LVS traced the GDS
-metal to the cell pins with the macros as black boxes. The equivalence check
+Sign-off leaves some checks to the chip. On r25's GDS the DRC deck ran on
+the default draw of 173 of the 864 windows of the die and found no marker
+beyond the stock rules. The other windows were not checked. The PDK has no
+antenna rules. Because the PDK has no LVS deck, LVS traced the GDS metal to
+the cell pins with the macros as black boxes (r25). The equivalence check
 compared the netlist with the RTL with ``scan_en`` at 0 only.
 
 .. include:: pin_order.rst
