@@ -14,7 +14,7 @@ include flow/stages.mk
 SIGNOFF_CONFIG = signoff/cplt.toml
 
 # The run that the generated documents (IR map, pin order, worst paths) name as their source.
-RUN_LABEL ?= r23
+RUN_LABEL ?= r25
 
 .PHONY: all ci signoff signoff-function own-checks
 

@@ -2,8 +2,8 @@ Pin order
 =========
 
 The 1,661 signal pins of ``cplt`` in order along each die edge, as placed in
-the final layout of run r23 (``6_final.def``, MD5
-3f2cea6b709b5a0dfea4b95e28088f25). The die is 315.360 x 263.520 um with its
+the final layout of run r25 (``6_final.def``, MD5
+805e03b490874a4efe228652a0a08f80). The die is 315.360 x 263.520 um with its
 lower-left corner at the origin. The position is the centre of the pin along
 its edge, in um from the south-west corner: x on the north and south edges, y
 on the west and east edges. The order runs from that corner, so west to east
