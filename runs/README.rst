@@ -274,3 +274,25 @@ each run that decided something.
      - 127,090
      - core 80,622
      - r23_record.rst
+   * - r24
+     - 6efec74
+     - whole ``--record`` run of the tag-free mends, stopped by the kernel for want of memory after 19 groups had passed; slack failed one shift hold item at ``scan_out[3]`` (-5.4 ps at FF), mended in the shift constraints (361c9b5); own clock check missed skew and macro lead (three items)
+     - +60.6 (flow's final report, build T2)
+     - 0
+     - -5.4 at FF in shift (sign-off)
+     - 0
+     - not reached
+     - 126,309
+     - core 80,622
+     - r24_tag_frees.rst
+   * - r25
+     - 361c9b5
+     - whole ``--record`` run of the same layout with the mended shift constraints: SIGNOFF PASS; own clock check missed skew at SS (61.7 ps) and macro lead at SS (94.3 ps) and FF (13.9 ps), pending
+     - +61.4 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - sign-off drc passed (default draw)
+     - 126,309
+     - core 80,622
+     - r24_tag_frees.rst

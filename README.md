@@ -7,64 +7,64 @@ under those tags in a 64 KB buffer, and sends them back to the GPU in address
 order, behind earlier posted writes. It is one flat ASAP7 block at 1.125 GHz
 with 12 SRAM macros and its own power grid.
 
-![Routed layout of run r23, the mended RTL](doc/layout_small.png)
+![Routed layout of run r25](doc/layout_small.png)
 
 ## Targets and results
 
-Every figure comes from run r23 unless the row says otherwise: one `make
-signoff SIGNOFF_ARGS="-j 8 --record"` from a fresh clone of commit 5904c09
-into an empty build folder, alone on the machine (`runs/r23_record.rst`, 1 h
-43 min). It is the first whole run of the RTL as mended in release 1.3 (see
-below). Sign-off gave SIGNOFF PASS (28 passed) and wrote `runs/signoff.csv`.
-Every own check passed except the least macro clock lead at FF (14.9 ps
-against 15 ps, listed in `signoff/pending`) and the four-state check's
-planted-fault target, which refused a correct failure for its wording and
-passed once its rule was mended (a9d846b). Own checks are the project's
-scripts for what the sign-off command does not measure. Release 1.2 (commit
-2e0a6cf, run r18) is the signed-off release; its figures are in the r18
-record.
+Every figure comes from run r25 unless the row says otherwise: one `make
+signoff SIGNOFF_ARGS="-j 8 --record"` from a fresh clone of commit 361c9b5 into
+an empty build folder (`runs/r24_tag_frees.rst`, 1 h 57 min, of which sign-off
+1 h 24 min). It is the whole run of the RTL with the tag-free mends of release
+1.3 (see below), and it rebuilt the final DEF of run r24. Sign-off gave SIGNOFF
+PASS (28 passed) and wrote `runs/signoff.csv`. The own clock check missed three
+items of the macro clock schedule (`signoff/pending`), and every other own
+check passed. Own checks are the project's scripts for what the sign-off
+command does not measure. Release 1.2 (commit 2e0a6cf, run r18) is the signed-
+off release; its figures are in the r18 record.
 
-| target | limit | measured in r23 (commit 5904c09) |
+| target | limit | measured in r25 (commit 361c9b5) |
 |---|---|---|
-| func setup and hold, SS, TT and FF | slack >= 0 | met at every corner; setup +63.8 ps at SS, hold +11.5 ps at FF (sign-off slack, 42 of 42 items) |
-| setup and hold kept since release 1.1 | setup >= +60 ps at SS, hold >= +8 ps at FF, in func | +63.8 ps and +11.50 ps (1.2: +61.8 ps and +8.03 ps) |
-| power at the peak workload, SS, sign-off | <= 75 mW (release 1.1 aim) | 74.70 mW (1.2: 73.97 mW, 1.0: 78.76 mW) |
-| leakage at SS, sign-off power table | <= 1.8 mW (release 1.1 aim) | 1.77 mW (1.2: 1.49 mW), `make power-table` |
+| func setup and hold, SS, TT and FF | slack >= 0 | met at every corner; setup +61.4 ps at SS, hold +11.2 ps at FF (sign-off slack, 42 of 42 items) |
+| setup and hold kept since release 1.1 | setup >= +60 ps at SS, hold >= +8 ps at FF, in func | +61.4 ps and +11.2 ps (1.2: +61.8 ps and +8.03 ps) |
+| power at the peak workload, SS, sign-off | <= 75 mW (release 1.1 aim) | 73.95 mW (1.2: 73.97 mW, 1.0: 78.76 mW) |
+| leakage at SS, sign-off power table | <= 1.8 mW (release 1.1 aim) | 1.76 mW (1.2: 1.49 mW), `make power-table` |
 | shift mode, all clocks at 10 ns | met | met at every corner (sign-off slack) |
-| one-cycle tag allocate-and-mark loop | one tag a cycle | 1,024 back-to-back grants with no bubble in the r64 run, and the bench fails on a planted one-cycle bubble (`make sim-grant`, `make sim-grant-fails`); the loop's slack at SS is +122.8 ps, free map to free map (`make worst-paths`; 1.2: +154.2 ps) |
-| tag loop at the last tag | a freed tag is granted to a waiting piece in the next cycle | 768 grants of a tag freed while every other was held, each checked by the RTL's assertions, in the workload run; 3,786 over the twelve runs; a late free and a skipped take each fail the workload run (`make tag-loop-count`, `make sim-tag-loop-fails`) |
+| one-cycle tag allocate-and-mark loop | one tag a cycle | 1,024 back-to-back grants with no bubble in the r64 run, and the bench fails on a planted one-cycle bubble (`make sim-grant`, `make sim-grant-fails`); the loop's slack at SS, free map to free map, was +122.8 ps in r23 and was not measured on r25's layout (1.2: +154.2 ps) |
+| tag loop at the last tag | a freed tag is granted to a waiting piece in the next cycle | 768 grants of a tag freed while every other was held, each checked by the RTL's assertions, in the workload run; 6,063 over the twelve runs; a late free and a skipped take each fail the workload run (`make tag-loop-count`, `make sim-tag-loop-fails`) |
 | memory BIST sees each macro's faults | exactly the faulty macro's fail bit, and STATUS bit 4 | 31 of 31 fault runs on the RTL and 31 of 31 on the final netlist; every run fails with the fail map gathering outside a run (`make sim-bist-faults`, `make gatesim-bist-faults`, `make sim-bist-faults-fails`) |
-| clock-path slew, every tree pin, both modes | <= 80 ps (constraints) | core_clk 73.9 ps SS, 63.9 ps TT, 60.0 ps FF (own check); sign-off electrical 13 of 13 items |
+| clock-path slew, every tree pin, both modes | <= 80 ps (constraints) | core_clk 74.0 ps SS, 68.8 ps TT, 66.0 ps FF (own check); sign-off electrical 13 of 13 items |
 | slew, capacitance, port buffers | sign-off limits | met (electrical, 13 of 13 items) |
-| core_clk insertion delay, every corner | <= 400 ps | 322.5 ps SS, 248.9 ps TT, 208.9 ps FF (own check) |
-| clock skew against the macro clock schedule, each tree, every corner | <= 50 ps | core_clk 45.5 ps SS, 38.2 ps TT, 34.9 ps FF; at SS ring_clk 0.6 ps, tap_tck 2.9 ps (own check) |
-| macro clock lead over the register mean | 28 to 85 ps at SS, 20 to 150 ps at TT, 15 to 150 ps at FF (plan, Macro clock schedule) | 38.3 to 83.2 ps SS, 23.6 to 61.8 ps TT, 14.9 to 49.8 ps FF: misses at FF by 0.1 ps (own check, pending) |
-| static IR drop at peak power | <= 2.4% (3% at 1.25 times) | VDD 1.18%, VSS 1.35%; at 1.25 times 1.47% (9.26 mV) and 1.68% (10.60 mV) (sign-off ir, `doc/ir_map.rst`; 1.2: 1.95% and 1.91%) |
+| core_clk insertion delay, every corner | <= 400 ps | 353.4 ps SS, 273.5 ps TT, 231.4 ps FF (own check) |
+| clock skew against the macro clock schedule, each tree, every corner | <= 50 ps | core_clk 61.7 ps SS, 48.6 ps TT, 41.6 ps FF: misses at SS, where both ends are macro clock pins; at SS ring_clk 0.6 ps, tap_tck 4.2 ps (own check, pending) |
+| macro clock lead over the register mean | 28 to 85 ps at SS, 20 to 150 ps at TT, 15 to 150 ps at FF (plan, Macro clock schedule) | 32.6 to 94.3 ps SS, 20.6 to 69.2 ps TT, 13.9 to 55.5 ps FF: misses at SS by 9.3 ps and at FF by 1.1 ps (own check, pending) |
+| static IR drop at peak power | <= 2.4% (3% at 1.25 times) | VDD 1.15%, VSS 1.24%; at 1.25 times 1.44% (9.05 mV) and 1.55% (9.78 mV) (sign-off ir, `doc/ir_map.rst`; 1.2: 1.95% and 1.91%) |
 | the ECO changes only the base layers | `[frozen]` | logic, placement, pins, pin order, outline, ports and clock tree kept, M1 to M9 and V1 to V9 unchanged (sign-off frozen, 25 of 25 items) |
 | die area | <= 83,104 um2 | 83,104 um2 (315.360 x 263.520 um, sign-off goal) |
-| starting utilization | 54% | 54.3% (own check) |
-| SLVT share of cells | <= 28% | 7.4% (own check) |
-| DRC | no marker beyond the stock rules | passed on the default draw of 173 of the 864 windows (sign-off drc), and on the draws of seeds 2 and 3 (`--only drc --seed N` on r23's GDS, 173 windows each) |
+| starting utilization | 54% | 54.5% (own check) |
+| SLVT share of cells | <= 28% | 7.3% (own check) |
+| DRC | no marker beyond the stock rules | passed on the default draw of 173 of the 864 windows (sign-off drc); the draws of seeds 2 and 3 passed on r23's GDS and were not run on r25's |
 | routing | no router violation, no overflow | 0 and 0; sign-off routing 6 of 6 items |
 | scan shift through every chain, final netlist | every chain shifts | 40 of 40 chains (own check) |
 | memory BIST on the final netlist, fault-free | passes | from eight random starts and from all-unknown flops (own check) |
 | no control output unknown after reset | four-state run | passes; fails on its planted fault (own check, with the rule of a9d846b) |
 | no asynchronous reset into the tag generations or an output | no path | 0 paths to the 384 generation flops and 0 to the 834 outputs but `tap_tdo` (own layout check); 1 path each on the placed design of 14d2cbd |
 | head-of-read latency, pin to pin | <= 8 cycles | 7 (bench) |
-| sustained throughput, scaled to 256 tags | >= 99% | 101.4% (76.04% at 192 tags, bench) |
+| sustained throughput, scaled to 256 tags | >= 99% | 101.4% (76.04% at 192 tags) (bench) |
 | tag count | 192 to 256 | 192 |
-| cells | about 96,000 planned, at most 1.5 times | 105,317 synthesized, 127,090 placed |
-| RTL coverage | 90% lines and branches | 99.5% lines, 98.6% branches (sign-off coverage) |
-| mutants caught | 85% of all, 70% of control | 100% (30 of 30), 90% (18 of 20) (sign-off mutants) |
+| cells | about 96,000 planned, at most 1.5 times | 106,834 synthesized, 126,309 placed |
+| RTL coverage | 90% lines and branches | 99.8% lines, 99.0% branches (sign-off coverage) |
+| mutants caught | 85% of all, 70% of control | 100% (30 of 30), 95% (19 of 20) (sign-off mutants) |
 
 ## Release 1.3, in progress
 
-Release 1.3 mends seven defects of the RTL that were seen at its ports, and
-rebuilds the layout for area and power. It is not signed off: run r23 passed
-sign-off, but the least macro clock lead at FF misses its bound by 0.1 ps, the
-aims of 15,000 repair and hold buffers (18,566) and 73.0 mW (74.70 mW) are
-missed (`signoff/pending`), and no `--release` run has been made. The
-layout aims stay deferred while the RTL repair is signed off.
+Release 1.3 mends eleven defects of the RTL that were seen at its ports, and
+rebuilds the layout for area and power. It is not signed off: run r25 passed
+sign-off (SIGNOFF PASS, 28 passed), but the own clock check misses three items
+of the macro clock schedule (skew at SS 61.7 ps against 50, most macro lead at
+SS 94.3 ps against 85, least at FF 13.9 ps against 15), and the aims of 15,000
+repair and hold buffers (16,820) and 73.0 mW (73.95 mW) are missed
+(`signoff/pending`). No `--release` run has been made. The layout aims stay
+deferred while the RTL repair is signed off.
 
 - RTL mends (commits 21c637c to 56b3e28, `runs/r22_rtl_repair.rst`). The
   core reset is registered once more after its synchronizer, so every core
@@ -79,6 +79,15 @@ layout aims stay deferred while the RTL repair is signed off.
   the 65 pieces of the largest read. Each mend has a testbench case that
   fails on the RTL of 14d2cbd, and the own layout check of reset paths shows
   what simulation cannot (a torn tag generation).
+- Tag frees (commits a8af57f, ee91cae and a6faf76, `runs/r24_tag_frees.rst`).
+  A failure for a tag whose bytes have all arrived, which a switch timeout
+  racing the last data gives, no longer frees the tag a second time. The
+  classification counts a tag as free when the sweep frees it, when ingress
+  freed it for the completion just before, or when a new piece took it while
+  its state was read. The sweep leaves out a tag whose failure is under way,
+  and merge frees a failed tag with only the youngest of its queued packets or
+  frees. The plan (section Tag frees) keeps every pair of free paths apart,
+  and the errors run's new cases fail on the RTL of 3db5d39.
 - The placement keeps every port's buffer through the repairs, and each scan
   chain starts behind its input's buffer (r22 record).
 - Every layout stage and the ECO stage read both modes' constraints as
@@ -86,8 +95,8 @@ layout aims stay deferred while the RTL repair is signed off.
   leaves at 32.6 ps (`CTS_SINK_SLEW`), because aimed at the limit it drove
   62 ps edges and the tree stage added 1,972 more hold cells.
 - `make buffer-table` classes the repair and hold buffers by what each serves
-  (`scripts/buffer_classes.py`). Release 1.2 had 20,351, r23 has 18,566, of
-  which 917 sit on macro inputs (1,507 in 1.2).
+  (`scripts/buffer_classes.py`). Release 1.2 had 20,351, r23 had 18,566 and
+  r25 has 16,820, of which 1,308 sit on macro inputs (1,507 in 1.2).
 - The macro clock pins lead the register mean by a schedule that the plan
   derives (`doc/plan.rst`, section Macro clock schedule): 63 ps planned at SS,
   from 28 to 85 ps, the most at SS from the macro inputs' setup and at TT and
@@ -143,7 +152,7 @@ final DEF exactly. It closes verification and constraint gaps
   compared every one of its 20 figures and found each equal. Release 1.2's
   worst-path report, IR map, pin order page and views come from r18's
   layout, which is r17's (`runs/r18_release.rst`); the pages in the tree now
-  come from r23. `runs/signoff.csv` now holds r23's record.
+  come from r25. `runs/signoff.csv` now holds r25's record.
 
 ## Release 1.1
 
@@ -274,11 +283,12 @@ a link to a cache folder.
 | `make model` | the protocol models (needs Rumur) |
 
 The sign-off command is the project's sign-off, and only its SIGNOFF PASS
-signs the block off. The whole sign-off run took 1 h 18 min on eight cores
-in r23 (2 h 12 min in r18), most of it in the timing audit, the DRC windows
+signs the block off. The whole sign-off run took 1 h 24 min on eight cores
+in r25 (2 h 12 min in r18), most of it in the timing audit, the DRC windows
 and the mutants, so CI runs the function checks and the early sign-off only.
-CI took 12 min 49 s from a clean clone with an empty HOME (commit 3283980;
-13 min 38 s at d825e00), with the function checks beside the flow.
+CI took 15 min 55 s from a clean clone with an empty HOME (commit 361c9b5,
+with the record run r25 beside it; 12 min 49 s at 3283980), with the
+function checks beside the flow.
 
 ## Open items
 
@@ -286,21 +296,24 @@ CI took 12 min 49 s from a clean clone with an empty HOME (commit 3283980;
   the clock-path slew limit (`runs/r16_clock_slew_layout.rst`), and has the
   seven RTL defects that release 1.3 mends. The sources of release 1.3 read
   the limit in every stage.
-- Release 1.3 is not signed off. Run r23 of the mended RTL passed sign-off,
-  but its least macro clock lead at FF is 14.9 ps against 15 ps: the tree
-  stage hangs each macro buffer a fixed three levels above its nearest leaf,
-  so the lead follows that tree's level delays. It has 18,566 repair and hold
-  buffers against the aim of 15,000 (fanout repair 4,623, setup repair
-  4,602) and reads 74.70 mW against the aim of 73.0 mW. These layout aims are
-  deferred; a `--release` run follows once they are met.
-- A tag whose failure races the sweep of its ended read can be freed twice
-  (`doc/design_review.rst`, row C1, moderate, open): the parent's tag count
-  then wraps and the slot is lost, or the tag is granted anew and freed under
-  its new piece. It needs an error completion for a tag whose data have all
-  arrived, which only a switch timeout racing the last data gives. The fault
-  predates release 1.3 and has no testbench case yet. Row C4's case (a
-  failure after every byte of a read was committed sends no error
-  completion) has no testbench case either.
+- Release 1.3 is not signed off. Run r25 passed sign-off (SIGNOFF PASS, 28 passed), but the own clock check
+  misses three items of the macro clock schedule: skew at SS 61.7 ps against
+  50 ps, the most macro lead at SS 94.3 ps against 85 ps and the least at FF
+  13.9 ps against 15 ps (r23 missed only the last, by 0.1 ps). The tree stage
+  hangs each macro buffer a fixed three levels above its nearest leaf, so the
+  lead follows that tree's level delays, which the new synthesis and
+  placement changed. The layout has 16,820 repair and hold buffers against
+  the aim of 15,000 (fanout repair 4,458, setup repair 3,582) and reads
+  73.95 mW against the aim of 73.0 mW. These layout aims are deferred; a
+  `--release` run follows once they are met.
+- The cases for failures that race a tag free (`runs/r24_tag_frees.rst`)
+  probably cannot place two packets of one piece in merge's queue at MPS 128
+  and 64, their queued-packet stimulus is tuned to merge's present timing, and
+  the loaded cases judge the held reads only by the idle block at the end.
+  The bench lets such a failure end a waiting read that took the slot up to 8
+  cycles after the failure arrived, looser than the specification's bound.
+  Row C4's case (a failure after every byte of a read was committed sends no
+  error completion) has no testbench case that checks it.
 - The core reset register samples an asynchronous fall, so a fall in its
   setup window can leave the reset-table outputs metastable for part of the
   first cycle (row C2).
@@ -309,13 +322,13 @@ CI took 12 min 49 s from a clean clone with an empty HOME (commit 3283980;
   session has loaded; the ECO stage loads one). On build Q the flow's final
   report read +58.9 ps at the output `rd_req_ready` where sign-off read
   +67.0 ps as the worst setup slack.
-- Mutant 107 survives and is equivalent: `queue_issued` never exceeds
+- Mutant 109 of r25 survives and is equivalent: `queue_issued` never exceeds
   `queue_count`, so the term it forces is implied by `queue_issued != 0` in
-  the same expression (`rtl/cplt_merge.sv`, lines 844 to 881). Mutant 109
-  (the BIST fail map gathering outside a run) still survives in sign-off's
-  mutant check, which runs the twelve runs with the fault-free macro models.
-  The BIST fault runs are the test of that logic: with the same change
-  planted, all 31 fail. Both mutant bars are met.
+  the same expression (`rtl/cplt_merge.sv`, lines 839 to 855). In r23 the
+  same mutant was 107, and mutant 109 planted the BIST fail map gathering
+  outside a run, which the twelve runs with fault-free macro models do not
+  see; the BIST fault runs are the test of that logic, and with the change
+  planted all 31 fail. Both mutant bars are met.
 - The BIST fault runs use seed 1, so the faulty words and bits are the same
   in every run; a rising transition fault sits only in a 128x64 macro; the
   netlist fault runs start from one random state; done is checked at the
@@ -326,7 +339,7 @@ CI took 12 min 49 s from a clean clone with an empty HOME (commit 3283980;
   Verilator build, because the simulator prints no cover counts.
 - In release 1.2 the drop on VDD at 1.25 times peak power is 12.28 mV
   (1.95%), 0.06 mV over 1.0's 12.22 mV, and hold at FF keeps the +8 ps bar by
-  0.03 ps on scan-chain paths (r18). r23 reads 9.26 mV (1.47%) and +11.5 ps.
+  0.03 ps on scan-chain paths (r18). r25 reads 9.05 mV (1.44%) and +11.2 ps.
 - The ECO stage's margins rest on a sample: on the r11 layout its reading of
   setup at SS lay 1.5 to 3.8 ps under sign-off's on five ends, and its reading
   of hold at FF 2.6 to 3.8 ps over sign-off's on five ends.
@@ -343,12 +356,13 @@ CI took 12 min 49 s from a clean clone with an empty HOME (commit 3283980;
   inside the netlist by name.
 - DRC judges samples: the default draw and seeds 2 and 3, 173 of the 864
   windows each, passed on the 1.2 GDS (r17; the default draw again in r18)
-  and on r23's. How many windows the draws share was not counted, and the
+  and on r23's, and the default draw on r25's. How many windows the draws
+  share was not counted, and the
   other windows were never checked.
 - `scripts/buffer_classes.py` reads netlists with a parser of its own, which
   reads the macros' concatenated buses, beside the simpler reader of
   `scripts/power_table.py`; the two classify the same group of buffers.
-- `signoff/pending` lists the misses of r23, each with its figure and cause,
-  under the project's own keys: the macro lead at FF and the buffer and power
-  aims. Sign-off itself has no row. Releases 1.2, 1.1 and 1.0 were signed off
+- `signoff/pending` lists the misses of r25, each with its figure and cause,
+  under the project's own keys: the macro clock skew and lead and the buffer
+  and power aims. Sign-off itself has no row. Releases 1.2, 1.1 and 1.0 were signed off
   with the list empty.
