@@ -19,8 +19,8 @@ an empty build folder (`runs/r24_tag_frees.rst`, 1 h 57 min, of which sign-off
 PASS (28 passed) and wrote `runs/signoff.csv`. The own clock check missed three
 items of the macro clock schedule (`signoff/pending`), and every other own
 check passed. Own checks are the project's scripts for what the sign-off
-command does not measure. Release 1.2 (commit 2e0a6cf, run r18) is the signed-
-off release; its figures are in the r18 record.
+command does not measure. Release 1.2 (commit 2e0a6cf, run r18) is the
+signed-off release; its figures are in the r18 record.
 
 | target | limit | measured in r25 (commit 361c9b5) |
 |---|---|---|
@@ -49,7 +49,7 @@ off release; its figures are in the r18 record.
 | no control output unknown after reset | four-state run | passes; fails on its planted fault (own check, with the rule of a9d846b) |
 | no asynchronous reset into the tag generations or an output | no path | 0 paths to the 384 generation flops and 0 to the 834 outputs but `tap_tdo` (own layout check); 1 path each on the placed design of 14d2cbd |
 | head-of-read latency, pin to pin | <= 8 cycles | 7 (bench) |
-| sustained throughput, scaled to 256 tags | >= 99% | 101.4% (76.04% at 192 tags) (bench) |
+| sustained throughput, scaled to 256 tags | >= 99% | 101.4% (76.04% at 192 tags, bench) |
 | tag count | 192 to 256 | 192 |
 | cells | about 96,000 planned, at most 1.5 times | 106,834 synthesized, 126,309 placed |
 | RTL coverage | 90% lines and branches | 99.8% lines, 99.0% branches (sign-off coverage) |
