@@ -362,7 +362,7 @@ failure for a tag of an ended read, in the cycles  failed if it comes before the
 around the tag's free                              and counted; the tag is freed once either way
 completion for a slot just taken by a new          dropped and counted (see Tag generation)
 sub-request
-a new read needs a tag in the cycle one frees      the freed tag is free from the next cycle
+a new read needs a tag in the cycle one frees      it can take the freed tag in that cycle
 two lines for one bank in one cycle                cannot happen at the write side: one line is written a cycle
 bank write and merge read in one cycle             the read goes first unless the bank's write queue is full
 merge reads a line still in a write queue          served from the queue, with the newest data

@@ -736,7 +736,7 @@ so every tag must be freed once, by one path.
 
    * - path
      - frees
-     - when the tag enters the free map
+     - the cycle the tag frees: the first in which a waiting read can take it
    * - merge
      - a piece's tag with the last beat of its last packet, at a cut-through
        decision, or by a queued free of a finished head tag whose next piece

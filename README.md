@@ -30,7 +30,7 @@ signed-off release; its figures are in the r18 record.
 | leakage at SS, sign-off power table | <= 1.8 mW (release 1.1 aim) | 1.76 mW (1.2: 1.49 mW), `make power-table` |
 | shift mode, all clocks at 10 ns | met | met at every corner (sign-off slack) |
 | one-cycle tag allocate-and-mark loop | one tag a cycle | 1,024 back-to-back grants with no bubble in the r64 run, and the bench fails on a planted one-cycle bubble (`make sim-grant`, `make sim-grant-fails`); the loop's slack at SS, free map to free map, was +122.8 ps in r23 and was not measured on r25's layout (1.2: +154.2 ps) |
-| tag loop at the last tag | a freed tag is granted to a waiting piece in the next cycle | 768 grants of a tag freed while every other was held, each checked by the RTL's assertions, in the workload run; 6,063 over the twelve runs; a late free and a skipped take each fail the workload run (`make tag-loop-count`, `make sim-tag-loop-fails`) |
+| tag loop at the last tag | a freed tag can be granted to a waiting piece in the cycle it frees (interface spec, Where requests meet on one resource) | 768 grants of a tag freed while every other was held, each checked by the RTL's assertions, in the workload run; 6,063 over the twelve runs; a late free and a skipped take each fail the workload run (`make tag-loop-count`, `make sim-tag-loop-fails`) |
 | memory BIST sees each macro's faults | exactly the faulty macro's fail bit, and STATUS bit 4 | 31 of 31 fault runs on the RTL and 31 of 31 on the final netlist; every run fails with the fail map gathering outside a run (`make sim-bist-faults`, `make gatesim-bist-faults`, `make sim-bist-faults-fails`) |
 | clock-path slew, every tree pin, both modes | <= 80 ps (constraints) | core_clk 74.0 ps SS, 68.8 ps TT, 66.0 ps FF (own check); sign-off electrical 13 of 13 items |
 | slew, capacitance, port buffers | sign-off limits | met (electrical, 13 of 13 items) |
