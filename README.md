@@ -294,18 +294,19 @@ function checks beside the flow.
 
 - Release 1.2, the signed-off release, was laid out to constraints without
   the clock-path slew limit (`runs/r16_clock_slew_layout.rst`), and has the
-  seven RTL defects that release 1.3 mends. The sources of release 1.3 read
-  the limit in every stage.
-- Release 1.3 is not signed off. Run r25 passed sign-off (SIGNOFF PASS, 28 passed), but the own clock check
-  misses three items of the macro clock schedule: skew at SS 61.7 ps against
-  50 ps, the most macro lead at SS 94.3 ps against 85 ps and the least at FF
-  13.9 ps against 15 ps (r23 missed only the last, by 0.1 ps). The tree stage
-  hangs each macro buffer a fixed three levels above its nearest leaf, so the
-  lead follows that tree's level delays, which the new synthesis and
-  placement changed. The layout has 16,820 repair and hold buffers against
-  the aim of 15,000 (fanout repair 4,458, setup repair 3,582) and reads
-  73.95 mW against the aim of 73.0 mW. These layout aims are deferred; a
-  `--release` run follows once they are met.
+  eleven RTL defects that release 1.3 mends (the seven of the r22 record and
+  the four tag-free causes of the r24 record). The sources of release 1.3
+  read the limit in every stage.
+- Release 1.3 is not signed off. Run r25 passed sign-off (SIGNOFF PASS, 28
+  passed), but the own clock check misses three items of the macro clock
+  schedule: skew at SS 61.7 ps against 50 ps, the most macro lead at SS 94.3
+  ps against 85 ps and the least at FF 13.9 ps against 15 ps (r23 missed only
+  the last, by 0.1 ps). The tree stage hangs each macro buffer a fixed three
+  levels above its nearest leaf, so the lead follows that tree's level delays,
+  which the new synthesis and placement changed. The layout has 16,820 repair
+  and hold buffers against the aim of 15,000 (fanout repair 4,458, setup
+  repair 3,582) and reads 73.95 mW against the aim of 73.0 mW. These layout
+  aims are deferred; a `--release` run follows once they are met.
 - The cases for failures that race a tag free (`runs/r24_tag_frees.rst`)
   probably cannot place two packets of one piece in merge's queue at MPS 128
   and 64, their queued-packet stimulus is tuned to merge's present timing, and
@@ -357,12 +358,11 @@ function checks beside the flow.
 - DRC judges samples: the default draw and seeds 2 and 3, 173 of the 864
   windows each, passed on the 1.2 GDS (r17; the default draw again in r18)
   and on r23's, and the default draw on r25's. How many windows the draws
-  share was not counted, and the
-  other windows were never checked.
+  share was not counted, and the other windows were never checked.
 - `scripts/buffer_classes.py` reads netlists with a parser of its own, which
   reads the macros' concatenated buses, beside the simpler reader of
   `scripts/power_table.py`; the two classify the same group of buffers.
 - `signoff/pending` lists the misses of r25, each with its figure and cause,
   under the project's own keys: the macro clock skew and lead and the buffer
-  and power aims. Sign-off itself has no row. Releases 1.2, 1.1 and 1.0 were signed off
-  with the list empty.
+  and power aims. Sign-off itself has no row. Releases 1.2, 1.1 and 1.0 were
+  signed off with the list empty.
